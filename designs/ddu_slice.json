@@ -1,0 +1,97 @@
+{
+  "top": "ddu_slice",
+  "files": [
+    "rtl/ddu_pkg.sv",
+    "rtl/ddu_sync.sv",
+    "rtl/ddu_clock_gate.sv",
+    "rtl/ddu_sram_bank.sv",
+    "rtl/ddu_ring_segment.sv",
+    "rtl/ddu_bist.sv",
+    "rtl/ddu_skid_buffer.sv",
+    "rtl/ddu_input_stage.sv",
+    "rtl/ddu_front_table.sv",
+    "rtl/ddu_promotion.sv",
+    "rtl/ddu_tracker.sv",
+    "rtl/ddu_bucket_update.sv",
+    "rtl/ddu_bank_port.sv",
+    "rtl/ddu_bank_pipeline.sv",
+    "rtl/ddu_slice_control.sv",
+    "rtl/ddu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ddu_tb",
+    "files": [
+      "rtl/ddu_reset_sync.sv",
+      "rtl/ddu_hash.sv",
+      "rtl/ddu_beat_merge.sv",
+      "rtl/ddu_ingress.sv",
+      "rtl/ddu_ingress_queue.sv",
+      "rtl/ddu_crossbar.sv",
+      "rtl/ddu_output_queue.sv",
+      "rtl/ddu_merger.sv",
+      "rtl/ddu_top.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/ddu_tb_scoreboard.sv",
+      "tb/ddu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=hot",
+      "+test=latency",
+      "+test=promotion",
+      "+test=batches",
+      "+test=resets",
+      "+test=ring",
+      "+test=bist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ddu_ref.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ddu_slice/config.mk",
+    "sdc": [
+      "constraints/ddu_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

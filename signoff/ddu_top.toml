@@ -1,0 +1,40 @@
+# ============================================================================
+# ddu_top.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/ddu_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/ddu_top/synth.v"
+odb   = "build/ddu_top/final.odb"
+gds   = "build/ddu_top/final.gds"
+
+# Bank SRAM, with the bench's own model
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# Hardened slice
+[[macro]]
+name = "ddu_slice"
+lef  = "build/ddu_slice/ddu_slice.lef"
+gds  = "build/ddu_slice/final.gds"
+lib  = { slow = "build/ddu_slice/ddu_slice_slow.lib", fast = "build/ddu_slice/ddu_slice_fast.lib", typical = "build/ddu_slice/ddu_slice_typical.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddu_top.shift.sdc"]
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after global placement"
