@@ -60,7 +60,9 @@
       "tb/ddu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/batches.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -152,18 +152,22 @@ module ddu_bist (
   // The 128-bit reduction is split over two cycles. Each bank's word is
   // reduced to eight group flags straight off the SRAM output, and the
   // flags are ORed into the fail bit in the next cycle.
+  logic [BANKS-1:0][GROUPS-1:0] group_differs;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign group_differs[bank][group] =
+        |(ram_read_data[bank][group*GROUP_BITS +: GROUP_BITS] ^ {GROUP_BITS{data_expect}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_mismatch <= '0;
       compare_last   <= 1'b0;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int group = 0; group < GROUPS; group++) begin
-          group_mismatch[bank][group] <= data_check
-            && |(ram_read_data[bank][group*GROUP_BITS +: GROUP_BITS] ^ {GROUP_BITS{data_expect}});
-        end
-      end
-      compare_last <= data_last;
+      group_mismatch <= group_differs & {(BANKS*GROUPS){data_check}};
+      compare_last   <= data_last;
     end
   end
 

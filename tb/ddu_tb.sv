@@ -1,0 +1,1486 @@
+// ============================================================================
+// ddu_tb.sv : self-checking top-level testbench for ddu_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ddu_tb;
+
+  // ==========================================================================
+  // Figures from the specification
+  // ==========================================================================
+
+  localparam int  CORE_RESET_MIN_CYCLES = 7;
+  localparam int  CFG_RESET_MIN_CYCLES  = 6;
+  localparam int  RESET_ASSERT_EDGES    = 5;
+  localparam int  CFG_IGNORED_EDGES     = 5;
+  localparam int  SWEEP_CYCLES          = 256;
+  localparam int  BIST_CYCLES           = 2560;
+  localparam int  LATENCY_LIMIT         = 14;
+  localparam real UNIFORM_MIN_RATE      = 4.0;
+  localparam real HOT_MIN_RATE          = 3.0;
+  localparam real INSERT_MIN_RATE       = 0.95;
+
+  localparam int  RING_BITS   = 136;
+  localparam int  SLICES      = 8;
+  localparam int  SCAN_CHAINS = 27;
+
+  localparam int  DEFAULT_THRESHOLD = 8;
+  localparam int  DEFAULT_AGING     = 10;
+  localparam bit [135:0] RESET_RING_IMAGE = {8'h01, {8{16'h0A11}}};
+
+  localparam int  READY_AFTER_RESET_LIMIT = 300;
+  localparam int  WINDOW_CYCLES           = 1000;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real    period_ns     = 1.111;
+  real    cfg_period_ns = 10.0;
+  int     core_high_ps  = 556;
+  int     core_low_ps   = 555;
+  int     cfg_high_ps   = 5000;
+  int     cfg_low_ps    = 5000;
+
+  logic core_clk   = 1'b0;
+  logic cfg_clk    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n  = 1'b0;
+
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [255:0] s_axis_tdata  = '0;
+  logic [3:0]   s_axis_tkeep  = '0;
+  logic         s_axis_tlast  = 1'b0;
+
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [255:0] m_axis_tdata;
+  logic [3:0]   m_axis_tkeep;
+  logic [3:0]   m_axis_tuser;
+  logic         m_axis_tlast;
+
+  logic cfg_si      = 1'b0;
+  logic cfg_so;
+  logic cfg_shift   = 1'b0;
+  logic cfg_capture = 1'b0;
+  logic cfg_update  = 1'b0;
+
+  logic                   scan_en   = 1'b0;
+  logic                   test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in   = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    forever begin
+      #(core_low_ps * 1ps);
+      core_clk = 1'b1;
+      #(core_high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(2345ps);
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_high_ps * 1ps);
+      cfg_clk = 1'b0;
+      #(cfg_low_ps * 1ps);
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  ddu_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .cfg_si        (cfg_si),
+    .cfg_so        (cfg_so),
+    .cfg_shift     (cfg_shift),
+    .cfg_capture   (cfg_capture),
+    .cfg_update    (cfg_update),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  ddu_tb_scoreboard #(
+    .RESET_ASSERT_EDGES (RESET_ASSERT_EDGES),
+    .SWEEP_CYCLES       (SWEEP_CYCLES)
+  ) u_scoreboard (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tkeep  (m_axis_tkeep),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string  test_name    = "";
+  int     seed         = 1;
+  int     errors       = 0;
+  longint cycle        = 0;
+  longint watchdog_ns  = 0;
+  bit     finishing    = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0t ns cycle %0d [%s]: %s", $realtime, cycle, test_name, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_scoreboard.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (finishing)
+      return;
+    finishing = 1'b1;
+    $display("summary: test %s, %0d core cycles, %0d keys in, %0d results (%0d new, %0d overflow), %0d batches closed",
+             test_name, cycle, u_scoreboard.keys_in, u_scoreboard.keys_out, u_scoreboard.results_new,
+             u_scoreboard.results_overflow, u_scoreboard.batches_closed);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d from the bench, %0d from the scoreboard", errors, u_scoreboard.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Input driver and output ready
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [3:0]   keep;
+    logic         last;
+  } beat_t;
+
+  beat_t  beats[$];
+  int     valid_percent  = 100;
+  int     ready_percent  = 100;
+  bit     ready_hold_low = 1'b0;
+  bit     in_taken       = 1'b0;
+
+  // Throughput window
+  bit     window_arm     = 1'b0;
+  longint window_start   = 0;
+  longint window_end     = 0;
+  longint window_keys    = 0;
+  longint window_stalls  = 0;
+  longint window_beats [5] = '{0, 0, 0, 0, 0};
+  real    window_from_ns = 0.0;
+  real    window_to_ns   = 0.0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    in_taken = s_axis_tvalid && s_axis_tready;
+    if (in_taken) begin
+      if (window_arm) begin
+        window_arm     = 1'b0;
+        window_start   = cycle;
+        window_end     = cycle + WINDOW_CYCLES;
+        window_keys    = 0;
+        window_stalls  = 0;
+        window_beats   = '{0, 0, 0, 0, 0};
+        window_from_ns = $realtime;
+        window_to_ns   = $realtime + WINDOW_CYCLES * period_ns;
+      end
+      if (cycle >= window_start && cycle < window_end)
+        window_keys += $countones(s_axis_tkeep);
+    end
+    if (!window_arm && cycle >= window_start && cycle < window_end) begin
+      if (!s_axis_tready)
+        window_stalls++;
+      if (m_axis_tvalid && m_axis_tready)
+        window_beats[$countones(m_axis_tkeep)]++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    beat_t beat;
+    if (!s_axis_tvalid || in_taken) begin
+      in_taken = 1'b0;
+      if (beats.size() > 0 && $urandom_range(99) < valid_percent) begin
+        beat          = beats.pop_front();
+        s_axis_tdata  = beat.data;
+        s_axis_tkeep  = beat.keep;
+        s_axis_tlast  = beat.last;
+        s_axis_tvalid = 1'b1;
+      end else begin
+        s_axis_tvalid = 1'b0;
+        s_axis_tdata  = {8{$urandom}};
+        s_axis_tkeep  = 4'($urandom);
+        s_axis_tlast  = 1'($urandom);
+      end
+    end
+    m_axis_tready = !ready_hold_low && ($urandom_range(99) < ready_percent);
+  end
+
+  // ==========================================================================
+  // Keys and beats
+  // ==========================================================================
+
+  bit bucket_taken [8192];
+
+  function automatic bit [12:0] hash13(bit [55:0] key);
+    bit [12:0] value = '0;
+    for (int i = 0; i < 56; i++)
+      value[i % 13] ^= key[i];
+    return value;
+  endfunction
+
+  function automatic bit [12:0] bucket_hash(int slice_index, int bank, int row);
+    return {8'(row), 2'(bank), 3'(slice_index)};
+  endfunction
+
+  function automatic bit [55:0] random_key();
+    return {24'($urandom), $urandom};
+  endfunction
+
+  // Bits 55:13 are random, bits 12:0 then set the hash
+  function automatic bit [55:0] key_in(bit [12:0] target);
+    bit [55:0] key = random_key();
+    key[12:0] = '0;
+    key[12:0] = hash13(key) ^ target;
+    return key;
+  endfunction
+
+  function automatic bit [55:0] key_for(int slice_index, int bank, int row);
+    return key_in(bucket_hash(slice_index, bank, row));
+  endfunction
+
+  // A key in a bucket that no other key of this run uses
+  function automatic bit [55:0] lone_key();
+    bit [12:0] target;
+    do target = 13'($urandom); while (bucket_taken[target]);
+    bucket_taken[target] = 1'b1;
+    return key_in(target);
+  endfunction
+
+  function automatic bit [55:0] key_of_slice(int slice_index);
+    return key_for(slice_index, $urandom_range(3), $urandom_range(255));
+  endfunction
+
+  // Unkept lanes and bits 63:56 carry noise that the unit must ignore
+  function automatic void push_beat(bit [55:0] key0, bit [55:0] key1, bit [55:0] key2, bit [55:0] key3,
+                                    bit [3:0] keep, bit last);
+    beat_t beat;
+    bit [55:0] keys [4];
+    keys = '{key0, key1, key2, key3};
+    for (int lane = 0; lane < 4; lane++)
+      beat.data[64*lane +: 64] = keep[lane] ? {8'($urandom), keys[lane]} : {$urandom, $urandom};
+    beat.keep = keep;
+    beat.last = last;
+    beats.push_back(beat);
+  endfunction
+
+  function automatic void push_keys(bit [55:0] keys [$], bit last);
+    bit [55:0] lanes [4];
+    int        count;
+    for (int start = 0; start < keys.size(); start += 4) begin
+      count = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lanes[lane] = (start + lane < keys.size()) ? keys[start + lane] : 56'h0;
+        if (start + lane < keys.size())
+          count++;
+      end
+      push_beat(lanes[0], lanes[1], lanes[2], lanes[3], 4'((1 << count) - 1),
+                last && (start + 4 >= keys.size()));
+    end
+  endfunction
+
+  function automatic void push_one(bit [55:0] key, bit last);
+    push_beat(key, 56'h0, 56'h0, 56'h0, 4'b0001, last);
+  endfunction
+
+  function automatic void push_end();
+    push_beat(56'h0, 56'h0, 56'h0, 56'h0, 4'b0000, 1'b1);
+  endfunction
+
+  function automatic void push_uniform(int count, int batch_beats);
+    for (int beat = 0; beat < count; beat++)
+      push_beat(random_key(), random_key(), random_key(), random_key(), 4'b1111,
+                ((beat + 1) % batch_beats == 0) || (beat == count - 1));
+  endfunction
+
+  // Random beats over a pool of keys, so keys repeat within and across batches
+  function automatic void push_mixed(ref bit [55:0] pool [$], input int count, input int last_percent,
+                                     input int fresh_percent);
+    bit [55:0] lanes [4];
+    bit [3:0]  keep;
+    for (int beat = 0; beat < count; beat++) begin
+      keep = 4'($urandom);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pool.size() == 0 || $urandom_range(99) < fresh_percent) begin
+          lanes[lane] = random_key();
+          pool.push_back(lanes[lane]);
+        end else begin
+          lanes[lane] = pool[$urandom_range(pool.size() - 1)];
+        end
+      end
+      push_beat(lanes[0], lanes[1], lanes[2], lanes[3], keep,
+                ($urandom_range(99) < last_percent) || (beat == count - 1));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic timed_out(string what);
+    fail($sformatf("timeout: %s (queue %0d beats, batches in %0d out %0d, tready %b, tvalid %b)", what,
+                   beats.size(), u_scoreboard.in_batch, u_scoreboard.out_batch, s_axis_tready, m_axis_tvalid));
+    finish_run();
+  endtask
+
+  task automatic wait_ready(int limit, string what);
+    int waited = 0;
+    while (!(core_rst_n && s_axis_tready)) begin
+      @(posedge core_clk);
+      if (++waited > limit)
+        timed_out(what);
+    end
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited = 0;
+    do begin
+      @(posedge core_clk);
+      if (++waited > limit)
+        timed_out("input beats not taken");
+    end while (beats.size() != 0 || s_axis_tvalid);
+  endtask
+
+  // Every ended batch has its TLAST and the output has been quiet for a while
+  task automatic wait_drain(int limit);
+    int waited = 0;
+    int quiet  = 0;
+    wait_sent(limit);
+    while (quiet < 24) begin
+      @(posedge core_clk);
+      if (u_scoreboard.out_batch == u_scoreboard.in_batch && !m_axis_tvalid)
+        quiet++;
+      else
+        quiet = 0;
+      if (++waited > limit)
+        timed_out("output batches not closed");
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Assert at a fraction of the period after an edge, hold for whole periods
+  longint core_release_cycle = 0;
+
+  task automatic core_reset(int length, real phase);
+    @(posedge core_clk);
+    #(phase * period_ns);
+    core_rst_n = 1'b0;
+    #(length * period_ns);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic cfg_reset(int length, real phase);
+    @(posedge cfg_clk);
+    #(phase * cfg_period_ns);
+    cfg_rst_n = 1'b0;
+    #(length * cfg_period_ns);
+    cfg_rst_n = 1'b1;
+    repeat (CFG_IGNORED_EDGES) @(posedge cfg_clk);
+  endtask
+
+  // A capture on the first edge after the release must be ignored, so the
+  // ring then still holds its reset image
+  task automatic cfg_reset_first_access(int length, real phase);
+    bit [RING_BITS-1:0] seen;
+    @(posedge cfg_clk);
+    #(phase * cfg_period_ns);
+    cfg_rst_n = 1'b0;
+    #(length * cfg_period_ns);
+    cfg_rst_n   = 1'b1;
+    cfg_capture = 1'b1;
+    @(posedge cfg_clk);
+    #(1ns);
+    cfg_capture = 1'b0;
+    repeat (CFG_IGNORED_EDGES - 1) @(posedge cfg_clk);
+    if (cfg_so !== 1'b1)
+      fail("cfg_so is not 1 after a ring reset");
+    ring_shift('0, seen);
+    if (seen != RESET_RING_IMAGE)
+      fail($sformatf("ring after reset and a first-cycle capture reads %h, expected %h", seen, RESET_RING_IMAGE));
+  endtask
+
+  // ==========================================================================
+  // Configuration ring
+  // ==========================================================================
+
+  // Image order: top segment in bits 135:128, slice s in bits 16*(7-s) +: 16
+  int        slice_threshold = DEFAULT_THRESHOLD;
+  int        slice_aging     = DEFAULT_AGING;
+  bit [7:0]  slice_enable    = 8'hFF;
+  bit        top_enable      = 1'b1;
+
+  bit [RING_BITS-1:0] status_image = '0;
+
+  function automatic bit [RING_BITS-1:0] ring_image(bit clear, bit bist);
+    bit [RING_BITS-1:0] image;
+    image[135:128] = {7'b0, top_enable};
+    for (int s = 0; s < SLICES; s++)
+      image[16*(7-s) +: 16] = {2'b00, bist, clear, 4'(slice_aging), 7'(slice_threshold), slice_enable[s]};
+    return image;
+  endfunction
+
+  task automatic ring_shift(input bit [RING_BITS-1:0] value, output bit [RING_BITS-1:0] seen);
+    seen = '0;
+    @(negedge cfg_clk);
+    for (int i = 0; i < RING_BITS; i++) begin
+      seen[i]   = cfg_so;
+      cfg_si    = value[i];
+      cfg_shift = 1'b1;
+      @(negedge cfg_clk);
+    end
+    cfg_shift = 1'b0;
+    cfg_si    = 1'b0;
+  endtask
+
+  task automatic ring_pulse_update();
+    @(negedge cfg_clk);
+    cfg_update = 1'b1;
+    @(negedge cfg_clk);
+    cfg_update = 1'b0;
+  endtask
+
+  task automatic ring_pulse_capture();
+    @(negedge cfg_clk);
+    cfg_capture = 1'b1;
+    @(negedge cfg_clk);
+    cfg_capture = 1'b0;
+  endtask
+
+  task automatic ring_write(bit clear, bit bist);
+    bit [RING_BITS-1:0] seen;
+    ring_shift(ring_image(clear, bist), seen);
+    ring_pulse_update();
+  endtask
+
+  task automatic ring_read_status();
+    bit [RING_BITS-1:0] seen;
+    ring_pulse_capture();
+    ring_shift('0, seen);
+    status_image = seen;
+    if (status_image[135:129] != 7'b0)
+      fail($sformatf("top status reserved bits are %b", status_image[135:129]));
+    for (int s = 0; s < SLICES; s++)
+      if (status_image[16*(7-s) + 6 +: 10] != 10'b0)
+        fail($sformatf("slice %0d status reserved bits are %b", s, status_image[16*(7-s) + 6 +: 10]));
+  endtask
+
+  function automatic bit status_busy_any();
+    bit busy = status_image[128];
+    for (int s = 0; s < SLICES; s++)
+      busy |= status_image[16*(7-s)];
+    return busy;
+  endfunction
+
+  function automatic bit status_busy_all();
+    bit busy = status_image[128];
+    for (int s = 0; s < SLICES; s++)
+      busy &= status_image[16*(7-s)];
+    return busy;
+  endfunction
+
+  function automatic bit slice_done(int s);
+    return status_image[16*(7-s) + 1];
+  endfunction
+
+  function automatic bit [3:0] slice_fail(int s);
+    return status_image[16*(7-s) + 2 +: 4];
+  endfunction
+
+  task automatic ring_wait_idle(int reads, string what);
+    for (int attempt = 0; attempt < reads; attempt++) begin
+      ring_read_status();
+      if (!status_busy_any())
+        return;
+    end
+    fail($sformatf("ring status still busy after %0d reads: %s (image %h)", reads, what, status_image));
+    finish_run();
+  endtask
+
+  // A cfg reset alone leaves the core as it was and the segments at their defaults
+  function automatic void ring_after_cfg_reset();
+    slice_threshold = DEFAULT_THRESHOLD;
+    slice_aging     = DEFAULT_AGING;
+    slice_enable    = 8'hFF;
+    top_enable      = 1'b1;
+  endfunction
+
+  // Shift a configuration in, apply it and wait for every segment to finish
+  task automatic configure(int threshold, int aging, bit clear);
+    slice_threshold = threshold;
+    slice_aging     = aging;
+    ring_write(clear, 1'b0);
+    ring_wait_idle(8, "configuration update");
+  endtask
+
+  // Clear with the unit drained, so every key before it is judged before it
+  task automatic clear_tables(int threshold);
+    wait_drain(20000);
+    u_scoreboard.clear_state();
+    configure(threshold, slice_aging, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+
+  // Both resets from time 0, each at least its minimum length
+  task automatic start_unit();
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    repeat (CFG_RESET_MIN_CYCLES + 2) @(posedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    cycles(3);
+    core_rst_n = 1'b1;
+    repeat (CFG_IGNORED_EDGES) @(posedge cfg_clk);
+    wait_ready(SWEEP_CYCLES + 2000, "s_axis_tready after the first reset");
+  endtask
+
+  task automatic start_exact();
+    start_unit();
+    configure(0, DEFAULT_AGING, 1'b0);
+  endtask
+
+  // ==========================================================================
+  // workload: uniform new keys at full rate after each clear
+  // ==========================================================================
+
+  task automatic test_workload();
+    int  batch_lengths [3] = '{16, 64, 1};
+    real rate;
+    real insert_rate;
+    real lowest = 1.0e9;
+    longint new_before;
+    longint judged_before;
+    longint judged;
+    real first_from_ns = 0.0;
+    real first_to_ns   = 0.0;
+
+    start_exact();
+    valid_percent = 100;
+    ready_percent = 100;
+
+    for (int window = 0; window < 3; window++) begin
+      clear_tables(0);
+      wait_ready(4000, "s_axis_tready after the clear");
+
+      new_before    = u_scoreboard.model_new;
+      judged_before = u_scoreboard.model_new + u_scoreboard.model_overflow + u_scoreboard.model_drop;
+      window_arm    = 1'b1;
+      push_uniform(WINDOW_CYCLES + 2 * batch_lengths[window] + 64, batch_lengths[window]);
+      while (window_arm || cycle < window_end)
+        @(posedge core_clk);
+
+      rate        = real'(window_keys) / WINDOW_CYCLES;
+      judged      = u_scoreboard.model_new + u_scoreboard.model_overflow + u_scoreboard.model_drop - judged_before;
+      insert_rate = real'(u_scoreboard.model_new - new_before) / real'(judged);
+      $display("window %0d: batches of %0d beats, cycles %0d to %0d (%0.1f to %0.1f ns), %0d keys",
+               window, batch_lengths[window], window_start, window_end, window_from_ns, window_to_ns, window_keys);
+      $display("window %0d: %0.3f keys per cycle, insert rate %0.3f, %0d cycles with s_axis_tready low",
+               window, rate, insert_rate, window_stalls);
+      $display("window %0d: output beats with 4, 3, 2, 1, 0 keys: %0d %0d %0d %0d %0d", window,
+               window_beats[4], window_beats[3], window_beats[2], window_beats[1], window_beats[0]);
+      if (window == 0) begin
+        first_from_ns = window_from_ns;
+        first_to_ns   = window_to_ns;
+      end
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < UNIFORM_MIN_RATE)
+        fail($sformatf("window %0d: %0.3f keys per cycle, below %0.1f", window, rate, UNIFORM_MIN_RATE));
+      if (insert_rate < INSERT_MIN_RATE)
+        fail($sformatf("window %0d: insert rate %0.3f, below %0.2f", window, insert_rate, INSERT_MIN_RATE));
+      wait_drain(20000);
+    end
+
+    $display("FIGURE uniform_keys_per_cycle %0.3f", lowest);
+    $display("FIGURE power_from_ns %0.1f", first_from_ns);
+    $display("FIGURE power_to_ns %0.1f", first_to_ns);
+  endtask
+
+  // ==========================================================================
+  // hot: one key carries half the traffic
+  // ==========================================================================
+
+  task automatic test_hot();
+    bit [55:0] hot_key;
+    bit [55:0] lanes [4];
+    real rate;
+
+    start_unit();
+    configure(DEFAULT_THRESHOLD, DEFAULT_AGING, 1'b0);
+    valid_percent = 100;
+    ready_percent = 100;
+
+    hot_key    = random_key();
+    window_arm = 1'b1;
+    for (int beat = 0; beat < WINDOW_CYCLES + 64; beat++) begin
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane] = $urandom_range(1) ? hot_key : random_key();
+      push_beat(lanes[0], lanes[1], lanes[2], lanes[3], 4'b1111, (beat % 16 == 15) || (beat == WINDOW_CYCLES + 63));
+    end
+    while (window_arm || cycle < window_end)
+      @(posedge core_clk);
+    rate = real'(window_keys) / WINDOW_CYCLES;
+    $display("hot key %014h: cycles %0d to %0d, %0d keys, %0.3f keys per cycle", hot_key, window_start, window_end,
+             window_keys, rate);
+    if (rate < HOT_MIN_RATE)
+      fail($sformatf("%0.3f keys per cycle with one key at half the traffic, below %0.1f", rate, HOT_MIN_RATE));
+    wait_drain(20000);
+    if (u_scoreboard.held_state(hot_key) != 2'd1)
+      fail("the hot key did not leave as new");
+    $display("FIGURE hot_keys_per_cycle %0.3f", rate);
+  endtask
+
+  // ==========================================================================
+  // latency: single misses into an idle unit
+  // ==========================================================================
+
+  task automatic test_latency();
+    bit [55:0] key;
+    bit [55:0] keys [$];
+    int        worst = 0;
+    longint    sent_cycle;
+
+    start_exact();
+    valid_percent = 100;
+    ready_percent = 100;
+    u_scoreboard.latency_start();
+
+    // One key at a time, to every slice and bank, in every lane
+    for (int i = 0; i < 32; i++) begin
+      key = key_for(i % 8, (i / 8) % 4, $urandom_range(255));
+      push_beat(key, key, key, key, 4'(1 << (i % 4)), i % 3 != 2);
+      if (i % 3 == 2)
+        push_end();
+      wait_drain(2000);
+      cycles(8);
+      $display("single key %014h (slice %0d bank %0d): %0d cycles", key, i % 8, (i / 8) % 4, u_scoreboard.latency_last);
+    end
+
+    // Four keys for four slices in one beat
+    for (int i = 0; i < 4; i++) begin
+      keys = {};
+      for (int lane = 0; lane < 4; lane++)
+        keys.push_back(key_for(2 * lane + (i % 2), $urandom_range(3), $urandom_range(255)));
+      push_keys(keys, 1'b1);
+      wait_drain(2000);
+      cycles(8);
+    end
+
+    // A lone key with no TLAST must leave without waiting for its batch end
+    for (int trial = 0; trial < 4; trial++) begin
+      key = lone_key();
+      push_one(key, 1'b0);
+      wait_sent(100);
+      sent_cycle = cycle;
+      cycles(LATENCY_LIMIT + 6);
+      if (!u_scoreboard.left_in_open_batch(key))
+        fail($sformatf("key %014h without TLAST has not left %0d cycles after it was taken", key, cycle - sent_cycle));
+      else if (u_scoreboard.latency_last > LATENCY_LIMIT)
+        fail($sformatf("key %014h without TLAST left after %0d cycles", key, u_scoreboard.latency_last));
+      cycles(30 * trial);
+      if (trial == 3) begin
+        // Clear with the batch open: the unit must not hang waiting for its end
+        u_scoreboard.clear_state();
+        configure(0, DEFAULT_AGING, 1'b1);
+      end
+      push_one(key, 1'b1);
+      wait_drain(2000);
+    end
+
+    worst = u_scoreboard.latency_max;
+    $display("FIGURE miss_latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      fail($sformatf("miss latency %0d cycles, over %0d", worst, LATENCY_LIMIT));
+    if (worst == 0)
+      fail("no latency was measured");
+  endtask
+
+  // ==========================================================================
+  // promotion: races around promotion and demotion
+  // ==========================================================================
+
+  // Repeat keys of one slice until their counts have crossed the threshold
+  task automatic heat(ref bit [55:0] keys [$], input int rounds);
+    for (int round = 0; round < rounds; round++)
+      foreach (keys[i])
+        push_beat(keys[i], keys[i], keys[i], keys[i], 4'b1111, i == keys.size() - 1);
+    wait_drain(40000);
+  endtask
+
+  task automatic expect_held(bit [55:0] key, bit [1:0] state, string what);
+    if (u_scoreboard.held_state(key) != state)
+      fail($sformatf("%s: key %014h state %0d, expected %0d (1 new, 2 overflow)", what, key,
+                     u_scoreboard.held_state(key), state));
+  endtask
+
+  task automatic test_promotion();
+    bit [55:0] fill [$];
+    bit [55:0] pool [$];
+    bit [55:0] mates [$];
+    bit [55:0] victim, promoted, late, x_key, y_key, k_key;
+    bit [12:0] bucket;
+
+    start_unit();
+    configure(2, 15, 1'b0);
+    valid_percent = 100;
+    ready_percent = 100;
+
+    // R1: a copy of K follows K's promotion while a bucket mate stalls the tracker
+    bucket = bucket_hash(1, 0, 10);
+    bucket_taken[bucket] = 1'b1;
+    k_key  = key_in(bucket);
+    y_key  = key_in(bucket);
+    push_one(k_key, 1'b1);
+    wait_drain(4000);
+    for (int trial = 0; trial < 6; trial++) begin
+      ready_hold_low = (trial % 2 == 1);
+      push_beat(y_key, k_key, 56'h0, 56'h0, 4'b0011, 1'b0);
+      push_one(k_key, 1'b0);
+      push_beat(key_for(1, 1, trial), 56'h0, 56'h0, 56'h0, 4'b0001, 1'b0);
+      push_one(k_key, trial % 3 == 0);
+      push_beat(key_for(1, 0, 10 + trial), k_key, y_key, k_key, 4'b1111, 1'b1);
+      cycles(40 + 30 * trial);
+      ready_hold_low = 1'b0;
+      wait_drain(4000);
+    end
+    expect_held(k_key, 2'd1, "R1 promoted key");
+
+    // Fill the slice 2 front table with hot keys
+    for (int i = 0; i < 40; i++) begin
+      do bucket = bucket_hash(2, $urandom_range(3), $urandom_range(255)); while (bucket_taken[bucket]);
+      bucket_taken[bucket] = 1'b1;
+      fill.push_back(key_in(bucket));
+    end
+    heat(fill, 6);
+
+    // R2: the victim and the promoted key share a bucket
+    do bucket = bucket_hash(2, $urandom_range(3), $urandom_range(255)); while (bucket_taken[bucket]);
+    bucket_taken[bucket] = 1'b1;
+    victim   = key_in(bucket);
+    promoted = key_in(bucket);
+    late     = key_in(bucket);
+    push_one(victim, 1'b1);
+    wait_drain(4000);
+    push_one(victim, 1'b1);
+    wait_drain(4000);
+    push_one(promoted, 1'b1);
+    wait_drain(4000);
+    push_beat(promoted, victim, 56'h0, 56'h0, 4'b0011, 1'b0);
+    push_beat(late, promoted, victim, late, 4'b1111, 1'b1);
+    wait_drain(4000);
+    heat(fill, 2);
+    push_beat(victim, promoted, late, victim, 4'b1111, 1'b1);
+    wait_drain(4000);
+    expect_held(victim, 2'd1, "R2 victim");
+    expect_held(promoted, 2'd1, "R2 promoted key");
+    expect_held(late, 2'd2, "R2 third key of the bucket");
+
+    // R3: K overflows, a bucket mate is promoted, K must overflow again
+    do bucket = bucket_hash(4, $urandom_range(3), $urandom_range(255)); while (bucket_taken[bucket]);
+    bucket_taken[bucket] = 1'b1;
+    x_key = key_in(bucket);
+    y_key = key_in(bucket);
+    k_key = key_in(bucket);
+    push_beat(x_key, y_key, 56'h0, 56'h0, 4'b0011, 1'b1);
+    push_one(k_key, 1'b1);
+    wait_drain(4000);
+    push_one(x_key, 1'b1);
+    wait_drain(4000);
+    push_one(k_key, 1'b1);
+    push_beat(y_key, y_key, 56'h0, 56'h0, 4'b0011, 1'b1);
+    push_one(k_key, 1'b1);
+    wait_drain(4000);
+    mates = {};
+    for (int i = 0; i < 40; i++)
+      mates.push_back(key_of_slice(4));
+    heat(mates, 3);
+    push_beat(k_key, x_key, y_key, k_key, 4'b1111, 1'b1);
+    wait_drain(4000);
+    expect_held(k_key, 2'd2, "R3 overflow key");
+
+    // R12: full front table under uniform background keys
+    pool = {};
+    for (int i = 0; i < 48; i++)
+      pool.push_back(key_of_slice(2));
+    valid_percent = 90;
+    ready_percent = 80;
+    for (int beat = 0; beat < 1500; beat++)
+      push_beat(random_key(), pool[$urandom_range(47)], random_key(), pool[$urandom_range(47)], 4'b1111, beat % 8 == 7);
+    wait_drain(40000);
+    foreach (pool[i])
+      push_one(pool[i], i == pool.size() - 1);
+    foreach (fill[i])
+      push_one(fill[i], i == fill.size() - 1);
+    wait_drain(40000);
+
+    // Storm over a few buckets with long output stalls, threshold 1
+    configure(1, 3, 1'b0);
+    pool = {};
+    for (int i = 0; i < 18; i++)
+      pool.push_back(key_for(5, i % 2, 7 + (i % 3)));
+    for (int phase = 0; phase < 6; phase++) begin
+      push_mixed(pool, 120, 20, 5);
+      ready_hold_low = 1'b1;
+      cycles(60 + 20 * phase);
+      ready_hold_low = 1'b0;
+      cycles(200);
+    end
+    wait_drain(40000);
+  endtask
+
+  // ==========================================================================
+  // batches: batch ends, empty beats, TKEEP patterns, random handshakes
+  // ==========================================================================
+
+  string vector_path = "tests/cases/batches.txt";
+
+  task automatic play_vectors();
+    int        handle;
+    string     line;
+    int        last, keep, index, count, flag, parsed;
+    bit [63:0] lanes [4];
+    bit [55:0] key;
+    int        base    = u_scoreboard.in_batch;
+    int        current = 0;
+    int        batches_in_file = 0;
+    beat_t     beat;
+
+    void'($value$plusargs("vectors=%s", vector_path));
+    handle = $fopen(vector_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", vector_path));
+      finish_run();
+    end
+    while (!$feof(handle)) begin
+      if ($fgets(line, handle) == 0)
+        break;
+      if (line.len() == 0 || line[0] == "#" || line == "\n" || line == "end\n" || line == "end")
+        continue;
+      if ($sscanf(line, "beat %d %h %h %h %h %h", last, keep, lanes[0], lanes[1], lanes[2], lanes[3]) == 6) begin
+        beat.data = {lanes[3], lanes[2], lanes[1], lanes[0]};
+        beat.keep = 4'(keep);
+        beat.last = 1'(last);
+        beats.push_back(beat);
+      end else if ($sscanf(line, "batch %d %d", index, count) == 2) begin
+        current = base + index;
+        u_scoreboard.file_batch(current);
+        batches_in_file++;
+      end else if ($sscanf(line, "key %h %d", key, flag) == 2) begin
+        u_scoreboard.file_expect(current, key, 1'(flag));
+      end else begin
+        fail($sformatf("%s: unparsed line '%s'", vector_path, line));
+      end
+    end
+    $fclose(handle);
+    $display("vectors: %0d beats and %0d batches from %s", beats.size(), batches_in_file, vector_path);
+    if (batches_in_file == 0)
+      fail("the vector file holds no batch");
+
+    valid_percent = 75;
+    ready_percent = 60;
+    parsed = u_scoreboard.file_checked;
+    wait_drain(40000);
+    if (u_scoreboard.file_checked - parsed != batches_in_file)
+      fail($sformatf("%0d of %0d vector-file batches were checked", u_scoreboard.file_checked - parsed,
+                     batches_in_file));
+  endtask
+
+  task automatic test_batches();
+    bit [55:0] pool [$];
+    bit [55:0] x_key, y_key, k_key;
+    bit [12:0] bucket;
+
+    start_exact();
+    play_vectors();
+
+    // R5: an overflow key on both sides of TLAST with a full bucket
+    bucket = bucket_hash(6, 2, 33);
+    bucket_taken[bucket] = 1'b1;
+    x_key = key_in(bucket);
+    y_key = key_in(bucket);
+    k_key = key_in(bucket);
+    valid_percent = 100;
+    ready_percent = 100;
+    push_beat(x_key, y_key, 56'h0, 56'h0, 4'b0011, 1'b1);
+    wait_drain(4000);
+    for (int trial = 0; trial < 8; trial++) begin
+      ready_hold_low = trial[0];
+      push_beat(key_of_slice(6), k_key, 56'h0, 56'h0, 4'b0011, 1'b1);
+      push_beat(k_key, key_of_slice(6), 56'h0, 56'h0, 4'b0011, trial[1]);
+      push_beat(k_key, k_key, 56'h0, 56'h0, 4'b0011, 1'b1);
+      cycles(10 * trial);
+      ready_hold_low = 1'b0;
+      wait_drain(4000);
+    end
+    expect_held(k_key, 2'd2, "R5 overflow key");
+
+    // One-beat batches, random handshakes
+    valid_percent = 70;
+    ready_percent = 50;
+    pool = {};
+    push_mixed(pool, 200, 100, 40);
+    wait_drain(40000);
+
+    // Empty beats and every TKEEP pattern, random handshakes
+    valid_percent = 60;
+    ready_percent = 70;
+    for (int beat = 0; beat < 300; beat++) begin
+      if (beat % 7 == 3)
+        push_beat(56'h0, 56'h0, 56'h0, 56'h0, 4'b0000, $urandom_range(1));
+      else
+        push_mixed(pool, 1, 25, 30);
+    end
+    push_end();
+    wait_drain(40000);
+
+  endtask
+
+  // ==========================================================================
+  // resets
+  // ==========================================================================
+
+  bit        traffic_on = 1'b0;
+  bit [55:0] traffic_pool [$];
+
+  // Keeps the input busy while a test resets the unit around it
+  task automatic traffic();
+    while (traffic_on) begin
+      if (beats.size() < 8)
+        push_mixed(traffic_pool, 4, 20, 30);
+      @(posedge core_clk);
+    end
+    push_end();
+  endtask
+
+  task automatic start_traffic(int valid, int ready);
+    valid_percent = valid;
+    ready_percent = ready;
+    traffic_on    = 1'b1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  // After a core reset the unit must come back within the sweep and the resend
+  task automatic expect_back(string what);
+    while (!(core_rst_n && s_axis_tready)) begin
+      @(posedge core_clk);
+      if (cycle - core_release_cycle > READY_AFTER_RESET_LIMIT)
+        timed_out($sformatf("%s: s_axis_tready not back %0d cycles after release", what, READY_AFTER_RESET_LIMIT));
+    end
+    if (cycle - core_release_cycle < SWEEP_CYCLES)
+      fail($sformatf("%s: s_axis_tready back %0d cycles after release, inside the sweep", what,
+                     cycle - core_release_cycle));
+    $display("%s: s_axis_tready back %0d cycles after release", what, cycle - core_release_cycle);
+  endtask
+
+  // Core reset in each cycle of a ring-to-core transfer
+  task automatic resets_in_transfers();
+    bit [55:0] keys [$];
+    int        offset;
+    bit        enabled;
+    bit [RING_BITS-1:0] seen;
+
+    valid_percent = 100;
+    ready_percent = 100;
+
+    for (offset = 0; offset < 56; offset++) begin
+      // Alternate between an enabled unit and one with every enable off
+      enabled         = offset[0];
+      top_enable      = enabled;
+      slice_enable    = enabled ? 8'hFF : 8'h00;
+      slice_threshold = enabled ? 0 : 5;
+      slice_aging     = enabled ? DEFAULT_AGING : 3;
+      ring_shift(ring_image(1'b0, 1'b0), seen);
+      @(negedge cfg_clk);
+      cfg_update = 1'b1;
+      @(posedge cfg_clk);
+      fork
+        begin
+          @(negedge cfg_clk);
+          cfg_update = 1'b0;
+        end
+      join_none
+      cycles(offset);
+      core_reset(CORE_RESET_MIN_CYCLES, 0.3);
+
+      if (enabled) begin
+        expect_back($sformatf("reset %0d cycles into a transfer", offset));
+        keys = {};
+        for (int s = 0; s < SLICES; s++)
+          keys.push_back(key_of_slice(s));
+        push_keys(keys, 1'b1);
+        wait_drain(4000);
+      end else begin
+        for (int i = 0; i < READY_AFTER_RESET_LIMIT + 200; i++) begin
+          @(posedge core_clk);
+          if (s_axis_tready) begin
+            fail($sformatf("reset %0d cycles into a transfer: input enabled, but the last update disabled it", offset));
+            break;
+          end
+        end
+      end
+      if (offset % 8 == 7)
+        ring_wait_idle(4, "after a reset inside a transfer");
+    end
+  endtask
+
+  task automatic test_resets();
+    real phases [5] = '{0.05, 0.3, 0.5, 0.7, 0.95};
+    int  kind;
+    int  length;
+
+    // A ring period 0.5% short of 10 ns moves the ring edges across the core cycle
+    cfg_period_ns = 9.95;
+    cfg_high_ps   = 4975;
+    cfg_low_ps    = 4975;
+    start_exact();
+    traffic_pool = {};
+
+    // Core reset alone in mid-traffic, minimum length, first access after it
+    start_traffic(100, 90);
+    cycles(400);
+    core_reset(CORE_RESET_MIN_CYCLES, 0.37);
+    valid_percent = 100;
+    expect_back("core reset alone");
+    cycles(400);
+    stop_traffic();
+    wait_drain(20000);
+
+    // cfg reset alone in mid-traffic: the core keeps running and its settings
+    start_traffic(90, 80);
+    cycles(300);
+    cfg_reset_first_access(CFG_RESET_MIN_CYCLES, 0.61);
+    ring_after_cfg_reset();
+    ring_read_status();
+    cycles(300);
+    stop_traffic();
+    wait_drain(20000);
+    configure(0, DEFAULT_AGING, 1'b0);
+
+    // cfg reset in the middle of an update handshake
+    slice_aging = 6;
+    ring_write(1'b0, 1'b0);
+    cfg_reset(CFG_RESET_MIN_CYCLES, 0.2);
+    ring_after_cfg_reset();
+    ring_wait_idle(4, "after a cfg reset inside an update");
+    configure(0, DEFAULT_AGING, 1'b0);
+
+    // Both resets together at minimum length, released in either order
+    for (int order = 0; order < 2; order++) begin
+      start_traffic(100, 100);
+      cycles(200);
+      fork
+        core_reset(order == 0 ? CORE_RESET_MIN_CYCLES : 60, 0.45);
+        cfg_reset(CFG_RESET_MIN_CYCLES, 0.45);
+      join
+      ring_after_cfg_reset();
+      expect_back("both resets");
+      cycles(300);
+      stop_traffic();
+      wait_drain(20000);
+    end
+    clear_tables(0);
+
+    // Core reset asserted at several phases of the cycle, at full rate
+    foreach (phases[i]) begin
+      start_traffic(100, 100);
+      cycles(150 + 17 * i);
+      core_reset(CORE_RESET_MIN_CYCLES, phases[i]);
+      expect_back($sformatf("core reset at phase %0.2f", phases[i]));
+      cycles(100);
+      stop_traffic();
+      wait_drain(20000);
+    end
+
+    // Resets from random states
+    for (int trial = 0; trial < 6; trial++) begin
+      start_traffic($urandom_range(50, 100), $urandom_range(20, 100));
+      cycles($urandom_range(50, 1200));
+      kind = $urandom_range(2);
+      case (kind)
+        0: begin
+          length = $urandom_range(CORE_RESET_MIN_CYCLES, 3 * CORE_RESET_MIN_CYCLES);
+          core_reset(length, real'($urandom_range(99)) / 100.0);
+        end
+        1: begin
+          length = $urandom_range(CFG_RESET_MIN_CYCLES, 2 * CFG_RESET_MIN_CYCLES);
+          cfg_reset(length, real'($urandom_range(99)) / 100.0);
+          ring_after_cfg_reset();
+        end
+        default: begin
+          fork
+            core_reset($urandom_range(CORE_RESET_MIN_CYCLES, 40), real'($urandom_range(99)) / 100.0);
+            cfg_reset($urandom_range(CFG_RESET_MIN_CYCLES, 8), real'($urandom_range(99)) / 100.0);
+          join
+          ring_after_cfg_reset();
+        end
+      endcase
+      $display("random reset %0d: kind %0d at cycle %0d", trial, kind, cycle);
+      if (kind != 1)
+        expect_back("reset from a random state");
+      cycles(200);
+      stop_traffic();
+      wait_drain(20000);
+      ring_wait_idle(4, "after a reset from a random state");
+    end
+
+    resets_in_transfers();
+  endtask
+
+  // ==========================================================================
+  // ring: configuration, status, commands
+  // ==========================================================================
+
+  task automatic test_ring();
+    bit [RING_BITS-1:0] first, second, seen;
+    bit [55:0] keys [$];
+    bit [55:0] held_keys [$];
+    bit [55:0] disabled_keys [$];
+    bit [55:0] key;
+    int        new_count;
+    int        waited;
+
+    start_exact();
+    valid_percent = 100;
+    ready_percent = 100;
+
+    // Status after start-up
+    ring_read_status();
+    if (status_busy_any())
+      fail($sformatf("status busy after start-up: %h", status_image));
+    for (int s = 0; s < SLICES; s++)
+      if (slice_done(s) || slice_fail(s) != 0)
+        fail($sformatf("slice %0d shows BIST done %b fail %b with no BIST run", s, slice_done(s), slice_fail(s)));
+
+    // The ring is 136 bits: what goes in comes out one ring later
+    first  = {$urandom, $urandom, $urandom, $urandom, 8'($urandom)};
+    second = {$urandom, $urandom, $urandom, $urandom, 8'($urandom)};
+    ring_shift(first, seen);
+    ring_shift(second, seen);
+    if (seen != first)
+      fail($sformatf("ring passed %h, expected %h", seen, first));
+    ring_shift(ring_image(1'b0, 1'b0), seen);
+    if (seen != second)
+      fail($sformatf("ring passed %h, expected %h", seen, second));
+
+    // Busy shows from the first cycle after an update
+    ring_pulse_update();
+    ring_read_status();
+    if (!status_busy_all())
+      fail($sformatf("not every segment busy just after an update: %h", status_image));
+    ring_wait_idle(4, "after an update");
+
+    // Keys held before a clear leave as new after it
+    for (int i = 0; i < 24; i++)
+      held_keys.push_back(lone_key());
+    push_keys(held_keys, 1'b1);
+    wait_drain(4000);
+    clear_tables(0);
+    new_count = u_scoreboard.results_new;
+    push_keys(held_keys, 1'b1);
+    wait_drain(4000);
+    if (u_scoreboard.results_new - new_count != held_keys.size())
+      fail($sformatf("%0d of %0d keys left as new after a clear", u_scoreboard.results_new - new_count,
+                     held_keys.size()));
+
+    // Clear is one-shot: the next update keeps the tables
+    slice_aging = 5;
+    configure(0, 5, 1'b0);
+    new_count = u_scoreboard.results_new;
+    push_keys(held_keys, 1'b1);
+    wait_drain(4000);
+    if (u_scoreboard.results_new != new_count)
+      fail("keys left again after an update without a clear");
+
+    // Threshold change and updates during traffic
+    traffic_pool = {};
+    start_traffic(90, 80);
+    cycles(200);
+    configure(3, 7, 1'b0);
+    cycles(300);
+    configure(6, 2, 1'b0);
+    cycles(300);
+    stop_traffic();
+    wait_drain(20000);
+    clear_tables(0);
+
+    // Clear during traffic of lone keys
+    valid_percent = 80;
+    for (int i = 0; i < 400; i++)
+      push_one(lone_key(), i % 16 == 15);
+    cycles(100);
+    u_scoreboard.clear_state();
+    ring_write(1'b1, 1'b0);
+    wait_drain(20000);
+    ring_wait_idle(4, "clear during traffic");
+    new_count = u_scoreboard.results_new;
+    push_keys(held_keys, 1'b1);
+    wait_drain(4000);
+    if (u_scoreboard.results_new - new_count != held_keys.size())
+      fail($sformatf("%0d of %0d keys left as new after a clear during traffic", u_scoreboard.results_new - new_count,
+                     held_keys.size()));
+
+    // Slice enable: a disabled slice holds its keys until enabled again
+    slice_enable = 8'hFF & ~8'h04;
+    configure(0, slice_aging, 1'b0);
+    keys = {};
+    disabled_keys = {};
+    for (int s = 0; s < SLICES; s++) begin
+      key = key_of_slice(s);
+      keys.push_back(key);
+      if (s == 2)
+        disabled_keys.push_back(key);
+    end
+    push_keys(keys, 1'b0);
+    wait_sent(200);
+    cycles(200);
+    foreach (keys[i])
+      if (u_scoreboard.left_in_open_batch(keys[i]) == (i == 2))
+        fail($sformatf("slice %0d key %014h %s while slice 2 was disabled", i, keys[i],
+                       (i == 2) ? "left" : "did not leave"));
+    slice_enable = 8'hFF;
+    configure(0, slice_aging, 1'b0);
+    push_end();
+    wait_drain(4000);
+
+    // Top enable: input closed until enabled, also across a core reset
+    top_enable = 1'b0;
+    configure(0, slice_aging, 1'b0);
+    cycles(8);
+    if (s_axis_tready)
+      fail("s_axis_tready high with the top disabled");
+    // Status bits reach the ring through synchronizers, so the capture waits
+    // out their three edges and still falls well inside the sweep
+    core_reset(CORE_RESET_MIN_CYCLES, 0.5);
+    repeat (4) @(posedge cfg_clk);
+    ring_read_status();
+    if (!status_busy_all())
+      fail($sformatf("not every segment busy during the sweep after a core reset: %h", status_image));
+    for (waited = 0; waited < READY_AFTER_RESET_LIMIT + 300; waited++) begin
+      @(posedge core_clk);
+      if (s_axis_tready) begin
+        fail("s_axis_tready rose after a core reset although the ring had disabled the input");
+        break;
+      end
+    end
+    top_enable = 1'b1;
+    configure(0, slice_aging, 1'b0);
+    wait_ready(2000, "s_axis_tready after enabling the top");
+    push_keys(held_keys, 1'b1);
+    wait_drain(4000);
+
+    // An update while a transfer is in flight is held and sent after it. The
+    // second update takes the captured status, whose busy bits enable the top
+    // and the slices, while the first update disables the top.
+    top_enable = 1'b0;
+    ring_shift(ring_image(1'b0, 1'b0), seen);
+    @(negedge cfg_clk);
+    cfg_update = 1'b1;
+    @(negedge cfg_clk);
+    cfg_update  = 1'b0;
+    cfg_capture = 1'b1;
+    @(negedge cfg_clk);
+    cfg_capture = 1'b0;
+    cfg_update  = 1'b1;
+    @(negedge cfg_clk);
+    cfg_update = 1'b0;
+    top_enable      = 1'b1;
+    slice_threshold = 0;
+    slice_aging     = 0;
+    ring_wait_idle(6, "held update");
+    cycles(4);
+    if (!s_axis_tready)
+      fail("s_axis_tready low after a held update that enabled the top");
+    keys = {};
+    for (int i = 0; i < 16; i++)
+      keys.push_back(lone_key());
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+  endtask
+
+  // ==========================================================================
+  // bist: March C- through the ring, state lost, no rerun after reset
+  // ==========================================================================
+
+  task automatic bist_check(string what);
+    ring_wait_idle(12, what);
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slice_done(s))
+        fail($sformatf("%s: slice %0d BIST not done", what, s));
+      if (slice_fail(s) != 4'b0)
+        fail($sformatf("%s: slice %0d BIST fail bits %b", what, s, slice_fail(s)));
+    end
+  endtask
+
+  task automatic test_bist();
+    bit [55:0] keys [$];
+    int        new_count;
+    longint    started;
+
+    start_exact();
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int i = 0; i < 64; i++)
+      keys.push_back(lone_key());
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+
+    // BIST on every slice with the unit idle
+    u_scoreboard.clear_state();
+    started = cycle;
+    ring_write(1'b0, 1'b1);
+    ring_read_status();
+    if (!status_busy_all())
+      fail($sformatf("not every segment busy after BIST start: %h", status_image));
+    bist_check("BIST from idle");
+    $display("BIST from idle: status clear %0d cycles after the start", cycle - started);
+    if (cycle - started < BIST_CYCLES)
+      fail($sformatf("BIST finished after %0d cycles, under the %0d of March C-", cycle - started, BIST_CYCLES));
+    new_count = u_scoreboard.results_new;
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+    if (u_scoreboard.results_new - new_count != keys.size())
+      fail($sformatf("%0d of %0d keys left as new after BIST", u_scoreboard.results_new - new_count, keys.size()));
+
+    // BIST and clear in one update during traffic of lone keys: BIST runs
+    valid_percent = 90;
+    for (int i = 0; i < 300; i++)
+      push_one(lone_key(), i % 10 == 9);
+    cycles(60);
+    u_scoreboard.clear_state();
+    ring_write(1'b1, 1'b1);
+    repeat (6) @(posedge cfg_clk);
+    ring_read_status();
+    for (int s = 0; s < SLICES; s++)
+      if (slice_done(s))
+        fail($sformatf("slice %0d shows BIST done just after a new BIST start", s));
+    bist_check("BIST during traffic");
+    wait_drain(20000);
+    new_count = u_scoreboard.results_new;
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+    if (u_scoreboard.results_new - new_count != keys.size())
+      fail($sformatf("%0d of %0d keys left as new after BIST during traffic", u_scoreboard.results_new - new_count,
+                     keys.size()));
+
+    // A ring reset keeps the result, the core reset clears it
+    cfg_reset(CFG_RESET_MIN_CYCLES, 0.3);
+    ring_after_cfg_reset();
+    ring_read_status();
+    for (int s = 0; s < SLICES; s++)
+      if (!slice_done(s))
+        fail($sformatf("slice %0d lost BIST done across a ring reset", s));
+
+    // A core reset after a finished BIST must not start it again
+    core_reset(CORE_RESET_MIN_CYCLES, 0.5);
+    expect_back("core reset after BIST");
+    ring_wait_idle(4, "core reset after BIST");
+    for (int s = 0; s < SLICES; s++)
+      if (slice_done(s))
+        fail($sformatf("slice %0d still shows BIST done after a core reset", s));
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_high_ps = int'(period_ns * 500.0);
+      core_low_ps  = int'(period_ns * 1000.0) - core_high_ps;
+    end
+    for (int i = 0; i < 8192; i++)
+      bucket_taken[i] = 1'b0;
+    watchdog_ns = 400000;
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":  test_workload();
+      "hot":       test_hot();
+      "latency":   test_latency();
+      "promotion": test_promotion();
+      "batches":   test_batches();
+      "resets":    test_resets();
+      "ring":      test_ring();
+      "bist":      test_bist();
+      default:     fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    wait_drain(40000);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(1us);
+    while ($realtime < watchdog_ns)
+      #(1us);
+    fail($sformatf("watchdog: run still going at %0t ns", $realtime));
+    finish_run();
+  end
+
+endmodule
