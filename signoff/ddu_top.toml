@@ -38,3 +38,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after global placement"
+
+# Scan chains: 40% of the chain clock's period outside, both modes
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Stream ports keep their functional budgets in shift
+[[timing.port]]
+name      = ["s_axis_*", "m_axis_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.555]
+
+# Port drivers and loads of the SDC
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
