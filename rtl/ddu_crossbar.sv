@@ -44,6 +44,7 @@ module ddu_crossbar
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .offer       (merged_valid),
       .write       (advance && merged_present[slice]),
       .write_mask  (merged_lane_mask[slice]),
       .write_key   (merged_key),

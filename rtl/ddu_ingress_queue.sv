@@ -11,6 +11,7 @@ module ddu_ingress_queue
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
+  input  logic                                   offer,
   input  logic                                   write,
   input  logic [LANES-1:0]                       write_mask,
   input  logic [LANES-1:0][KEY_WIDTH-1:0]        write_key,
@@ -33,6 +34,7 @@ module ddu_ingress_queue
   localparam int FILL_WIDTH    = $clog2(INGRESS_DEPTH + 1);
   localparam int ROOM_WIDTH    = $clog2(INGRESS_DEPTH + 2);
   localparam int FLAG_WIDTH    = 1 + COUNT_WIDTH + ENDS_WIDTH;
+  localparam int BANK_COUNT    = LANES;
 
   logic [KEY_WIDTH-1:0]     entry_key  [INGRESS_DEPTH];
   logic                     entry_is_key [INGRESS_DEPTH];
@@ -40,6 +42,7 @@ module ddu_ingress_queue
   logic [ENDS_WIDTH-1:0]    entry_ends [INGRESS_DEPTH];
   logic [INGRESS_DEPTH-1:0] key_clk;
   logic [INGRESS_DEPTH-1:0] flag_clk;
+  logic                     tail_clk;
 
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
@@ -69,6 +72,10 @@ module ddu_ingress_queue
   logic [1:0][BEAT_COUNT_WIDTH-1:0]       added_case;
   logic [1:0][FILL_WIDTH-1:0]             fill_case;
   logic                                   marker;
+  logic                                   end_early;
+  logic                                   end_delivered;
+  logic                                   end_sent;
+  logic                                   end_skip;
   logic [POINTER_WIDTH-1:0]               added;
 
   logic [INGRESS_DEPTH-1:0][LANES-1:0]       lane_write;
@@ -76,7 +83,11 @@ module ddu_ingress_queue
   logic [INGRESS_DEPTH-1:0]                  tail_write;
   logic [INGRESS_DEPTH-1:0]                  key_write;
   logic [INGRESS_DEPTH-1:0]                  flag_write;
-  logic [INGRESS_DEPTH-1:0][KEY_WIDTH-1:0]   key_next;
+  logic [BANK_COUNT-1:0][LANES-1:0]         bank_select;
+  logic [BANK_COUNT-1:0][KEY_WIDTH-1:0]      bank_key;
+  logic [LANES-1:0]                          last_fresh;
+  logic                                      tail_load;
+  logic [KEY_WIDTH-1:0]                      tail_key_next;
   logic [INGRESS_DEPTH-1:0][FLAG_WIDTH-1:0]  flag_next;
 
   // ==========================================================================
@@ -95,7 +106,6 @@ module ddu_ingress_queue
 
   // The youngest entry can change only while it is not being read
   assign tail_waiting = fill >= FILL_WIDTH'(2) || (fill == FILL_WIDTH'(1) && !read);
-  assign tail_key     = entry_key[tail_pointer];
   assign tail_is_key  = entry_is_key[tail_pointer];
   assign tail_count   = entry_count[tail_pointer];
   assign tail_ends    = entry_ends[tail_pointer];
@@ -130,13 +140,30 @@ module ddu_ingress_queue
     no_fresh[1] = mask_count == BEAT_COUNT_WIDTH'(1);
   end
 
-  // A batch end with no new entry goes on the waiting tail, else on a marker.
-  // Both outcomes of the tail compare are worked out ahead, and the compare
-  // selects one, so the fill and pointer adders stay off its path.
+  // A batch end with no key for this queue rides on the last entry when that
+  // entry is offered to the slice, and counts if the slice reads it in this
+  // cycle. The offer leaves in_ready out, so no path turns round at the slice.
+  // A beat that stalls after its end was taken this way must not count it again.
+  assign end_early     = offer && write_last && mask_count == '0 && fill == FILL_WIDTH'(1)
+                         && !end_sent && tail_ends != ENDS_MAX;
+  assign end_delivered = end_early && read;
+  assign end_skip      = end_delivered || end_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || write) begin
+      end_sent <= 1'b0;
+    end else if (end_delivered) begin
+      end_sent <= 1'b1;
+    end
+  end
+
+  // Otherwise a batch end with no new entry goes on the waiting tail, else on
+  // a marker. Both outcomes of the tail compare are worked out ahead, and the
+  // compare selects one, so the fill and pointer adders stay off its path.
   always_comb begin
     for (int merged = 0; merged < 2; merged++) begin
-      bump_case[merged]   = write_last && no_fresh[merged] && tail_waiting && tail_ends != ENDS_MAX;
-      marker_case[merged] = write_last && no_fresh[merged] && !bump_case[merged];
+      bump_case[merged]   = write_last && no_fresh[merged] && tail_waiting && tail_ends != ENDS_MAX && !end_skip;
+      marker_case[merged] = write_last && no_fresh[merged] && !bump_case[merged] && !end_skip;
       added_case[merged]  = mask_count - BEAT_COUNT_WIDTH'(merged) + BEAT_COUNT_WIDTH'(marker_case[merged]);
       fill_case[merged]   = fill - FILL_WIDTH'(read) + (write ? FILL_WIDTH'(added_case[merged]) : '0);
     end
@@ -169,13 +196,27 @@ module ddu_ingress_queue
     end
   end
 
-  // New keys are selected by AND-OR, the flags by priority: marker, tail, key
+  // Slot s belongs to bank s mod BANK_COUNT. The entries of one beat take
+  // consecutive slots, so each bank takes at most one lane and a slot only
+  // needs its bank's key.
+  always_comb begin
+    for (int bank = 0; bank < BANK_COUNT; bank++) begin
+      bank_key[bank]   = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_select[bank][lane] = 1'b0;
+        for (int slot = bank; slot < INGRESS_DEPTH; slot += BANK_COUNT) begin
+          bank_select[bank][lane] = bank_select[bank][lane] || lane_write[slot][lane];
+        end
+        bank_key[bank]   = bank_key[bank] | ({KEY_WIDTH{bank_select[bank][lane]}} & write_key[lane]);
+      end
+    end
+  end
+
+  // Flags by priority: marker, tail, key
   always_comb begin
     for (int slot = 0; slot < INGRESS_DEPTH; slot++) begin
-      key_next[slot]  = '0;
       flag_next[slot] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        key_next[slot] = key_next[slot] | ({KEY_WIDTH{lane_write[slot][lane]}} & write_key[lane]);
         if (lane_write[slot][lane]) begin
           flag_next[slot] = {1'b1,
                              COUNT_WIDTH'(write_count[lane]),
@@ -212,7 +253,7 @@ module ddu_ingress_queue
     );
 
     always_ff @(posedge key_clk[slot]) begin
-      stored_key <= key_next[slot];
+      stored_key <= bank_key[slot % BANK_COUNT];
     end
 
     always_ff @(posedge flag_clk[slot]) begin
@@ -223,6 +264,31 @@ module ddu_ingress_queue
     assign entry_is_key[slot] = stored_flags[FLAG_WIDTH-1];
     assign entry_count[slot]  = stored_flags[ENDS_WIDTH +: COUNT_WIDTH];
     assign entry_ends[slot]   = stored_flags[ENDS_WIDTH-1:0];
+  end
+
+  // Youngest key
+  // The youngest key is kept in its own register, which takes the last new
+  // key of each beat. It is stale only while the youngest entry is a marker,
+  // and a marker never merges.
+  always_comb begin
+    tail_key_next = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_fresh[lane] = fresh[lane] && !fresh_later[lane];
+      tail_key_next    = tail_key_next | ({KEY_WIDTH{last_fresh[lane]}} & write_key[lane]);
+    end
+  end
+
+  assign tail_load = write && |fresh;
+
+  ddu_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_key <= tail_key_next;
   end
 
   // ==========================================================================
@@ -257,7 +323,7 @@ module ddu_ingress_queue
   assign in_is_key = entry_is_key[read_pointer];
   assign in_key    = entry_key[read_pointer];
   assign in_count  = entry_count[read_pointer];
-  assign in_ends   = entry_ends[read_pointer];
+  assign in_ends   = entry_ends[read_pointer] + ENDS_WIDTH'(end_early);
 
   ddu_hash #(
     .FIELD_LSB   (BANK_LSB),

@@ -56,7 +56,6 @@ module ddu_input_stage
   logic [CREDIT_WIDTH-1:0]    credits;
   logic [CREDIT_WIDTH-1:0]    credits_held;
   logic [CREDIT_WIDTH-1:0]    credits_next;
-  logic [RELEASE_WIDTH-1:0]   released;
   logic [2:0]                 returned;
   logic [1:0]                 returned_count;
 
@@ -122,21 +121,19 @@ module ddu_input_stage
   // Output credits
   // ==========================================================================
 
-  // Every entry takes a credit when it is read. Released credits and those of
-  // entries that end without a result are registered first and counted one
-  // cycle late, which only delays in_ready.
+  // Every entry takes a credit when it is read. out_release comes from a
+  // register in the top and is counted at once, to keep the credit loop
+  // short. Credits of entries that end without a result are registered first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released <= '0;
       returned <= '0;
     end else begin
-      released <= out_release;
       returned <= credit_return;
     end
   end
 
   assign returned_count = 2'(returned[0]) + 2'(returned[1]) + 2'(returned[2]);
-  assign credits_held   = credits + CREDIT_WIDTH'(released) + CREDIT_WIDTH'(returned_count);
+  assign credits_held   = credits + CREDIT_WIDTH'(out_release) + CREDIT_WIDTH'(returned_count);
   assign credits_next   = credits_held - CREDIT_WIDTH'(push);
 
   always_ff @(posedge clk) begin

@@ -48,6 +48,25 @@ module ddu_output_queue
   logic                     bank_overflow [BANK_COUNT];
   logic                     bank_is_key   [BANK_COUNT];
   logic [ENDS_WIDTH-1:0]    bank_ends     [BANK_COUNT];
+  logic [POINTER_WIDTH-1:0] head_step     [WINDOW+1];
+  logic [FILL_WIDTH-1:0]    available_step[WINDOW+1];
+
+  // Slot arithmetic wraps at OUT_DEPTH, which need not be a power of two
+  function automatic logic [POINTER_WIDTH-1:0] slot_add(
+    input logic [POINTER_WIDTH-1:0] slot,
+    input logic [POINTER_WIDTH-1:0] step
+  );
+    logic [POINTER_WIDTH:0] sum;
+    sum = {1'b0, slot} + {1'b0, step};
+    if (sum >= (POINTER_WIDTH+1)'(OUT_DEPTH)) begin
+      sum = sum - (POINTER_WIDTH+1)'(OUT_DEPTH);
+    end
+    return sum[POINTER_WIDTH-1:0];
+  endfunction
+
+  if (OUT_DEPTH % WINDOW != 0) begin : g_depth_check
+    $error("OUT_DEPTH must be a multiple of WINDOW");
+  end
 
   // ==========================================================================
   // Entries
@@ -85,6 +104,16 @@ module ddu_output_queue
   // Pointers and release
   // ==========================================================================
 
+  // Every outcome of the removal is formed from registers ahead of it, and
+  // the removal only selects one, which keeps the adders off the merger's
+  // select path
+  always_comb begin
+    for (int step = 0; step <= WINDOW; step++) begin
+      head_step[step]      = slot_add(head_slot, POINTER_WIDTH'(step));
+      available_step[step] = available + FILL_WIDTH'(out_valid) - FILL_WIDTH'(step);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -94,11 +123,11 @@ module ddu_output_queue
       out_release   <= '0;
     end else begin
       if (out_valid) begin
-        write_pointer <= write_pointer + POINTER_WIDTH'(1);
+        write_pointer <= slot_add(write_pointer, POINTER_WIDTH'(1));
       end
-      head_slot   <= head_slot + POINTER_WIDTH'(remove);
+      head_slot   <= head_step[remove];
       fetch_slot  <= head_slot;
-      available   <= available + FILL_WIDTH'(out_valid) - FILL_WIDTH'(remove);
+      available   <= available_step[remove];
       out_release <= remove;
     end
   end
@@ -116,10 +145,10 @@ module ddu_output_queue
   // them before the cycle after the fetch.
   always_comb begin
     for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      flag_oldest[bank]   = head_slot + POINTER_WIDTH'(BANK_INDEX'(BANK_INDEX'(bank) - BANK_INDEX'(head_slot)));
+      flag_oldest[bank]   = slot_add(head_slot, POINTER_WIDTH'(BANK_INDEX'(BANK_INDEX'(bank) - BANK_INDEX'(head_slot))));
       bank_is_key[bank]   = entry_is_key[flag_oldest[bank]];
       bank_ends[bank]     = entry_ends[flag_oldest[bank]];
-      bank_oldest[bank]   = fetch_slot + POINTER_WIDTH'(BANK_INDEX'(BANK_INDEX'(bank) - BANK_INDEX'(fetch_slot)));
+      bank_oldest[bank]   = slot_add(fetch_slot, POINTER_WIDTH'(BANK_INDEX'(BANK_INDEX'(bank) - BANK_INDEX'(fetch_slot))));
       bank_key[bank]      = entry_key[bank_oldest[bank]];
       bank_overflow[bank] = entry_overflow[bank_oldest[bank]];
     end

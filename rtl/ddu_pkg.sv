@@ -39,9 +39,9 @@ package ddu_pkg;
   // Queues between top and slice
   // ==========================================================================
 
-  localparam int INGRESS_DEPTH  = 4;
-  localparam int OUT_DEPTH      = 8;
-  localparam int CREDIT_WIDTH   = 4;
+  localparam int INGRESS_DEPTH  = 8;
+  localparam int OUT_DEPTH      = 16;
+  localparam int CREDIT_WIDTH   = 5;
 
   // ==========================================================================
   // Bank word
@@ -67,7 +67,7 @@ package ddu_pkg;
   // Front table
   // ==========================================================================
 
-  localparam int FT_ENTRIES_DEFAULT = 24;
+  localparam int FT_ENTRIES_DEFAULT = 32;
   localparam int FT_ENTRIES_MIN     = 16;
   localparam int FT_ENTRIES_MAX     = 32;
   localparam int HIT_WIDTH          = 8;

@@ -31,11 +31,18 @@ module ddu_top
 
   input  logic                           scan_en,
   input  logic                           test_mode,
+  // The top's own chains are stitched after synthesis, so their inputs are
+  // unused here
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]         scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]         scan_out
 );
 
-  localparam int BEAT_COUNT_WIDTH = $clog2(LANES + 1);
+  localparam int BEAT_COUNT_WIDTH  = $clog2(LANES + 1);
+  // The sweep, the slice's accept and in_ready registers and two cycles of margin
+  localparam int SWEEP_WAIT        = ROWS + 4;
+  localparam int SWEEP_TIMER_WIDTH = $clog2(SWEEP_WAIT + 1);
 
   // Resets
   logic                                     core_reset_n;
@@ -45,13 +52,16 @@ module ddu_top
   logic [SLICES-1:0]                        slice_core_rst_n;
   logic [SLICES-1:0]                        slice_cfg_registered;
   logic [SLICES-1:0]                        slice_cfg_rst_n;
-  logic [SLICES-1:0]                        slice_ready_seen;
+  logic [SWEEP_TIMER_WIDTH-1:0]             sweep_timer;
   logic                                     sweep_done;
 
   // Configuration
   logic [TOP_CFG_WIDTH-1:0]                 top_config;
   logic [TOP_CFG_WIDTH-1:0]                 top_status;
+  // The top's configuration is used as a level, so the update pulse is unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                                     top_update;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SLICES:0]                          ring;
 
   // Ingress
@@ -131,19 +141,18 @@ module ddu_top
   assign slice_cfg_rst_n  = test_mode ? {SLICES{cfg_reset_n}} : slice_cfg_registered;
 
   // Clear sweep
-  // A slice shows in_ready only after its own clear sweep. Input opens once
-  // every slice has shown it since its reset ended.
+  // Every slice sweeps its banks for exactly ROWS cycles after its reset
+  // ends. Input opens on a timer rather than on in_ready, because a slice
+  // disabled through the ring never raises in_ready.
   always_ff @(posedge core_clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (!core_reset_n || !slice_core_rst_n[slice]) begin
-        slice_ready_seen[slice] <= 1'b0;
-      end else if (in_ready[slice]) begin
-        slice_ready_seen[slice] <= 1'b1;
-      end
+    if (!core_reset_n || !(&slice_core_rst_n)) begin
+      sweep_timer <= '0;
+    end else if (!sweep_done) begin
+      sweep_timer <= sweep_timer + SWEEP_TIMER_WIDTH'(1);
     end
   end
 
-  assign sweep_done = &slice_ready_seen;
+  assign sweep_done = sweep_timer == SWEEP_TIMER_WIDTH'(SWEEP_WAIT);
 
   // ==========================================================================
   // Configuration ring
