@@ -1,11 +1,12 @@
 // ============================================================================
-// ddu_beat_merge.sv : hash and within-beat merge stage
+// ddu_beat_merge.sv : within-beat merge stage
 // ============================================================================
 
 module ddu_beat_merge
   import ddu_pkg::*;
 #(
-  parameter int BEAT_COUNT_WIDTH = $clog2(LANES + 1)
+  parameter int BEAT_COUNT_WIDTH = $clog2(LANES + 1),
+  parameter int PAIRS            = LANES * (LANES - 1) / 2
 ) (
   input  logic                                          clk,
   input  logic                                          rst_n,
@@ -16,6 +17,8 @@ module ddu_beat_merge
   input  logic [LANES-1:0][KEY_WIDTH-1:0]               beat_key,
   input  logic [LANES-1:0]                              beat_keep,
   input  logic                                          beat_last,
+  input  logic [LANES-1:0][SLICE_WIDTH-1:0]             beat_slice,
+  input  logic [PAIRS-1:0]                              beat_same,
 
   output logic                                          merged_valid,
   input  logic                                          advance,
@@ -27,7 +30,6 @@ module ddu_beat_merge
   output logic                                          merged_last
 );
 
-  logic [LANES-1:0][SLICE_WIDTH-1:0]      lane_slice;
   logic [LANES-1:0][LANES-1:0]            same_key;
   logic [LANES-1:0]                       lane_kept;
   logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0] lane_count;
@@ -38,65 +40,47 @@ module ddu_beat_merge
   logic                                   stage_clk;
 
   // ==========================================================================
-  // Hash
-  // ==========================================================================
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
-    ddu_hash #(
-      .FIELD_LSB   (SLICE_LSB),
-      .FIELD_WIDTH (SLICE_WIDTH)
-    ) u_hash (
-      .key   (beat_key[lane]),
-      .field (lane_slice[lane])
-    );
-  end
-
-  // ==========================================================================
   // Within-beat merge
   // ==========================================================================
 
-  // same_key[i][j] is set for i < j when both lanes are kept and equal
-  always_comb begin
-    same_key = '0;
-    for (int first = 0; first < LANES; first++) begin
-      for (int second = first + 1; second < LANES; second++) begin
-        same_key[first][second] = beat_keep[first] && beat_keep[second]
-                                  && beat_key[first] == beat_key[second];
+  // same_key[i][j] is set for i < j when both lanes are kept and equal. The
+  // ingress supplies the key equalities and slice fields with the beat.
+  for (genvar first = 0; first < LANES; first++) begin : g_pair_first
+    for (genvar second = 0; second < LANES; second++) begin : g_pair_second
+      if (second > first) begin : g_upper
+        localparam int PAIR = first * LANES - first * (first + 1) / 2 + second - first - 1;
+        assign same_key[first][second] = beat_keep[first] && beat_keep[second] && beat_same[PAIR];
+      end else begin : g_lower
+        assign same_key[first][second] = 1'b0;
       end
     end
   end
 
   // The first lane of each key stays and counts the later copies
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_kept[lane]  = beat_keep[lane];
-      lane_count[lane] = BEAT_COUNT_WIDTH'(1);
-      for (int other = 0; other < LANES; other++) begin
-        if (other < lane && same_key[other][lane]) begin
-          lane_kept[lane] = 1'b0;
-        end
-        if (other > lane && same_key[lane][other]) begin
-          lane_count[lane] = lane_count[lane] + BEAT_COUNT_WIDTH'(1);
-        end
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [LANES-1:0] earlier_copy;
+    logic [LANES-1:0] later_copy;
+
+    for (genvar other = 0; other < LANES; other++) begin : g_other
+      assign earlier_copy[other] = other < lane && same_key[other][lane];
+      assign later_copy[other]   = other > lane && same_key[lane][other];
     end
+
+    assign lane_kept[lane]  = beat_keep[lane] && earlier_copy == '0;
+    assign lane_count[lane] = BEAT_COUNT_WIDTH'(1) + BEAT_COUNT_WIDTH'($countones(later_copy));
   end
 
   // Lanes per slice
   // The need counts every kept key, and the marker for a batch end with no
   // key, as a new entry. Tail merges can only lower it.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      slice_need[slice] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_mask[slice][lane] = lane_kept[lane] && lane_slice[lane] == SLICE_WIDTH'(slice);
-        slice_need[slice]      = slice_need[slice] + BEAT_COUNT_WIDTH'(lane_mask[slice][lane]);
-      end
-      slice_present[slice] = beat_last || |lane_mask[slice];
-      if (beat_last && lane_mask[slice] == '0) begin
-        slice_need[slice] = BEAT_COUNT_WIDTH'(1);
-      end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_mask
+      assign lane_mask[slice][lane] = lane_kept[lane] && beat_slice[lane] == SLICE_WIDTH'(slice);
     end
+
+    assign slice_present[slice] = beat_last || |lane_mask[slice];
+    assign slice_need[slice]    = beat_last && lane_mask[slice] == '0 ? BEAT_COUNT_WIDTH'(1)
+                                                                      : BEAT_COUNT_WIDTH'($countones(lane_mask[slice]));
   end
 
   // ==========================================================================

@@ -4,7 +4,9 @@
 
 module ddu_ingress
   import ddu_pkg::*;
-(
+#(
+  parameter int PAIRS = LANES * (LANES - 1) / 2
+) (
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
@@ -12,7 +14,10 @@ module ddu_ingress
 
   input  logic                                s_axis_tvalid,
   output logic                                s_axis_tready,
+  // Key bits 63:56 of each lane are ignored on input
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES*LANE_WIDTH-1:0]         s_axis_tdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LANES-1:0]                    s_axis_tkeep,
   input  logic                                s_axis_tlast,
 
@@ -20,11 +25,14 @@ module ddu_ingress
   input  logic                                beat_ready,
   output logic [LANES-1:0][KEY_WIDTH-1:0]     beat_key,
   output logic [LANES-1:0]                    beat_keep,
-  output logic                                beat_last
+  output logic                                beat_last,
+  output logic [LANES-1:0][SLICE_WIDTH-1:0]   beat_slice,
+  output logic [PAIRS-1:0]                    beat_same
 );
 
   localparam int SKID_DEPTH = 3;
-  localparam int BEAT_WIDTH = LANES * KEY_WIDTH + LANES + 1;
+  localparam int DATA_WIDTH = LANES * KEY_WIDTH + LANES + 1;
+  localparam int BEAT_WIDTH = DATA_WIDTH + LANES * SLICE_WIDTH + PAIRS;
 
   logic                  input_valid;
   logic [BEAT_WIDTH-1:0] input_beat;
@@ -45,20 +53,21 @@ module ddu_ingress
   logic [1:0]            skid_count_next;
   logic [2:0]            occupancy_bound;
   logic [BEAT_WIDTH-1:0] head_beat;
-  logic [BEAT_WIDTH-1:0] port_beat;
+  logic [DATA_WIDTH-1:0] port_beat;
+  logic [DATA_WIDTH-1:0] input_data;
+  logic [LANES-1:0][SLICE_WIDTH-1:0] input_slice;
+  logic [PAIRS-1:0]      input_same;
 
   // ==========================================================================
   // Input register
   // ==========================================================================
 
-  // Key bits 63:56 of each lane are not stored
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      port_beat[lane*KEY_WIDTH +: KEY_WIDTH] = s_axis_tdata[lane*LANE_WIDTH +: KEY_WIDTH];
-    end
-    port_beat[LANES*KEY_WIDTH +: LANES] = s_axis_tkeep;
-    port_beat[BEAT_WIDTH-1]             = s_axis_tlast;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_port_lane
+    assign port_beat[lane*KEY_WIDTH +: KEY_WIDTH] = s_axis_tdata[lane*LANE_WIDTH +: KEY_WIDTH];
   end
+
+  assign port_beat[LANES*KEY_WIDTH +: LANES] = s_axis_tkeep;
+  assign port_beat[DATA_WIDTH-1]             = s_axis_tlast;
 
   // The data register loads in every cycle with TREADY high. TREADY is only
   // high when the beat already held here leaves in the same cycle.
@@ -70,8 +79,36 @@ module ddu_ingress
   );
 
   always_ff @(posedge input_clk) begin
-    input_beat <= port_beat;
+    input_data <= port_beat;
   end
+
+  // ==========================================================================
+  // Slice fields and lane equalities
+  // ==========================================================================
+
+  // Worked out on the input register and carried with the beat through the
+  // skid buffer, so the skid read select only steers 18 bits into the
+  // within-beat merge rather than feeding its 56-bit compares
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
+    ddu_hash #(
+      .FIELD_LSB   (SLICE_LSB),
+      .FIELD_WIDTH (SLICE_WIDTH)
+    ) u_hash (
+      .key   (input_data[lane*KEY_WIDTH +: KEY_WIDTH]),
+      .field (input_slice[lane])
+    );
+  end
+
+  // Pair order: (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  for (genvar first = 0; first < LANES; first++) begin : g_pair_first
+    for (genvar second = first + 1; second < LANES; second++) begin : g_pair_second
+      localparam int PAIR = first * LANES - first * (first + 1) / 2 + second - first - 1;
+      assign input_same[PAIR] = input_data[first*KEY_WIDTH +: KEY_WIDTH]
+                                == input_data[second*KEY_WIDTH +: KEY_WIDTH];
+    end
+  end
+
+  assign input_beat = {input_same, input_slice, input_data};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,14 +178,14 @@ module ddu_ingress
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      beat_key[lane] = head_beat[lane*KEY_WIDTH +: KEY_WIDTH];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign beat_key[lane]   = head_beat[lane*KEY_WIDTH +: KEY_WIDTH];
+    assign beat_slice[lane] = head_beat[DATA_WIDTH + lane*SLICE_WIDTH +: SLICE_WIDTH];
   end
 
   assign beat_keep = head_beat[LANES*KEY_WIDTH +: LANES];
-  assign beat_last = head_beat[BEAT_WIDTH-1];
+  assign beat_last = head_beat[DATA_WIDTH-1];
+  assign beat_same = head_beat[BEAT_WIDTH-1 -: PAIRS];
 
   // ==========================================================================
   // TREADY

@@ -11,14 +11,16 @@ module ddu_ingress_queue
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  input  logic                                   offer,
-  input  logic                                   write,
-  input  logic [LANES-1:0]                       write_mask,
+  input  logic                                   accept,
+  input  logic [LANES-1:0]                       accept_mask,
+  input  logic                                   accept_last,
+  input  logic                                   accept_reserve,
   input  logic [LANES-1:0][KEY_WIDTH-1:0]        write_key,
   input  logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0] write_count,
-  input  logic                                   write_last,
-  input  logic [BEAT_COUNT_WIDTH-1:0]            write_need,
-  output logic                                   room_ok,
+  output logic                                   marker_risk,
+  output logic                                   read,
+  output logic                                   end_absorbed,
+  output logic                                   returned,
 
   output logic                                   in_valid,
   input  logic                                   in_ready,
@@ -32,7 +34,6 @@ module ddu_ingress_queue
 
   localparam int POINTER_WIDTH = $clog2(INGRESS_DEPTH);
   localparam int FILL_WIDTH    = $clog2(INGRESS_DEPTH + 1);
-  localparam int ROOM_WIDTH    = $clog2(INGRESS_DEPTH + 2);
   localparam int FLAG_WIDTH    = 1 + COUNT_WIDTH + ENDS_WIDTH;
   localparam int BANK_COUNT    = LANES;
 
@@ -50,8 +51,11 @@ module ddu_ingress_queue
   logic [FILL_WIDTH-1:0]    fill;
   logic [FILL_WIDTH-1:0]    fill_next;
 
-  logic                                   read;
-  logic [ROOM_WIDTH-1:0]                  room;
+  logic                                   write;
+  logic [LANES-1:0]                       write_mask;
+  logic                                   write_last;
+  logic                                   write_reserve;
+
   logic                                   tail_waiting;
   logic                                   tail_is_key;
   logic [KEY_WIDTH-1:0]                   tail_key;
@@ -60,6 +64,7 @@ module ddu_ingress_queue
   logic                                   can_merge;
   logic [LANES-1:0]                       hit;
   logic [LANES-1:0]                       fresh;
+  logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0] hit_part;
   logic [BEAT_COUNT_WIDTH-1:0]            hit_count;
   logic [BEAT_COUNT_WIDTH-1:0]            mask_count;
   logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0] mask_rank;
@@ -74,8 +79,6 @@ module ddu_ingress_queue
   logic                                   marker;
   logic                                   end_early;
   logic                                   end_delivered;
-  logic                                   end_sent;
-  logic                                   end_skip;
   logic [POINTER_WIDTH-1:0]               added;
 
   logic [INGRESS_DEPTH-1:0][LANES-1:0]       lane_write;
@@ -83,22 +86,64 @@ module ddu_ingress_queue
   logic [INGRESS_DEPTH-1:0]                  tail_write;
   logic [INGRESS_DEPTH-1:0]                  key_write;
   logic [INGRESS_DEPTH-1:0]                  flag_write;
-  logic [BANK_COUNT-1:0][LANES-1:0]         bank_select;
   logic [BANK_COUNT-1:0][KEY_WIDTH-1:0]      bank_key;
   logic [LANES-1:0]                          last_fresh;
   logic                                      tail_load;
   logic [KEY_WIDTH-1:0]                      tail_key_next;
+  logic [FLAG_WIDTH-1:0]                     tail_flags_next;
   logic [INGRESS_DEPTH-1:0][FLAG_WIDTH-1:0]  flag_next;
 
   // ==========================================================================
-  // Room
+  // Beat register
   // ==========================================================================
 
-  // The need assumes no tail merge, so a beat never stalls on the compare
-  // below. Only the fill, the read and the need cross to the beat's stall.
-  assign read    = in_valid && in_ready;
-  assign room    = ROOM_WIDTH'(INGRESS_DEPTH) - ROOM_WIDTH'(fill) + ROOM_WIDTH'(read);
-  assign room_ok = ROOM_WIDTH'(write_need) <= room;
+  // The crossbar only accepts a beat against this queue's credit, so the
+  // registered beat is always written in the next cycle and no stall
+  // decision comes back to the entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+    end else begin
+      write <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      write_mask    <= accept_mask;
+      write_last    <= accept_last;
+      write_reserve <= accept_reserve;
+    end
+  end
+
+  // ==========================================================================
+  // Credit return
+  // ==========================================================================
+
+  // A batch end without a key for this queue needs a marker place only when
+  // the queue can be empty at the write or its tail can hold 7 ends. The
+  // crossbar registers marker_risk, and a beat accepted one cycle later is
+  // written two cycles after the state seen here, so the bound allows two
+  // reads and two bumps.
+  assign marker_risk = fill <= FILL_WIDTH'(2) || tail_ends >= ENDS_MAX - ENDS_WIDTH'(2);
+
+  // The need assumes no tail merge, so some credits come back after the
+  // write. A read, and a reserved marker place that the entries absorb, go
+  // back in their cycle; the latter is known from registers, because the end
+  // rides on the tail or on the entry being read whenever the queue holds an
+  // entry with ends below 7. A tail merge depends on the key compare, so its
+  // place goes back one cycle later.
+  assign read         = in_valid && in_ready;
+  assign end_absorbed = write && write_last && write_reserve && write_mask == '0 && fill != '0
+                        && tail_ends != ENDS_MAX;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= write && |hit;
+    end
+  end
 
   // ==========================================================================
   // Tail merge and batch end
@@ -106,67 +151,44 @@ module ddu_ingress_queue
 
   // The youngest entry can change only while it is not being read
   assign tail_waiting = fill >= FILL_WIDTH'(2) || (fill == FILL_WIDTH'(1) && !read);
-  assign tail_is_key  = entry_is_key[tail_pointer];
-  assign tail_count   = entry_count[tail_pointer];
-  assign tail_ends    = entry_ends[tail_pointer];
   assign can_merge    = tail_waiting && tail_is_key && tail_ends == '0;
 
   // Keys of one beat are distinct, so at most one lane hits the tail. Slot
   // positions are worked out from the mask alone, for both outcomes, and
   // the compare only picks one, which keeps it off the adders.
-  always_comb begin
-    mask_count = '0;
-    hit_count  = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      hit[lane]       = write_mask[lane] && can_merge && write_key[lane] == tail_key;
-      fresh[lane]     = write_mask[lane] && !hit[lane];
-      mask_rank[lane] = mask_count;
-      hit_count       = hit_count | (hit[lane] ? write_count[lane] : '0);
-      mask_count      = mask_count + BEAT_COUNT_WIDTH'(write_mask[lane]);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      hit_before[lane]  = 1'b0;
-      fresh_later[lane] = 1'b0;
-      for (int other = 0; other < LANES; other++) begin
-        if (other < lane) begin
-          hit_before[lane] = hit_before[lane] || hit[other];
-        end
-        if (other > lane) begin
-          fresh_later[lane] = fresh_later[lane] || fresh[other];
-        end
-      end
-    end
-    no_fresh[0] = mask_count == '0;
-    no_fresh[1] = mask_count == BEAT_COUNT_WIDTH'(1);
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam logic [LANES-1:0] BELOW = LANES'((1 << lane) - 1);
+    localparam logic [LANES-1:0] ABOVE = ~LANES'((2 << lane) - 1);
+
+    assign hit[lane]         = write_mask[lane] && can_merge && write_key[lane] == tail_key;
+    assign fresh[lane]       = write_mask[lane] && !hit[lane];
+    assign mask_rank[lane]   = BEAT_COUNT_WIDTH'($countones(write_mask & BELOW));
+    assign hit_part[lane]    = hit[lane] ? write_count[lane] : '0;
+    assign hit_before[lane]  = |(hit & BELOW);
+    assign fresh_later[lane] = |(fresh & ABOVE);
+    assign last_fresh[lane]  = fresh[lane] && !fresh_later[lane];
   end
+
+  assign hit_count   = hit_part[0] | hit_part[1] | hit_part[2] | hit_part[3];
+  assign mask_count  = BEAT_COUNT_WIDTH'($countones(write_mask));
+  assign no_fresh[0] = mask_count == '0;
+  assign no_fresh[1] = mask_count == BEAT_COUNT_WIDTH'(1);
 
   // A batch end with no key for this queue rides on the last entry when that
-  // entry is offered to the slice, and counts if the slice reads it in this
-  // cycle. The offer leaves in_ready out, so no path turns round at the slice.
-  // A beat that stalls after its end was taken this way must not count it again.
-  assign end_early     = offer && write_last && mask_count == '0 && fill == FILL_WIDTH'(1)
-                         && !end_sent && tail_ends != ENDS_MAX;
+  // entry is on offer to the slice, and counts if the slice reads it in this
+  // cycle. Otherwise it goes on the waiting tail, else on a marker.
+  assign end_early     = write && write_last && mask_count == '0 && fill == FILL_WIDTH'(1)
+                         && tail_ends != ENDS_MAX;
   assign end_delivered = end_early && read;
-  assign end_skip      = end_delivered || end_sent;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || write) begin
-      end_sent <= 1'b0;
-    end else if (end_delivered) begin
-      end_sent <= 1'b1;
-    end
-  end
-
-  // Otherwise a batch end with no new entry goes on the waiting tail, else on
-  // a marker. Both outcomes of the tail compare are worked out ahead, and the
-  // compare selects one, so the fill and pointer adders stay off its path.
-  always_comb begin
-    for (int merged = 0; merged < 2; merged++) begin
-      bump_case[merged]   = write_last && no_fresh[merged] && tail_waiting && tail_ends != ENDS_MAX && !end_skip;
-      marker_case[merged] = write_last && no_fresh[merged] && !bump_case[merged] && !end_skip;
-      added_case[merged]  = mask_count - BEAT_COUNT_WIDTH'(merged) + BEAT_COUNT_WIDTH'(marker_case[merged]);
-      fill_case[merged]   = fill - FILL_WIDTH'(read) + (write ? FILL_WIDTH'(added_case[merged]) : '0);
-    end
+  // Both outcomes of the tail compare are worked out ahead, and the compare
+  // selects one, so the fill and pointer adders stay off its path
+  for (genvar merged = 0; merged < 2; merged++) begin : g_case
+    assign bump_case[merged]   = write_last && no_fresh[merged] && tail_waiting && tail_ends != ENDS_MAX
+                                 && !end_delivered;
+    assign marker_case[merged] = write_last && no_fresh[merged] && !bump_case[merged] && !end_delivered;
+    assign added_case[merged]  = mask_count - BEAT_COUNT_WIDTH'(merged) + BEAT_COUNT_WIDTH'(marker_case[merged]);
+    assign fill_case[merged]   = fill - FILL_WIDTH'(read) + (write ? FILL_WIDTH'(added_case[merged]) : '0);
   end
 
   assign bump      = |hit ? bump_case[1] : bump_case[0];
@@ -178,60 +200,71 @@ module ddu_ingress_queue
   // Entry writes
   // ==========================================================================
 
-  always_comb begin
-    logic [POINTER_WIDTH-1:0] plain_slot;
-    logic [POINTER_WIDTH-1:0] shifted_slot;
-    for (int slot = 0; slot < INGRESS_DEPTH; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        plain_slot   = write_pointer + POINTER_WIDTH'(mask_rank[lane]);
-        shifted_slot = tail_pointer + POINTER_WIDTH'(mask_rank[lane]);
-        lane_write[slot][lane] = write && fresh[lane]
-                                 && (hit_before[lane] ? shifted_slot == POINTER_WIDTH'(slot)
-                                                      : plain_slot == POINTER_WIDTH'(slot));
-      end
-      marker_write[slot] = write && marker && write_pointer == POINTER_WIDTH'(slot);
-      tail_write[slot]   = write && (|hit || bump) && tail_pointer == POINTER_WIDTH'(slot);
-      key_write[slot]    = |lane_write[slot];
-      flag_write[slot]   = key_write[slot] || marker_write[slot] || tail_write[slot];
+  for (genvar slot = 0; slot < INGRESS_DEPTH; slot++) begin : g_slot
+    logic [LANES-1:0]      lane_hit;
+    logic [FLAG_WIDTH-1:0] flags;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [POINTER_WIDTH-1:0] plain_slot;
+      logic [POINTER_WIDTH-1:0] shifted_slot;
+
+      assign plain_slot   = write_pointer + POINTER_WIDTH'(mask_rank[lane]);
+      assign shifted_slot = tail_pointer + POINTER_WIDTH'(mask_rank[lane]);
+      assign lane_hit[lane] = write && fresh[lane]
+                              && (hit_before[lane] ? shifted_slot == POINTER_WIDTH'(slot)
+                                                   : plain_slot == POINTER_WIDTH'(slot));
     end
+
+    assign lane_write[slot]   = lane_hit;
+    assign marker_write[slot] = write && marker && write_pointer == POINTER_WIDTH'(slot);
+    assign tail_write[slot]   = write && (|hit || bump) && tail_pointer == POINTER_WIDTH'(slot);
+    assign key_write[slot]    = |lane_hit;
+    assign flag_write[slot]   = key_write[slot] || marker_write[slot] || tail_write[slot];
+
+    // Flags by priority: marker, tail, key
+    always_comb begin
+      flags = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_hit[lane]) begin
+          flags = {1'b1, COUNT_WIDTH'(write_count[lane]), ENDS_WIDTH'(write_last && !fresh_later[lane])};
+        end
+      end
+      if (tail_write[slot]) begin
+        flags = {tail_is_key, count_add(tail_count, COUNT_WIDTH'(hit_count)), tail_ends + ENDS_WIDTH'(bump)};
+      end
+      if (marker_write[slot]) begin
+        flags = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
+      end
+    end
+
+    assign flag_next[slot] = flags;
   end
 
   // Slot s belongs to bank s mod BANK_COUNT. The entries of one beat take
   // consecutive slots, so each bank takes at most one lane and a slot only
   // needs its bank's key.
-  always_comb begin
-    for (int bank = 0; bank < BANK_COUNT; bank++) begin
-      bank_key[bank]   = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank_select[bank][lane] = 1'b0;
-        for (int slot = bank; slot < INGRESS_DEPTH; slot += BANK_COUNT) begin
-          bank_select[bank][lane] = bank_select[bank][lane] || lane_write[slot][lane];
-        end
-        bank_key[bank]   = bank_key[bank] | ({KEY_WIDTH{bank_select[bank][lane]}} & write_key[lane]);
-      end
-    end
-  end
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_bank
+    logic [LANES-1:0]     bank_select;
+    logic [KEY_WIDTH-1:0] key;
 
-  // Flags by priority: marker, tail, key
-  always_comb begin
-    for (int slot = 0; slot < INGRESS_DEPTH; slot++) begin
-      flag_next[slot] = '0;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [INGRESS_DEPTH/BANK_COUNT-1:0] slot_select;
+
+      for (genvar member = 0; member < INGRESS_DEPTH / BANK_COUNT; member++) begin : g_member
+        assign slot_select[member] = lane_write[bank + member*BANK_COUNT][lane];
+      end
+
+      assign bank_select[lane] = |slot_select;
+    end
+
+    always_comb begin
+      key = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_write[slot][lane]) begin
-          flag_next[slot] = {1'b1,
-                             COUNT_WIDTH'(write_count[lane]),
-                             ENDS_WIDTH'(write_last && !fresh_later[lane])};
-        end
-      end
-      if (tail_write[slot]) begin
-        flag_next[slot] = {tail_is_key,
-                           count_add(tail_count, COUNT_WIDTH'(hit_count)),
-                           tail_ends + ENDS_WIDTH'(bump)};
-      end
-      if (marker_write[slot]) begin
-        flag_next[slot] = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
+        key = key | ({KEY_WIDTH{bank_select[lane]}} & write_key[lane]);
       end
     end
+
+    assign bank_key[bank] = key;
   end
 
   for (genvar slot = 0; slot < INGRESS_DEPTH; slot++) begin : g_entry
@@ -266,15 +299,27 @@ module ddu_ingress_queue
     assign entry_ends[slot]   = stored_flags[ENDS_WIDTH-1:0];
   end
 
-  // Youngest key
-  // The youngest key is kept in its own register, which takes the last new
-  // key of each beat. It is stale only while the youngest entry is a marker,
-  // and a marker never merges.
+  // Youngest entry
+  // The youngest entry's key and flags are kept in their own registers as
+  // well, so the tail compare needs no read through tail_pointer. The key
+  // register takes the last new key of each beat and is stale only while the
+  // youngest entry is a marker, which never merges.
   always_comb begin
-    tail_key_next = '0;
+    tail_key_next   = '0;
+    tail_flags_next = {tail_is_key, tail_count, tail_ends};
     for (int lane = 0; lane < LANES; lane++) begin
-      last_fresh[lane] = fresh[lane] && !fresh_later[lane];
-      tail_key_next    = tail_key_next | ({KEY_WIDTH{last_fresh[lane]}} & write_key[lane]);
+      tail_key_next = tail_key_next | ({KEY_WIDTH{last_fresh[lane]}} & write_key[lane]);
+      if (last_fresh[lane]) begin
+        tail_flags_next = {1'b1, COUNT_WIDTH'(write_count[lane]), ENDS_WIDTH'(write_last)};
+      end
+    end
+    if (|hit || bump) begin
+      if (!(|fresh)) begin
+        tail_flags_next = {tail_is_key, count_add(tail_count, COUNT_WIDTH'(hit_count)), tail_ends + ENDS_WIDTH'(bump)};
+      end
+    end
+    if (marker) begin
+      tail_flags_next = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
     end
   end
 
@@ -289,6 +334,12 @@ module ddu_ingress_queue
 
   always_ff @(posedge tail_clk) begin
     tail_key <= tail_key_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      {tail_is_key, tail_count, tail_ends} <= tail_flags_next;
+    end
   end
 
   // ==========================================================================

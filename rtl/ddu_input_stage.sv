@@ -36,6 +36,7 @@ module ddu_input_stage
 );
 
   localparam int FIELDS_WIDTH = 1 + BANK_WIDTH + ROW_WIDTH + COUNT_WIDTH + ENDS_WIDTH;
+  localparam int MAX_RELEASE  = (1 << RELEASE_WIDTH) - 1;
 
   logic                       push;
   logic [FIELDS_WIDTH-1:0]    in_fields;
@@ -54,10 +55,14 @@ module ddu_input_stage
   logic                       ready_taken;
 
   logic [CREDIT_WIDTH-1:0]    credits;
-  logic [CREDIT_WIDTH-1:0]    credits_held;
   logic [CREDIT_WIDTH-1:0]    credits_next;
   logic [2:0]                 returned;
   logic [1:0]                 returned_count;
+  logic [CREDIT_WIDTH-1:0]    credits_base;
+  logic [CREDIT_WIDTH-1:0]    credits_sum   [MAX_RELEASE+1];
+  logic [CREDIT_WIDTH-1:0]    credits_taken [MAX_RELEASE+1];
+  logic                       credits_some;
+  logic                       credits_two;
 
   assign push      = in_valid && in_ready;
   assign in_fields = {in_is_key, in_bank, in_row, in_count, in_ends};
@@ -132,9 +137,21 @@ module ddu_input_stage
     end
   end
 
+  // out_release arrives late from the spine, so every sum that it can select
+  // is formed from registers first.
   assign returned_count = 2'(returned[0]) + 2'(returned[1]) + 2'(returned[2]);
-  assign credits_held   = credits + CREDIT_WIDTH'(out_release) + CREDIT_WIDTH'(returned_count);
-  assign credits_next   = credits_held - CREDIT_WIDTH'(push);
+  assign credits_base   = credits + CREDIT_WIDTH'(returned_count);
+
+  for (genvar release_value = 0; release_value <= MAX_RELEASE; release_value++) begin : g_release_sum
+    assign credits_sum[release_value]   = credits_base + CREDIT_WIDTH'(release_value);
+    assign credits_taken[release_value] = credits_base + CREDIT_WIDTH'(release_value) - CREDIT_WIDTH'(1);
+  end
+
+  assign credits_next = push ? credits_taken[out_release] : credits_sum[out_release];
+  assign credits_some = out_release != '0 || credits_base != '0;
+  assign credits_two  = out_release > RELEASE_WIDTH'(1)
+                     || (out_release == RELEASE_WIDTH'(1) && credits_base != '0)
+                     || credits_base > CREDIT_WIDTH'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,8 +168,8 @@ module ddu_input_stage
   // in_valid comes late in the cycle, so ready is prepared from registers for
   // both cases and the transfer only selects between them.
   assign occupancy_kept = 2'(head_valid) + 2'(spare_valid) - 2'(head_valid && head_take);
-  assign ready_idle     = accept && occupancy_kept < 2'd2 && credits_held != '0;
-  assign ready_taken    = accept && occupancy_kept == 2'd0 && credits_held > CREDIT_WIDTH'(1);
+  assign ready_idle     = accept && occupancy_kept < 2'd2 && credits_some;
+  assign ready_taken    = accept && occupancy_kept == 2'd0 && credits_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,10 +11,9 @@ module ddu_merger
   input  logic                                             rst_n,
   input  logic                                             scan_en,
 
-  input  logic [SLICES-1:0][$clog2(OUT_DEPTH+1)-1:0]       queue_available,
-  input  logic [SLICES-1:0][$clog2(OUT_DEPTH)-1:0]         queue_head_slot,
-  input  logic [SLICES-1:0][WINDOW-1:0]                    queue_head_is_key,
-  input  logic [SLICES-1:0][WINDOW-1:0][ENDS_WIDTH-1:0]    queue_head_ends,
+  input  logic [SLICES-1:0]                                out_valid,
+  input  logic [SLICES-1:0]                                out_is_key,
+  input  logic [SLICES-1:0][ENDS_WIDTH-1:0]                out_ends,
   output logic [SLICES-1:0][RELEASE_WIDTH-1:0]             queue_remove,
   output logic [SLICES-1:0][LANES-1:0][WINDOW-1:0]         queue_lane_select,
   input  logic [SLICES-1:0][LANES-1:0][KEY_WIDTH-1:0]      queue_lane_key,
@@ -31,7 +30,11 @@ module ddu_merger
   localparam int THERMO_WIDTH     = LANES + 1;
   localparam int SKID_DEPTH       = 2;
   localparam int BANK_INDEX_WIDTH = $clog2(WINDOW);
+  localparam int POINTER_WIDTH    = $clog2(OUT_DEPTH);
   localparam int FILL_WIDTH       = $clog2(OUT_DEPTH + 1);
+  localparam int MEMBERS          = OUT_DEPTH / WINDOW;
+  localparam int MEMBER_WIDTH     = $clog2(MEMBERS);
+  localparam int FLAG_WIDTH       = 1 + ENDS_WIDTH;
 
   typedef struct packed {
     logic [LANES-1:0][KEY_WIDTH-1:0] key;
@@ -43,24 +46,18 @@ module ddu_merger
   // Select
   // Counts below are thermometer codes: bit k-1 is set when the count is at
   // least k. Saturating sums of these are two gate levels deep.
-  logic [SLICES-1:0][WINDOW-1:0]            in_prefix;
   logic [SLICES-1:0][THERMO_WIDTH-1:0]      key_count;
-  logic [SLICES-1:0]                        has_end;
-  logic [SLICES-1:0]                        end_is_marker;
-  logic [SLICES-1:0][ENDS_WIDTH-1:0]        end_ends;
-  logic [SLICES-1:0][SLICES-1:0]            served_before;
   logic [SLICES-1:0][THERMO_WIDTH-1:0]      base;
   logic [SLICES-1:0][THERMO_WIDTH-1:0]      reach;
-  logic [SLICES-1:0][THERMO_WIDTH-1:0]      take;
+  logic [SLICES-1:0]                        finished;
   logic [SLICES-1:0]                        end_taken;
   logic [SLICES-1:0][RELEASE_WIDTH-1:0]     removal;
-  logic [SLICES-1:0][ENDS_WIDTH-1:0]        done_after;
+  logic [SLICES-1:0][BANK_INDEX_WIDTH-1:0]  head_bank;
+  logic [SLICES-1:0][LANES-1:0]             base_lanes;
+  logic [SLICES-1:0][LANES-1:0]             reach_lanes;
   logic                                     complete;
   logic [LANES-1:0]                         total;
   logic                                     issue;
-
-  // Batch state
-  logic [SLICES-1:0][ENDS_WIDTH-1:0]        done;
   logic [SLICE_WIDTH-1:0]                   round_robin;
 
   // Select register
@@ -75,6 +72,7 @@ module ddu_merger
   beat_t                                    fetched;
   beat_t                                    output_beat;
   beat_t                                    skid_beat [SKID_DEPTH];
+  beat_t                                    skid_head;
   logic                                     output_valid;
   logic [1:0]                               skid_count;
   logic                                     skid_read;
@@ -105,150 +103,249 @@ module ddu_merger
     return sum;
   endfunction
 
-  function automatic logic [RELEASE_WIDTH-1:0] thermo_count(input logic [THERMO_WIDTH-1:0] code);
-    logic [RELEASE_WIDTH-1:0] count;
-    count = '0;
-    for (int bit_index = 0; bit_index < THERMO_WIDTH; bit_index++) begin
-      count = count + RELEASE_WIDTH'(code[bit_index]);
-    end
-    return count;
-  endfunction
-
-  // ==========================================================================
-  // Current batch in each queue
-  // ==========================================================================
-
-  // A queue that has passed the end of the current batch offers nothing. In
-  // the others, the batch runs up to and including the first entry with
-  // ends above zero. Markers always carry ends, so the keys come first and
-  // the key count is read straight off the window.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      key_count[slice]     = '0;
-      has_end[slice]       = 1'b0;
-      end_is_marker[slice] = 1'b0;
-      end_ends[slice]      = '0;
-      for (int offset = 0; offset < WINDOW; offset++) begin
-        in_prefix[slice][offset] = done[slice] == '0
-                                   && queue_available[slice] > FILL_WIDTH'(offset);
-        if (offset > 0) begin
-          in_prefix[slice][offset] = in_prefix[slice][offset] && in_prefix[slice][offset-1]
-                                     && queue_head_ends[slice][offset-1] == '0;
-        end
-        key_count[slice][offset] = in_prefix[slice][offset] && queue_head_is_key[slice][offset];
-        if (in_prefix[slice][offset] && queue_head_ends[slice][offset] != '0) begin
-          has_end[slice]       = 1'b1;
-          end_is_marker[slice] = !queue_head_is_key[slice][offset];
-          end_ends[slice]      = queue_head_ends[slice][offset];
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Lane allocation
-  // ==========================================================================
-
-  // Queues are served in round-robin order from round_robin. Each takes as
-  // many lanes as it has keys, up to the lanes left. base is the sum of the
-  // keys offered by the queues served before, reach adds the queue's own.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int other = 0; other < SLICES; other++) begin
-        served_before[slice][other] = SLICE_WIDTH'(other - int'(round_robin))
-                                      < SLICE_WIDTH'(slice - int'(round_robin));
-      end
-    end
-  end
-
-  always_comb begin
-    logic [SLICES-1:0][THERMO_WIDTH-1:0] masked;
-    logic [3:0][THERMO_WIDTH-1:0]        pairs;
-    logic [1:0][THERMO_WIDTH-1:0]        quads;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int other = 0; other < SLICES; other++) begin
-        masked[other] = served_before[slice][other] ? key_count[other] : '0;
-      end
-      for (int pair = 0; pair < 4; pair++) begin
-        pairs[pair] = thermo_add(masked[2*pair], masked[2*pair+1]);
-      end
-      for (int quad = 0; quad < 2; quad++) begin
-        quads[quad] = thermo_add(pairs[2*quad], pairs[2*quad+1]);
-      end
-      base[slice]  = thermo_add(quads[0], quads[1]);
-      reach[slice] = thermo_add(base[slice], key_count[slice]);
-      for (int count = 1; count <= LANES; count++) begin
-        take[slice][count-1] = key_count[slice][count-1] && !base[slice][LANES-count];
-      end
-      take[slice][THERMO_WIDTH-1] = 1'b0;
-    end
-  end
-
-  // ==========================================================================
-  // Removal and batch end
-  // ==========================================================================
-
-  // The end entry leaves once every key before it has a lane. A marker
-  // needs no lane.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      end_taken[slice]  = has_end[slice] && (!key_count[slice][0] || !reach[slice][LANES]);
-      removal[slice]    = end_taken[slice] ? thermo_count(key_count[slice]) + RELEASE_WIDTH'(end_is_marker[slice])
-                                           : thermo_count(take[slice]);
-      done_after[slice] = end_taken[slice] ? end_ends[slice] : done[slice];
-    end
-  end
-
-  always_comb begin
+  function automatic logic [THERMO_WIDTH-1:0] thermo_sum(input logic [SLICES-1:0][THERMO_WIDTH-1:0] counts);
     logic [3:0][THERMO_WIDTH-1:0] pairs;
     logic [1:0][THERMO_WIDTH-1:0] quads;
-    complete = 1'b1;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      complete = complete && (done[slice] != '0 || end_taken[slice]);
-    end
     for (int pair = 0; pair < 4; pair++) begin
-      pairs[pair] = thermo_add(key_count[2*pair], key_count[2*pair+1]);
+      pairs[pair] = thermo_add(counts[2*pair], counts[2*pair+1]);
     end
     for (int quad = 0; quad < 2; quad++) begin
       quads[quad] = thermo_add(pairs[2*quad], pairs[2*quad+1]);
     end
-    total = LANES'(thermo_add(quads[0], quads[1]));
+    return thermo_add(quads[0], quads[1]);
+  endfunction
+
+  function automatic logic [RELEASE_WIDTH-1:0] thermo_count(input logic [THERMO_WIDTH-1:0] code);
+    return RELEASE_WIDTH'($countones(code));
+  endfunction
+
+  if (OUT_DEPTH % WINDOW != 0) begin : g_depth_check
+    $error("OUT_DEPTH must be a multiple of WINDOW");
   end
+
+  // ==========================================================================
+  // Result flags of each queue
+  // ==========================================================================
+
+  // The merger keeps the flags of every queue entry next to itself, with
+  // the queue's head and fill and a registered copy of the WINDOW flags at
+  // the head. The select loop (window, lane allocation, removal, next
+  // window) therefore stays inside the merger. The queues hold the data
+  // only and learn the removal one cycle later from queue_remove.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
+    logic [POINTER_WIDTH-1:0]                write_slot;
+    logic [POINTER_WIDTH-1:0]                head;
+    logic [FILL_WIDTH-1:0]                   available;
+    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       window;
+    logic [OUT_DEPTH-1:0][FLAG_WIDTH-1:0]    stored;
+    logic [OUT_DEPTH-1:0]                    flag_clk;
+    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       bank_ahead;
+    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       ahead;
+    logic [2*WINDOW-1:0][FLAG_WIDTH-1:0]     extended;
+    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       window_next;
+    logic [FLAG_WIDTH-1:0]                   incoming;
+    logic [RELEASE_WIDTH-1:0]                step;
+    logic [ENDS_WIDTH-1:0]                   done;
+    logic [WINDOW-1:0]                       in_prefix;
+    logic [WINDOW-1:0]                       has_ends;
+    logic [WINDOW-1:0]                       end_here;
+    logic [WINDOW-1:0][ENDS_WIDTH-1:0]       end_value;
+    logic [ENDS_WIDTH-1:0]                   end_ends;
+    logic                                    end_is_marker;
+    logic [SLICES-1:0]                       served_before;
+    logic [SLICES-1:0][THERMO_WIDTH-1:0]     masked;
+    logic [THERMO_WIDTH-1:0]                 take;
+
+    // Flag store
+    for (genvar slot = 0; slot < OUT_DEPTH; slot++) begin : g_flag
+      logic [FLAG_WIDTH-1:0] flags;
+
+      ddu_clock_gate u_flag_gate (
+        .clk       (clk),
+        .enable    (out_valid[slice] && write_slot == POINTER_WIDTH'(slot)),
+        .scan_en   (scan_en),
+        .gated_clk (flag_clk[slot])
+      );
+
+      always_ff @(posedge flag_clk[slot]) begin
+        flags <= incoming;
+      end
+
+      assign stored[slot] = flags;
+    end
+
+    assign incoming = {out_is_key[slice], out_ends[slice]};
+
+    // Entries WINDOW to 2*WINDOW-1 behind the head, one per bank
+    for (genvar bank = 0; bank < WINDOW; bank++) begin : g_ahead
+      logic [MEMBERS-1:0][FLAG_WIDTH-1:0] members;
+      logic [MEMBER_WIDTH-1:0]            member;
+      logic [MEMBER_WIDTH:0]              member_sum;
+
+      for (genvar index = 0; index < MEMBERS; index++) begin : g_member
+        assign members[index] = stored[index*WINDOW + bank];
+      end
+
+      assign member_sum = (MEMBER_WIDTH+1)'(head / POINTER_WIDTH'(WINDOW)) + (MEMBER_WIDTH+1)'(1)
+                          + (MEMBER_WIDTH+1)'(bank < int'(BANK_INDEX_WIDTH'(head)));
+      assign member     = member_sum >= (MEMBER_WIDTH+1)'(MEMBERS) ? MEMBER_WIDTH'(member_sum - (MEMBER_WIDTH+1)'(MEMBERS))
+                                                                   : MEMBER_WIDTH'(member_sum);
+      assign bank_ahead[bank] = members[member];
+    end
+
+    // Window positions 0 to 2*WINDOW-1 in the current cycle; the result
+    // written in this cycle lands at position available
+    for (genvar position = 0; position < 2 * WINDOW; position++) begin : g_extended
+      if (position < WINDOW) begin : g_window
+        assign extended[position] = out_valid[slice] && available == FILL_WIDTH'(position) ? incoming
+                                                                                          : window[position];
+      end else begin : g_beyond
+        assign ahead[position-WINDOW]    = bank_ahead[BANK_INDEX_WIDTH'(head) + BANK_INDEX_WIDTH'(position - WINDOW)];
+        assign extended[position]        = out_valid[slice] && available == FILL_WIDTH'(position) ? incoming
+                                                                                                : ahead[position-WINDOW];
+      end
+    end
+
+    assign step = removal[slice];
+
+    for (genvar offset = 0; offset < WINDOW; offset++) begin : g_next
+      logic [WINDOW:0][FLAG_WIDTH-1:0] candidates;
+
+      for (genvar shift = 0; shift <= WINDOW; shift++) begin : g_shift
+        assign candidates[shift] = extended[offset + shift];
+      end
+
+      assign window_next[offset] = candidates[step];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_slot <= '0;
+        head       <= '0;
+        available  <= '0;
+      end else begin
+        if (out_valid[slice]) begin
+          write_slot <= write_slot == POINTER_WIDTH'(OUT_DEPTH - 1) ? '0 : write_slot + POINTER_WIDTH'(1);
+        end
+        head      <= POINTER_WIDTH'(({1'b0, head} + (POINTER_WIDTH+1)'(step)) % (POINTER_WIDTH+1)'(OUT_DEPTH));
+        available <= available + FILL_WIDTH'(out_valid[slice]) - FILL_WIDTH'(step);
+      end
+    end
+
+    // Positions at or beyond available are never used, so the window needs
+    // no reset
+    always_ff @(posedge clk) begin
+      window <= window_next;
+    end
+
+    assign head_bank[slice] = BANK_INDEX_WIDTH'(head);
+
+    // Current batch
+    // A queue that has passed the end of the current batch offers nothing. In
+    // the others, the batch runs up to and including the first entry with
+    // ends above zero. Markers always carry ends, so the keys come first and
+    // the key count is read straight off the window.
+    for (genvar offset = 0; offset < WINDOW; offset++) begin : g_offset
+      logic [FLAG_WIDTH-1:0] flags;
+
+      assign flags = window[offset];
+      assign has_ends[offset] = flags[ENDS_WIDTH-1:0] != '0;
+
+      if (offset == 0) begin : g_first
+        assign in_prefix[offset] = done == '0 && available != '0;
+      end else begin : g_later
+        assign in_prefix[offset] = in_prefix[offset-1] && !has_ends[offset-1]
+                                   && available > FILL_WIDTH'(offset);
+      end
+
+      assign key_count[slice][offset] = in_prefix[offset] && flags[FLAG_WIDTH-1];
+      assign end_here[offset]         = in_prefix[offset] && has_ends[offset];
+      assign end_value[offset]        = end_here[offset] ? flags[ENDS_WIDTH-1:0] : '0;
+    end
+
+    for (genvar count = WINDOW; count < THERMO_WIDTH; count++) begin : g_unused_count
+      assign key_count[slice][count] = 1'b0;
+    end
+
+    always_comb begin
+      end_ends      = '0;
+      end_is_marker = 1'b0;
+      for (int offset = 0; offset < WINDOW; offset++) begin
+        end_ends = end_ends | end_value[offset];
+        if (end_here[offset] && !key_count[slice][offset]) begin
+          end_is_marker = 1'b1;
+        end
+      end
+    end
+
+    // Lane allocation
+    // Queues are served in round-robin order from round_robin. Each takes as
+    // many lanes as it has keys, up to the lanes left. base is the sum of the
+    // keys offered by the queues served before, reach adds the queue's own.
+    for (genvar other = 0; other < SLICES; other++) begin : g_other
+      assign served_before[other] = SLICE_WIDTH'(other - int'(round_robin))
+                                    < SLICE_WIDTH'(slice - int'(round_robin));
+      assign masked[other]        = served_before[other] ? key_count[other] : '0;
+    end
+
+    assign base[slice]  = thermo_sum(masked);
+    assign reach[slice] = thermo_add(base[slice], key_count[slice]);
+    assign base_lanes[slice]  = base[slice][LANES-1:0];
+    assign reach_lanes[slice] = reach[slice][LANES-1:0];
+
+    for (genvar count = 1; count <= LANES; count++) begin : g_take
+      assign take[count-1] = key_count[slice][count-1] && !base[slice][LANES-count];
+    end
+
+    assign take[THERMO_WIDTH-1] = 1'b0;
+
+    // Removal and batch end
+    // The end entry leaves once every key before it has a lane. A marker
+    // needs no lane.
+    assign end_taken[slice] = |end_here && (!key_count[slice][0] || !reach[slice][LANES]);
+    assign finished[slice]  = done != '0 || end_taken[slice];
+    assign removal[slice]   = !issue           ? '0
+                            : end_taken[slice] ? thermo_count(key_count[slice]) + RELEASE_WIDTH'(end_is_marker)
+                                               : thermo_count(take);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done                <= '0;
+        queue_remove[slice] <= '0;
+      end else begin
+        if (issue) begin
+          done <= (end_taken[slice] ? end_ends : done) - ENDS_WIDTH'(complete);
+        end
+        queue_remove[slice] <= removal[slice];
+      end
+    end
+  end
+
+  assign complete = &finished;
+  assign total    = LANES'(thermo_sum(key_count));
 
   // The output buffer holds three beats. Two places, counting the one in
   // flight, are enough to issue, so a beat issued here always finds a place.
   assign issue = 3'(output_valid) + 3'(skid_count) + 3'(select_valid) <= 3'd2;
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_remove
-    assign queue_remove[slice] = issue ? removal[slice] : '0;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done         <= '0;
       round_robin  <= '0;
       select_valid <= 1'b0;
     end else begin
       select_valid <= issue && (total[0] || complete);
-      if (issue) begin
-        for (int slice = 0; slice < SLICES; slice++) begin
-          done[slice] <= done_after[slice] - ENDS_WIDTH'(complete);
-        end
-        if (total[0]) begin
-          round_robin <= round_robin + SLICE_WIDTH'(1);
-        end
+      if (issue && total[0]) begin
+        round_robin <= round_robin + SLICE_WIDTH'(1);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    select_last <= complete;
-    select_keep <= total;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      select_base[slice]  <= base[slice][LANES-1:0];
-      select_reach[slice] <= reach[slice][LANES-1:0];
-      select_bank[slice]  <= BANK_INDEX_WIDTH'(queue_head_slot[slice]);
-    end
+    select_last  <= complete;
+    select_keep  <= total;
+    select_base  <= base_lanes;
+    select_reach <= reach_lanes;
+    select_bank  <= head_bank;
   end
 
   // ==========================================================================
@@ -257,17 +354,19 @@ module ddu_merger
 
   // Lane l takes from a queue whose base is at most l and whose reach is
   // above l. Each lane names the window bank of the entry that it takes.
-  always_comb begin
-    logic [BANK_INDEX_WIDTH-1:0] bank;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank = select_bank[slice] + BANK_INDEX_WIDTH'(lane)
-               - BANK_INDEX_WIDTH'(thermo_count(THERMO_WIDTH'(select_base[slice])));
-        queue_lane_select[slice][lane] = '0;
-        if (select_valid && select_reach[slice][lane] && !select_base[slice][lane]) begin
-          queue_lane_select[slice][lane][bank] = 1'b1;
-        end
-      end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_fetch
+    logic [LANES-1:0]            fetch_base;
+    logic [LANES-1:0]            fetch_reach;
+    logic [BANK_INDEX_WIDTH-1:0] first_bank;
+
+    assign fetch_base  = select_base[slice];
+    assign fetch_reach = select_reach[slice];
+    assign first_bank  = select_bank[slice] - BANK_INDEX_WIDTH'($countones(fetch_base));
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign queue_lane_select[slice][lane] = select_valid && fetch_reach[lane] && !fetch_base[lane]
+                                              ? WINDOW'(1) << (first_bank + BANK_INDEX_WIDTH'(lane))
+                                              : '0;
     end
   end
 
@@ -312,6 +411,8 @@ module ddu_merger
     end
   end
 
+  assign skid_head = skid_beat[skid_read];
+
   // Keep, user and last are reset so that no control output is unknown
   ddu_clock_gate u_output_gate (
     .clk       (clk),
@@ -321,15 +422,15 @@ module ddu_merger
   );
 
   always_ff @(posedge output_clk) begin
-    output_beat.key <= output_from_skid ? skid_beat[skid_read].key : fetched.key;
+    output_beat.key <= output_from_skid ? skid_head.key : fetched.key;
     if (!rst_n) begin
       output_beat.keep <= '0;
       output_beat.user <= '0;
       output_beat.last <= 1'b0;
     end else if (output_from_skid) begin
-      output_beat.keep <= skid_beat[skid_read].keep;
-      output_beat.user <= skid_beat[skid_read].user;
-      output_beat.last <= skid_beat[skid_read].last;
+      output_beat.keep <= skid_head.keep;
+      output_beat.user <= skid_head.user;
+      output_beat.last <= skid_head.last;
     end else begin
       output_beat.keep <= fetched.keep;
       output_beat.user <= fetched.user;
@@ -363,11 +464,8 @@ module ddu_merger
   assign m_axis_tuser  = output_beat.user;
   assign m_axis_tlast  = output_beat.last;
 
-  always_comb begin
-    m_axis_tdata = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      m_axis_tdata[lane*LANE_WIDTH +: KEY_WIDTH] = output_beat.key[lane];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_output_lane
+    assign m_axis_tdata[lane*LANE_WIDTH +: LANE_WIDTH] = {{(LANE_WIDTH-KEY_WIDTH){1'b0}}, output_beat.key[lane]};
   end
 
 endmodule

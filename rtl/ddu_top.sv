@@ -70,6 +70,8 @@ module ddu_top
   logic [LANES-1:0][KEY_WIDTH-1:0]          beat_key;
   logic [LANES-1:0]                         beat_keep;
   logic                                     beat_last;
+  logic [LANES-1:0][SLICE_WIDTH-1:0]        beat_slice;
+  logic [LANES*(LANES-1)/2-1:0]             beat_same;
 
   logic                                     merged_valid;
   logic                                     advance;
@@ -99,10 +101,6 @@ module ddu_top
   logic [SLICES-1:0][RELEASE_WIDTH-1:0]     out_release;
 
   // Output queues
-  logic [SLICES-1:0][$clog2(OUT_DEPTH+1)-1:0]        queue_available;
-  logic [SLICES-1:0][$clog2(OUT_DEPTH)-1:0]          queue_head_slot;
-  logic [SLICES-1:0][LANES-1:0]                      queue_head_is_key;
-  logic [SLICES-1:0][LANES-1:0][ENDS_WIDTH-1:0]      queue_head_ends;
   logic [SLICES-1:0][RELEASE_WIDTH-1:0]              queue_remove;
   logic [SLICES-1:0][LANES-1:0][LANES-1:0]           queue_lane_select;
   logic [SLICES-1:0][LANES-1:0][KEY_WIDTH-1:0]       queue_lane_key;
@@ -202,7 +200,9 @@ module ddu_top
     .beat_ready    (beat_ready),
     .beat_key      (beat_key),
     .beat_keep     (beat_keep),
-    .beat_last     (beat_last)
+    .beat_last     (beat_last),
+    .beat_slice    (beat_slice),
+    .beat_same     (beat_same)
   );
 
   ddu_beat_merge #(
@@ -216,6 +216,8 @@ module ddu_top
     .beat_key         (beat_key),
     .beat_keep        (beat_keep),
     .beat_last        (beat_last),
+    .beat_slice       (beat_slice),
+    .beat_same        (beat_same),
     .merged_valid     (merged_valid),
     .advance          (advance),
     .merged_key       (merged_key),
@@ -509,15 +511,9 @@ module ddu_top
       .rst_n         (core_reset_n),
       .scan_en       (scan_en),
       .out_valid     (out_valid[slice]),
-      .out_is_key    (out_is_key[slice]),
       .out_key       (out_key[slice]),
       .out_overflow  (out_overflow[slice]),
-      .out_ends      (out_ends[slice]),
       .out_release   (out_release[slice]),
-      .available     (queue_available[slice]),
-      .head_slot     (queue_head_slot[slice]),
-      .head_is_key   (queue_head_is_key[slice]),
-      .head_ends     (queue_head_ends[slice]),
       .remove        (queue_remove[slice]),
       .lane_select   (queue_lane_select[slice]),
       .lane_key      (queue_lane_key[slice]),
@@ -531,10 +527,9 @@ module ddu_top
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
-    .queue_available     (queue_available),
-    .queue_head_slot     (queue_head_slot),
-    .queue_head_is_key   (queue_head_is_key),
-    .queue_head_ends     (queue_head_ends),
+    .out_valid           (out_valid),
+    .out_is_key          (out_is_key),
+    .out_ends            (out_ends),
     .queue_remove        (queue_remove),
     .queue_lane_select   (queue_lane_select),
     .queue_lane_key      (queue_lane_key),

@@ -29,6 +29,11 @@ module ddu_tb;
   localparam int  DEFAULT_AGING     = 10;
   localparam bit [135:0] RESET_RING_IMAGE = {8'h01, {8{16'h0A11}}};
 
+  localparam int  BIST_HOLD_CYCLES  = BIST_CYCLES + SWEEP_CYCLES;
+  localparam int  BUCKETS           = 8192;
+  localparam int  HOT_WINDOW_CYCLES = 400;
+  localparam int  FILL_KEYS         = 28;
+
   localparam int  READY_AFTER_RESET_LIMIT = 300;
   localparam int  WINDOW_CYCLES           = 1000;
 
@@ -196,6 +201,7 @@ module ddu_tb;
 
   // Throughput window
   bit     window_arm     = 1'b0;
+  int     window_length  = WINDOW_CYCLES;
   longint window_start   = 0;
   longint window_end     = 0;
   longint window_keys    = 0;
@@ -211,12 +217,12 @@ module ddu_tb;
       if (window_arm) begin
         window_arm     = 1'b0;
         window_start   = cycle;
-        window_end     = cycle + WINDOW_CYCLES;
+        window_end     = cycle + window_length;
         window_keys    = 0;
         window_stalls  = 0;
         window_beats   = '{0, 0, 0, 0, 0};
         window_from_ns = $realtime;
-        window_to_ns   = $realtime + WINDOW_CYCLES * period_ns;
+        window_to_ns   = $realtime + window_length * period_ns;
       end
       if (cycle >= window_start && cycle < window_end)
         window_keys += $countones(s_axis_tkeep);
@@ -286,6 +292,13 @@ module ddu_tb;
   function automatic bit [55:0] lone_key();
     bit [12:0] target;
     do target = 13'($urandom); while (bucket_taken[target]);
+    bucket_taken[target] = 1'b1;
+    return key_in(target);
+  endfunction
+
+  function automatic bit [55:0] lone_key_of_slice(int slice_index);
+    bit [12:0] target;
+    do target = bucket_hash(slice_index, $urandom_range(3), $urandom_range(255)); while (bucket_taken[target]);
     bucket_taken[target] = 1'b1;
     return key_in(target);
   endfunction
@@ -482,6 +495,13 @@ module ddu_tb;
     cfg_shift = 1'b0;
     cfg_si    = 1'b0;
   endtask
+
+  // Core cycle of the last cfg_clk edge with cfg_update high
+  longint update_cycle = 0;
+
+  always @(posedge cfg_clk)
+    if (cfg_update)
+      update_cycle = cycle;
 
   task automatic ring_pulse_update();
     @(negedge cfg_clk);
@@ -680,6 +700,93 @@ module ddu_tb;
     if (u_scoreboard.held_state(hot_key) != 2'd1)
       fail("the hot key did not leave as new");
     $display("FIGURE hot_keys_per_cycle %0.3f", rate);
+
+    hot_after_promotion();
+  endtask
+
+  // One hot key in one-beat batches, measured once the unit has settled
+  task automatic hot_window(bit [55:0] hot_key, string what);
+    bit [55:0] lanes [4];
+    real       rate;
+    int        settle_beats = 96;
+    int        window_beats = HOT_WINDOW_CYCLES + 64;
+    for (int beat = 0; beat < settle_beats + window_beats; beat++) begin
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane] = $urandom_range(1) ? hot_key : random_key();
+      push_beat(lanes[0], lanes[1], lanes[2], lanes[3], 4'b1111, 1'b1);
+    end
+    while (beats.size() > window_beats)
+      @(posedge core_clk);
+    window_length = HOT_WINDOW_CYCLES;
+    window_arm    = 1'b1;
+    while (window_arm || cycle < window_end)
+      @(posedge core_clk);
+    window_length = WINDOW_CYCLES;
+    rate = real'(window_keys) / HOT_WINDOW_CYCLES;
+    $display("hot key %014h %s: %0d keys in %0d cycles, %0.3f keys per cycle", hot_key, what, window_keys,
+             HOT_WINDOW_CYCLES, rate);
+    if (rate < HOT_MIN_RATE)
+      fail($sformatf("%s: %0.3f keys per cycle with one key at half the traffic, below %0.1f", what, rate,
+                     HOT_MIN_RATE));
+    wait_drain(20000);
+  endtask
+
+  // The hot-key rate holds for a key that was promoted in a pair, demoted
+  // and promoted again, for a key in a bucket's second slot and for a key
+  // first seen alone in lane 2. Each is found again by the promotion
+  // policy, so the rate must not depend on its history.
+  task automatic hot_after_promotion();
+    bit [55:0] first [SLICES][4];
+    bit [55:0] second_slot [SLICES];
+    bit [55:0] lane_two [SLICES];
+    bit [55:0] fill [SLICES][$];
+    bit [55:0] mate;
+
+    clear_tables(DEFAULT_THRESHOLD);
+
+    // Two pairs per slice, each pair taken from T - 1 to T by one beat
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 4; i++)
+        first[s][i] = lone_key_of_slice(s);
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        push_beat(first[s][2*pair], first[s][2*pair], first[s][2*pair], first[s][2*pair], 4'b1111, 1'b1);
+        push_beat(first[s][2*pair], first[s][2*pair], first[s][2*pair], 56'h0, 4'b0111, 1'b1);
+        push_beat(first[s][2*pair + 1], first[s][2*pair + 1], first[s][2*pair + 1], first[s][2*pair + 1], 4'b1111, 1'b1);
+        push_beat(first[s][2*pair + 1], first[s][2*pair + 1], first[s][2*pair + 1], 56'h0, 4'b0111, 1'b1);
+      end
+      wait_drain(4000);
+      for (int s = 0; s < SLICES; s++)
+        push_beat(first[s][2*pair], first[s][2*pair + 1], 56'h0, 56'h0, 4'b0011, 1'b1);
+      wait_drain(4000);
+    end
+
+    // A key in slot 1 behind a bucket mate, and a key first seen in lane 2
+    for (int s = 0; s < SLICES; s++) begin
+      second_slot[s] = lone_key_of_slice(s);
+      do mate = key_in(hash13(second_slot[s])); while (mate == second_slot[s]);
+      push_one(mate, 1'b1);
+      push_one(second_slot[s], 1'b1);
+      lane_two[s] = lone_key_of_slice(s);
+      push_beat(56'h0, 56'h0, lane_two[s], 56'h0, 4'b0100, 1'b1);
+    end
+    wait_drain(4000);
+
+    // Fill every front table, so that the first pairs are evicted and demoted
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < FILL_KEYS; i++)
+        fill[s].push_back(lone_key_of_slice(s));
+    for (int i = 0; i < FILL_KEYS; i++)
+      for (int round = 0; round < 4; round++)
+        for (int s = 0; s < SLICES; s++)
+          push_beat(fill[s][i], fill[s][i], fill[s][i], fill[s][i], 4'b1111, 1'b1);
+    wait_drain(20000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      hot_window(first[s][2], $sformatf("slice %0d, promoted in a pair and evicted", s));
+      hot_window(second_slot[s], $sformatf("slice %0d, second slot of its bucket", s));
+      hot_window(lane_two[s], $sformatf("slice %0d, first seen alone in lane 2", s));
+    end
   endtask
 
   // ==========================================================================
@@ -878,6 +985,47 @@ module ddu_tb;
       cycles(200);
     end
     wait_drain(40000);
+
+    promotion_across_clear();
+  endtask
+
+  // A clear empties the front table and every pending promotion, so keys
+  // promoted before it leave as new after it, also once new promotions have
+  // been installed
+  task automatic promotion_across_clear();
+    bit [55:0] earlier [SLICES][$];
+    bit [55:0] later  [SLICES];
+    bit [55:0] keys [$];
+
+    valid_percent = 100;
+    ready_percent = 100;
+    clear_tables(2);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 6; i++)
+        earlier[s].push_back(lone_key_of_slice(s));
+    for (int i = 0; i < 6; i++) begin
+      for (int s = 0; s < SLICES; s += 2)
+        push_beat(earlier[s][i], earlier[s][i], earlier[s + 1][i], earlier[s + 1][i], 4'b1111, 1'b1);
+      cycles(12);
+    end
+    wait_drain(4000);
+
+    clear_tables(2);
+    for (int s = 0; s < SLICES; s++)
+      later[s] = lone_key_of_slice(s);
+    for (int s = 0; s < SLICES; s += 2)
+      push_beat(later[s], later[s], later[s + 1], later[s + 1], 4'b1111, 1'b1);
+    wait_drain(4000);
+    cycles(40);
+
+    keys = {};
+    for (int s = 0; s < SLICES; s++)
+      foreach (earlier[s][i])
+        keys.push_back(earlier[s][i]);
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+    foreach (keys[i])
+      expect_held(keys[i], 2'd1, "key promoted before a clear, sent after it");
   endtask
 
   // ==========================================================================
@@ -1361,20 +1509,48 @@ module ddu_tb;
   // bist: March C- through the ring, state lost, no rerun after reset
   // ==========================================================================
 
-  task automatic bist_check(string what);
+  // Two keys for every bucket: all of them fit only when every word is zero
+  task automatic fill_every_bucket(string what);
+    bit [55:0] keys [$];
+    longint    new_before = u_scoreboard.results_new;
+    longint    expected   = u_scoreboard.model_new;
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      keys.push_back(key_in(13'(bucket)));
+      keys.push_back(key_in(13'(bucket)));
+    end
+    keys.shuffle();
+    push_keys(keys, 1'b1);
+    wait_drain(40000);
+    expected = u_scoreboard.model_new - expected;
+    if (u_scoreboard.results_new - new_before != expected)
+      fail($sformatf("%s: %0d keys left as new, %0d expected", what, u_scoreboard.results_new - new_before, expected));
+    $display("%s: %0d of %0d keys for every bucket left as new", what, u_scoreboard.results_new - new_before,
+             keys.size());
+  endtask
+
+  task automatic bist_fault_check(string what, int fault_slice, bit [3:0] fault_banks);
     ring_wait_idle(12, what);
     for (int s = 0; s < SLICES; s++) begin
       if (!slice_done(s))
         fail($sformatf("%s: slice %0d BIST not done", what, s));
-      if (slice_fail(s) != 4'b0)
-        fail($sformatf("%s: slice %0d BIST fail bits %b", what, s, slice_fail(s)));
+      if (slice_fail(s) != ((s == fault_slice) ? fault_banks : 4'b0))
+        fail($sformatf("%s: slice %0d BIST fail bits %b, expected %b", what, s, slice_fail(s),
+                       (s == fault_slice) ? fault_banks : 4'b0));
     end
+  endtask
+
+  task automatic bist_check(string what);
+    bist_fault_check(what, -1, 4'b0);
   endtask
 
   task automatic test_bist();
     bit [55:0] keys [$];
+    bit [55:0] probes [$];
     int        new_count;
     longint    started;
+    longint    left;
 
     start_exact();
     valid_percent = 100;
@@ -1391,15 +1567,32 @@ module ddu_tb;
     ring_read_status();
     if (!status_busy_all())
       fail($sformatf("not every segment busy after BIST start: %h", status_image));
+
+    // A key of each slice offered during BIST waits for March C- and the sweep
+    for (int s = 0; s < SLICES; s++)
+      probes.push_back(lone_key_of_slice(s));
+    push_keys(probes, 1'b1);
     bist_check("BIST from idle");
     $display("BIST from idle: status clear %0d cycles after the start", cycle - started);
     if (cycle - started < BIST_CYCLES)
       fail($sformatf("BIST finished after %0d cycles, under the %0d of March C-", cycle - started, BIST_CYCLES));
+    wait_drain(4000);
+    foreach (probes[s]) begin
+      left = u_scoreboard.key_left_cycle(probes[s]);
+      $display("BIST from idle: slice %0d key left %0d cycles after the update", s, left - update_cycle);
+      if (left < 0)
+        fail($sformatf("slice %0d key offered during BIST did not leave", s));
+      else if (left - update_cycle < BIST_HOLD_CYCLES)
+        fail($sformatf("slice %0d key offered during BIST left %0d cycles after the update, under the %0d of March C- and the sweep",
+                       s, left - update_cycle, BIST_HOLD_CYCLES));
+    end
     new_count = u_scoreboard.results_new;
     push_keys(keys, 1'b1);
     wait_drain(4000);
     if (u_scoreboard.results_new - new_count != keys.size())
       fail($sformatf("%0d of %0d keys left as new after BIST", u_scoreboard.results_new - new_count, keys.size()));
+    fill_every_bucket("after BIST from idle");
+    clear_tables(0);
 
     // BIST and clear in one update during traffic of lone keys: BIST runs
     valid_percent = 90;
@@ -1437,8 +1630,28 @@ module ddu_tb;
     for (int s = 0; s < SLICES; s++)
       if (slice_done(s))
         fail($sformatf("slice %0d still shows BIST done after a core reset", s));
+    configure(0, DEFAULT_AGING, 1'b0);
     push_keys(keys, 1'b1);
     wait_drain(4000);
+
+    // A read fault in one word of one bank sets that bank's fail bit alone
+    ddu_tb_ram_fault::slice     = 5;
+    ddu_tb_ram_fault::bank      = 2;
+    ddu_tb_ram_fault::row       = 77;
+    ddu_tb_ram_fault::bit_index = 100;
+    ddu_tb_ram_fault::value     = 1'b1;
+    ddu_tb_ram_fault::active    = 1'b1;
+    ddu_tb_ram_fault::changes++;
+    u_scoreboard.clear_state();
+    ring_write(1'b0, 1'b1);
+    bist_fault_check("BIST with a stuck bit in slice 5 bank 2", 5, 4'b0100);
+
+    // The next BIST starts with the fail bits clear
+    ddu_tb_ram_fault::active = 1'b0;
+    ddu_tb_ram_fault::changes++;
+    ring_write(1'b0, 1'b1);
+    bist_check("BIST after the fault is removed");
+    fill_every_bucket("after BIST with the fault removed");
   endtask
 
   // ==========================================================================

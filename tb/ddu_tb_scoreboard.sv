@@ -81,6 +81,9 @@ module ddu_tb_scoreboard #(
   longint model_drop       = 0;
   longint batches_closed   = 0;
 
+  // Cycle in which each key last left
+  longint left_cycle [bit [55:0]];
+
   // Latency from first arrival to leaving
   longint first_arrival [bit [55:0]];
   int     latency_last = 0;
@@ -148,6 +151,10 @@ module ddu_tb_scoreboard #(
 
   function automatic bit [1:0] held_state(bit [55:0] key);
     return held.exists(key) ? held[key] : HELD_NONE;
+  endfunction
+
+  function automatic longint key_left_cycle(bit [55:0] key);
+    return left_cycle.exists(key) ? left_cycle[key] : -1;
   endfunction
 
   function automatic bit left_in_open_batch(bit [55:0] key);
@@ -226,6 +233,7 @@ module ddu_tb_scoreboard #(
     if (state != HELD_NEW)
       held[key] = flag ? HELD_OVERFLOW : HELD_NEW;
     observed[slot][key] = observed[slot][key] | (flag ? 2'd2 : 2'd1);
+    left_cycle[key]     = cycle;
     if (latency_on && first_arrival.exists(key)) begin
       latency_last = int'(cycle - first_arrival[key]);
       if (latency_last > latency_max)
