@@ -67,12 +67,14 @@ set core_outside [at_mean_arrival core_clk]
 set cfg_outside  [at_mean_arrival cfg_clk]
 
 # Crossbar and merger side, core_clk. Every path through these ports runs
-# from a top register to a slice register or back, with little logic on
-# either side. The top needs about 180 ps of its own (clock to output, the
-# ingress queue's head select, up to 150 um of spine and its buffers), the
-# slice about 120 ps (port buffer, load enable, setup). The rest of the
-# period after uncertainty is split evenly, which gives each side half the
-# period: the top's share is the input delay and the output delay.
+# between a top register and a slice register. The top needs about 180 ps of
+# its own on the way in (clock to output, the ingress queue's head select,
+# up to 150 um of spine and its buffers) and about 150 ps on the way out
+# (spine wire, the output queue's write enable, setup). The slice needs about
+# 120 ps behind in_* and out_* (port buffer, load enable, setup), and its
+# credit update from out_release takes about 450 ps. Splitting the period at
+# its middle covers the larger need on each side with margin, so the top's
+# share, the input and output delay, is half the period.
 set core_share [expr {0.50 * $core_period}]
 
 set core_inputs [get_ports {core_rst_n in_valid in_is_key in_key in_bank in_row in_count in_ends out_release scan_in[0] scan_in[1]}]

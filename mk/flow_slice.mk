@@ -49,7 +49,7 @@ $(call slice_stamp,floorplan,$(SLICE_BUILD)/synth.stamp flow/ddu_slice/floorplan
 $(call slice_stamp,pdn,$(SLICE_BUILD)/floorplan.stamp flow/ddu_slice/pdn.tcl $(SLICE_COMMON))
 $(call slice_stamp,scan,$(SLICE_BUILD)/pdn.stamp flow/ddu_slice/scan.tcl flow/common/scan.tcl $(SLICE_COMMON))
 $(call slice_stamp,gpl,$(SLICE_BUILD)/scan.stamp flow/ddu_slice/global_place.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_DENSITY) $(SLICE_DONT_USE))
-$(call slice_stamp,place,$(SLICE_BUILD)/gpl.stamp flow/ddu_slice/place.tcl $(SLICE_COMMON),$(SLICE_DONT_USE))
+$(call slice_stamp,place,$(SLICE_BUILD)/gpl.stamp flow/ddu_slice/place.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_DONT_USE))
 $(call slice_stamp,report,$(SLICE_BUILD)/place.stamp flow/ddu_slice/report.tcl $(SLICE_COMMON))
 
 # ----------------------------------------------------------------------------

@@ -31,7 +31,7 @@ TOP_OPENROAD := env $(TOP_ENV) openroad -no_splash -no_init -threads $(TOP_THREA
 TOP_TIME     := /usr/bin/time -f 'elapsed %e s, max resident %M kB'
 TOP_PYTHON   := $(or $(PYTHON_EXE),python3)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-report top-bumps top-sources
+.PHONY: top-synth top-floorplan top-pdn top-place top-report top-route-estimate top-bumps top-sources
 
 top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -100,6 +100,11 @@ $(TOP_BUILD)/reports/place.metrics: $(TOP_BUILD)/report.stamp $(TOP_BUILD)/place
 	set -o pipefail; TOP_STAGE=place $(TOP_OPENROAD) flow/ddu_top/report.tcl 2>&1 | tee $(TOP_BUILD)/logs/report.log
 	$(TOP_PYTHON) flow/ddu_top/picture.py $(TOP_BUILD)/reports/place.def $(TOP_BUILD)/reports/place.png \
 	  --lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_SLICE_LEF)
+
+# A global route estimate of the placed top, for congestion; nothing is kept
+top-route-estimate: $(TOP_BUILD)/place.odb
+	mkdir -p $(TOP_BUILD)/reports
+	set -o pipefail; $(TOP_OPENROAD) flow/ddu_top/route_estimate.tcl 2>&1 | tee $(TOP_BUILD)/logs/route_estimate.log
 
 # ----------------------------------------------------------------------------
 # Bumps and supply sources

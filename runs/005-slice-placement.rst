@@ -74,7 +74,7 @@ configuration had no port entries yet. With ``[[timing.port]]`` entries
 matching the SDC's budgets, driver and load, in a scratch copy of the
 configuration, all five groups passed (SIGNOFF PARTIAL).
 
-Not done at this stage: clock tree, hold repair, routing and IR drop. The SRAM
+Run 006 replaced the ``scan_en`` chain by a tree. Not done at this stage:
+clock tree, hold repair, routing and IR drop. The SRAM
 timing rests on its typical-only view, so every slack through an SRAM is an
-estimate. The picture 005-slice-placement.png is the placement view written
-by the report stage (``save_image`` in OpenROAD).
+estimate.

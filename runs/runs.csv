@@ -4,3 +4,10 @@ run,date,commit,level,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_
 003-slice-side,2026-12-24,uncommitted,ddu_slice,place,-15.9,-1252.9,-2.4,,,8836,19155,trial at 11 P7 (area: cells taps and SRAMs); 56.0% placed and 57.7% to 60.7% routed estimate; side stays 12 P7
 004-slice-stage-gates,2026-12-25,uncommitted,ddu_slice,gpl,,,,,,,,the four flow gates each stopped a run on a bad input
 005-slice-placement,2026-12-25,uncommitted,ddu_slice,place,-3.6,-62.4,-5.7,0,,8839,19225,12 P7 (area: cells taps and SRAMs); 47.1% placed; all setup misses on scan_en (flow only); functional worst +131 ps; GR estimate no overflow
+top-1-test-input-budget,2026-12-24,uncommitted,ddu_top,place,-4022.9,-33224008.0,,,,,,test_mode had a cfg_clk input delay of 4500 ps under the 1111 ps cfg-to-core crossing bound; test inputs now timed against core_clk only; stopped at the constraint gate
+top-2-first-placement,2026-12-25,uncommitted,ddu_top,place,-286.0,-251845.0,-0.2,,,11599,72707,RTL with INGRESS_DEPTH 8 and OUT_DEPTH 16; worst paths start at test_mode (444 ps outside); functional view -173.7 ps; slice pins untimed (no slice Liberty)
+top-3-placement,2026-12-25,uncommitted,ddu_top,place,-19.2,-6871.9,0.1,,,11589,72717,same netlist as top-2; test inputs at 0 ps outside and repair_timing with its last pass; worst path room check to ingress queue write; slice pins untimed (no slice Liberty); area is the top's cells
+006-slice-scan-enable-tree,2026-12-25,uncommitted,ddu_slice,place,28.6,0.0,-4.5,0,,8825,19212,scan_en rebuilt as a 272-buffer tree: placed -0.7 to +28.6 ps and GR -131 to +10.5 ps on one netlist; worst now out_release to credits
+top-4-placement,2026-12-25,uncommitted,ddu_top,place,-16.4,-336.4,-0.1,,,11467,70046,latest RTL through make top-report; 85 failing endpoints all inside ingress queue 3 (tail pointer to entry write); slice pins untimed (no slice Liberty); area is the top's cells
+007-slice-placement,2026-12-25,uncommitted,ddu_slice,place,17.2,0.0,-4.7,0,,8824,19181,pins grouped by bus; 46.9% placed; GR estimate -1.5 ps on out_release to credits[4] (RTL); present flow state
+top-5-route-estimate,2026-12-25,uncommitted,ddu_top,global route estimate,-307.9,-108884.1,,71441,,11467,70046,top-4 database; three congestion rounds; overflow mostly on M2 and M4 in the spine and in gcells of no capacity inside slice outlines; not routable as placed

@@ -30,3 +30,17 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after global placement"
+
+# Ring and scan ports: 45% of their clock's period outside; drivers and loads of the SDC
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver     = "BUFx4f_ASAP7_75t_L"
+load_ff    = 5
+
+# Ports that face the top's registers: half the core period on each side
+[[timing.port]]
+name       = ["core_rst_n", "in_*", "out_*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]

@@ -2,7 +2,7 @@
 # ddu_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/ddu_top.limits.toml"
+include = ["signoff/ddu_top.limits.toml", "flow/ddu_top/power_sources.toml"]
 design  = "design.json"
 patience = 3
 

@@ -48,7 +48,8 @@ proc check_macros {} {
   if {![llength $macros]} { error "check_macros: no macro in the design" }
 
   set faults {}
-  foreach inst $macros {
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set inst [lindex $macros $i]
     set name [$inst getName]
     set box  [$inst getBBox]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -61,8 +62,7 @@ proc check_macros {} {
     }
     lassign [$inst getOrigin] x y
     if {$x % $grid || $y % $grid} { lappend faults "$name is off the manufacturing grid" }
-    foreach other $macros {
-      if {$other eq $inst || [$other getName] < $name} continue
+    foreach other [lrange $macros [expr {$i + 1}] end] {
       set them [$other getBBox]
       if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] &&
           [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {

@@ -7,7 +7,7 @@
 # every chain inverts the shifted data at each stage.
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Net and clock lookups
 # ----------------------------------------------------------------------------
 
 # Net on a block port, made if the port has none
@@ -188,4 +188,100 @@ proc remove_dead_ties {net} {
     if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
   }
   odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Split located items ({object x y}) into groups of at most size, halving
+# along the longer side of their box each time
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} { return [list $items] }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set items [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [split_by_location [lrange $items 0 $half-1] $size] \
+                 [split_by_location [lrange $items $half end] $size]]
+}
+
+# Repair buffers a net of thousands of loads spread over the block as a chain
+# of long-wire repeaters. Build a tree instead: the loads of the net behind
+# the port's buffer are grouped by location, each group gets a buffer at its
+# centre, and the buffers are grouped again until the net drives at most
+# size of them. Repair then sizes the tree.
+proc fanout_tree {port master size} {
+  set block [ord::get_db_block]
+  set cell  [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { error "fanout_tree: no cell $master" }
+
+  # Start behind the port's own buffer
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+    set net [[$first findITerm Y] getNet]
+  }
+
+  # Buffers that placement's repair hung on the net go first
+  set buffers {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach branch $frontier {
+      foreach iterm [$branch getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend buffers [$inst getName]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set frontier $next
+  }
+  # remove_buffers strips every buffer of the design when a name matches
+  # nothing, so each name is looked up first
+  if {[llength $buffers]} {
+    if {[llength [get_cells -quiet $buffers]] != [llength $buffers]} {
+      error "fanout_tree: not every buffer on $port is found by name"
+    }
+    remove_buffers {*}$buffers
+    if {[llength $loads] == 1} { set net [[$first findITerm Y] getNet] }
+  }
+
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $iterm $x $y]
+  }
+
+  set level 0
+  set count 0
+  while {[llength $items] > $size} {
+    set drivers {}
+    foreach group [split_by_location $items $size] {
+      set name ${port}_tree_${level}_[incr count]
+      set buffer [odb::dbInst_create $block $cell $name]
+      set branch [odb::dbNet_create $block $name]
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      $buffer setOrigin $x $y
+      $buffer setPlacementStatus PLACED
+      lappend drivers [list [$buffer findITerm A] $x $y]
+    }
+    set items $drivers
+    incr level
+  }
+  return $count
 }

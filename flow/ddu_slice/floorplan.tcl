@@ -82,7 +82,7 @@ proc ports_like {pattern} {
     regexp {^([^\[]+)(?:\[(\d+)\])?$} $name -> base index
     lappend names [list $base [expr {$index eq "" ? -1 : $index}] $name]
   }
-  return [lmap item [lsort -index 1 -integer [lsort -index 0 $names]] {lindex $item 2}]
+  return [lmap item [lsort -index 0 [lsort -index 1 -integer $names]] {lindex $item 2}]
 }
 
 proc place_row {names from to} {

@@ -4,6 +4,7 @@
 
 source flow/common/views.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 
 set build $::env(SLICE_BUILD)
 
@@ -20,6 +21,11 @@ set_cell_choice
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
+
+# scan_en reaches every scan flop and clock gate
+set tree [fanout_tree scan_en BUFx4f_ASAP7_75t_L 24]
+puts "place: scan_en tree of $tree buffers"
+
 repair_design
 
 estimate_parasitics -placement

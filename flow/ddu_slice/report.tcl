@@ -21,6 +21,7 @@ estimate_parasitics -placement
 # Slow corner setup and fast corner hold, clocks ideal before the tree
 report_checks -scenes SS -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
+
 # The same without scan_en, which the flow times at the functional clock
 set functional [all_registers]
 foreach port [all_inputs] {
@@ -28,6 +29,7 @@ foreach port [all_inputs] {
 }
 report_checks -scenes SS -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -from $functional -fields {slew cap fanout} -digits 1 > $prefix.setup_functional.rpt
+
 report_checks -scenes FF -path_delay min -sort_by_slack -group_path_count 10 \
   -fields {slew cap fanout} -digits 1 > $prefix.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
