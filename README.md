@@ -1,0 +1,75 @@
+# Distinct-key deduplicator (Llangollen-DDU)
+
+The deduplicator drops repeated 56-bit keys from a column stream. Beats of four
+keys arrive on a 256-bit AXI4-Stream input; each key is hashed, merged with its
+copies in the beat and sent through a 4-to-8 crossbar to the slice that owns its
+hash range. Each of the eight slices answers repeats of hot keys from a 32-entry
+fully associative front table and keeps every other key in four 256 x 128 bank
+SRAMs. Keys never seen before leave on the 256-bit output, flagged new or, when
+their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
+0.63 V, 100 C, as a top level (`ddu_top`) holding eight copies of one hardened
+slice (`ddu_slice`), 32 SRAMs in all.
+
+![Top placement: eight slices, the monitor keep-out and the spine](runs/top-4-placement.png)
+
+The picture is the top's placement of run top-4: slices in blue, the monitor
+keep-out in red, top logic in the spine and the south row's wide gap.
+
+**State: not signed off.** Both levels are placed on the designed floorplan.
+Clock trees, routing, GDS and a whole sign-off run are the next work.
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measurement. RTL figures come from commit ffda329; layout figures name their
+run in `runs/`, whose records give the state they were made from.
+
+| Target | Specification | Measured | Source | State |
+|---|---|---|---|---|
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16- and 64-beat batches), 3.988 (one-beat) | bench `workload`, seed 1 | open |
+| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot` | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency` | met |
+| Slice setup at SS, placed | WNS no worse than -56 ps at placement | +17.2 ps (ideal clocks) | run 007 | met at placement |
+| Top setup at SS, placed | WNS no worse than -56 ps at placement | -16.4 ps, top paths only (no slice timing view yet) | run top-4 | partly judged |
+| Top global route | no overflow | 71,441 overflow (estimate) | run top-5 | open |
+| Timing closed, both modes, both corners | slack >= 0 after routing | not run | | open |
+| SLVT share | at most 25% | slice 9.8%, top 5.6% | runs 007, top-4 | met at placement |
+| Slice utilization | 54% routed | 46.9% placed, 48 to 51% routed estimate | run 007 | open |
+| Plain channels | at most 12 um | 11.52 um | floorplan check, run top-3 | met |
+| Slice size | about 24,000 cells | 19,171 cells (synthesis) | run 007 | recorded |
+| Top size | about 16,000 cells, ceiling 32,000 | 67,391 cells (synthesis) | run top-4 | open |
+| Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL | bench `bist` | open on netlist |
+
+Open items with their figures are listed in `signoff/pending`.
+
+## Building and testing
+
+The test command, which CI runs on every landing, is:
+
+    make ci
+
+It runs `signoff` (lock, design, bench and mutants at the top; lock, design and
+bench at the slice), the slice flow through global placement, the top's
+synthesis, `signoff run --early` at both levels and the floorplan checks.
+Other targets: `make bench` (all testbench runs in Verilator), `make model`
+(the Murphi protocol models; needs the `rumur` package, outside CI),
+`make slice-place`, `make top-place`, `make check-floorplan`.
+
+The project needs these installed tools: the `signoff` command (the sign-off of
+the project), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys
+with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. `build/` is
+not part of the repository and is rebuilt by `make`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/`, `tests/cases/` | Self-checking testbench, SRAM model and vector case |
+| `model/` | Python reference model and Murphi protocol models |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Synthesis settings and the project's floorplan, grid, scan and placement stages, bump map |
+| `signoff/` | Sign-off configurations, locked limits and open items |
+| `doc/` | Specification, interface, integration notes, design review, model checking |
+| `runs/` | Table of runs and a record of each run that decided something |
