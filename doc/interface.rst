@@ -60,10 +60,12 @@ holds a beat stable until it transfers.
 ``s_axis_tready`` is a register and does not depend on ``s_axis_tvalid`` in the
 same cycle. It is low while any of the following holds:
 
-- the top's logic is in reset, or a slice's reset sweep has not ended
+- the top's logic is in reset, or fewer than 260 core cycles have passed
+  since the slices' reset ended (*Distinct-key deduplicator specification*,
+  section 6.3)
 - the top segment's enable is 0
-- the beat in the input path has no room in its target queues and the skid
-  buffer is full
+- the skid buffer could not take every beat that may arrive before a stall
+  reaches the source
 
 ``m_axis_tvalid`` is a register. Once it is high, it stays high and
 ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tuser`` and ``m_axis_tlast`` stay
@@ -109,7 +111,7 @@ beats only results of one batch leave.
 
 A key that misses everywhere leaves at most 14 cycles after its input
 handshake, counted to the output handshake, with ``m_axis_tready`` high and
-no other traffic. The unit takes four keys per cycle sustained for uniform new
+no other traffic. The design takes 13 cycles (latency run, commit ffda329). The unit takes four keys per cycle sustained for uniform new
 keys and at least three when one key carries half the traffic. The
 measurement conditions are given in *Distinct-key deduplicator
 specification*, section 3.9.
@@ -136,8 +138,12 @@ sequence:
    configuration register and starts a transfer to the core in every segment.
 
 A read alone omits step 3, and a write alone may omit step 1. The
-configuration registers cannot be read back. After an update the host waits
-until every segment reads busy = 0 before it relies on the new values.
+configuration registers cannot be read back, and an update leaves the shift
+registers as they are. After an update the host waits until every segment
+reads busy = 0 before it relies on the new values or sends another command.
+The core takes the word of every update within 13 ``cfg_clk`` cycles of its
+update edge, and within 3 when no transfer is in flight. The timing is given
+in *Distinct-key deduplicator specification*, section 5.3.
 
 3.2 Top segment
 ---------------
@@ -158,7 +164,7 @@ The top's status word is listed in the following table.
 =====  ========  ==============================================================
 Bits   Field     Description
 =====  ========  ==============================================================
-0      busy      a transfer of this segment is in flight or held, or the
+0      busy      a transfer of this segment is active or waiting, or the
                  core is in reset, in its reset sweep or waiting for the resend
 7:1    zero      read 0
 =====  ========  ==============================================================
@@ -187,9 +193,10 @@ The slice's status word is listed in the following table.
 =====  =========  =============================================================
 Bits   Field      Description
 =====  =========  =============================================================
-0      busy       a transfer of this segment is in flight or held, or the core
-                  is in reset, waiting for the resend, or has a clear or BIST
-                  pending, draining, or running, or a sweep running
+0      busy       a transfer of this segment is active or waiting or a resend
+                  is requested, or the core is in reset, has a clear or BIST
+                  pending, draining or running, or a sweep running (the core's
+                  part held one extra ``cfg_clk`` cycle)
 1      done       BIST has ended since the last BIST start
 2      fail0      BIST found a mismatch in bank 0
 3      fail1      BIST found a mismatch in bank 1
@@ -198,9 +205,13 @@ Bits   Field      Description
 15:6   zero       read 0
 =====  =========  =============================================================
 
-A BIST start clears done and the fail bits. They are final when BIST's last
-element ends, and busy stays 1 through the clear sweep that follows, so a
-capture that reads busy = 0 after a BIST reads its final result.
+A BIST start clears done and the fail bits, and a BIST start taken while
+BIST runs is ignored. Done and the fail bits are set 2,564 core edges after
+the edge that samples the start, and busy stays 1 through the clear sweep
+that follows, so a capture that reads busy = 0 after a BIST reads its final
+result. The clear and BIST bits are one-shot. They leave the configuration
+register when the acknowledge of their transfer returns, unless a newer
+update waits.
 
 3.4 Reset behaviour
 -------------------
@@ -213,8 +224,9 @@ State                     ``cfg_rst_n``                   ``core_rst_n``
 Shift registers           defaults, so ``cfg_so`` = 1     unchanged
 Configuration registers   defaults                        unchanged
 Core's copy of config     unchanged                       defaults until the resend
-Held commands             dropped                         kept, sent with the next transfer
-Transfer in flight        taken by the core or lost       taken without its commands
+Waiting update            dropped                         kept, sent with the next transfer
+Transfer in flight        completes if its request rose   taken without its commands
+                          before the reset, else lost
 Handshake                 idle                            idle
 Busy                      follows the core                1 until sweep and resend end
 Done and fail bits        unchanged                       0
@@ -238,8 +250,8 @@ in_valid             in   1      core_clk               the head entry of the in
 in_ready             out  1      core_clk  0            the slice takes the entry on offer, a register
 in_is_key            in   1      core_clk               1: key entry, 0: marker entry
 in_key               in   56     core_clk               key
-in_bank              in   2      core_clk               bank, hash bits 4 to 3
-in_row               in   8      core_clk               row, hash bits 12 to 5
+in_bank              in   2      core_clk               bank, hash bits 4 to 3 of in_key
+in_row               in   8      core_clk               row, hash bits 12 to 5 of in_key
 in_count             in   7      core_clk               copies of the key, 1 to 127
 in_ends              in   3      core_clk               batch ends that follow the entry, 0 to 7
 out_valid            out  1      core_clk  0            a result entry is valid, a register
@@ -270,25 +282,32 @@ row and count are ignored. The slice puts at most one result on ``out_``
 in a cycle, and a result transfers in every cycle in which ``out_valid`` is
 high, because the slice sends only against credit.
 
-The top's output queue for each slice holds eight entries. The slice keeps a
-credit counter, which is 8 after reset, and follows these rules:
+The top computes ``in_bank`` and ``in_row`` from the key at the head of the
+ingress queue. The top's output queue for each slice holds 16 entries. The
+slice keeps a 5-bit credit counter, which is 16 after reset, and follows these
+rules:
 
 1. Reading an entry from ``in_`` takes one credit. The slice reads no entry
    when it has no credit.
-2. An entry that gives no result returns its credit inside the slice when
-   this becomes known. A key that is dropped with ``ends`` = 0 gives no result.
-   A key that is dropped with nonzero ``ends`` gives a marker result.
-3. ``out_release`` returns its count of credits.
+2. An entry that gives no result returns its credit inside the slice one
+   cycle after this becomes known. A key that is dropped with ``ends`` = 0
+   gives no result. A key that is dropped with nonzero ``ends`` gives a
+   marker result.
+3. ``out_release`` returns its count of credits in the cycle in which it
+   arrives. The top registers it from the merger's removal count.
 
 The results sent and not yet released, together with the entries still
-inside the slice, therefore never exceed eight, and the output queue never
-overflows. ``in_ready`` is low while the slice is in reset, in its sweep, in
+inside the slice, therefore never exceed 16, and the output queue never
+overflows. The result of an entry is loaded into the ``out_`` register exactly
+five ``core_clk`` edges after the entry's ``in_`` handshake edge when there is
+no contention. A write-back to the same bank adds one cycle, a wait in the
+tracker adds its cycles, and a front-table install adds three lookup cycles. ``in_ready`` is low while the slice is in reset, in its sweep, in
 BIST, draining for a command, disabled, or out of credit.
 
-The slice's port budgets are set in its constraints. The planned budgets give
-the path outside the slice 60% of the core period on every ``in_`` and ``out_``
-port and on ``out_release`` (plan figure), and the ring ports 45% of the ring
-period, as at the top.
+The slice's port budgets give the path outside the slice 50% of the core
+period on every ``in_`` and ``out_`` port, on ``out_release`` and on
+``core_rst_n``, and 45% of their clock's period on the ring and scan ports.
+Every input is driven by a BUFx4f, and every output drives 5 fF.
 
 5 Concurrent requests
 =====================
@@ -363,7 +382,9 @@ front-table keys.
 ----------------------------------------
 
 The slice that takes the command stops reading its ingress queue, finishes
-every key it has read, and then runs the clear or BIST. Beats keep arriving
+every key it has read, and then runs the clear or BIST. A BIST start taken
+while BIST runs is ignored, and any other command taken during a clear, BIST
+or sweep is carried out after it. Beats keep arriving
 until its queues are full, and no key, result or batch end is lost. A key
 whose result left before the ``cfg_update`` edge was judged before the clear.
 A key whose input handshake follows the first status capture that reads
@@ -384,21 +405,23 @@ back the TLAST beats of that batch and later ones.
 5.10 A ring update while the previous one is in flight
 ------------------------------------------------------
 
-The update is held and sent when the handshake returns to idle. A later
-update replaces the held one, commands included, so at most one transfer
-waits, and a command that a later update replaces before it is sent is lost.
+The update waits and is sent when the handshake returns to idle. A later
+update replaces the waiting one, commands included, so updates that pile up
+during one transfer give exactly two transfers, of the first and of the last
+word, and a command that a later update replaces before it is sent is lost.
 Busy stays 1 until the last transfer is acknowledged, and the host waits for
 busy = 0 between two commands.
 
 5.11 A status capture while status changes
 ------------------------------------------
 
-Each status bit crosses through its own synchronizer, so a capture shows each
-bit as it was two or three ``cfg_clk`` edges earlier, and bits that change
-together may be captured one old and one new. Busy rises in the update's own
-``cfg_clk`` cycle, so a capture after an update reads busy = 1. Done and the
-fail bits are final at least 256 core cycles before busy falls, so a capture
-that reads busy = 0 reads them final.
+Each status bit crosses through its own synchronizer. A change of a core
+status bit is loaded by a capture at the third ``cfg_clk`` edge after it, or
+the fourth at worst, and bits that change together may be captured one old and
+one new. Busy falling shows one ``cfg_clk`` cycle later still. Busy rises in
+the update's own ``cfg_clk`` cycle, so a capture after an update reads
+busy = 1. Done and the fail bits are final at least 256 core cycles before
+busy falls, so a capture that reads busy = 0 reads them final.
 
 5.12 A core reset alone
 -----------------------
@@ -407,16 +430,22 @@ Every key and result in flight is discarded, and the output beat on offer is
 withdrawn. A batch whose TLAST beat had not left is not completed, and batch
 numbering restarts. The ring keeps its configuration, and the done and fail
 bits return to 0. After the release the sweep runs, the core takes the
-resend with the ring's configuration, and ``s_axis_tready`` rises. A transfer in flight when the reset is
+resend with the ring's configuration, and ``s_axis_tready`` rises 260 core
+cycles after the slices leave reset, whatever the slices show. A slice that
+the ring has disabled keeps its keys waiting in the top. A transfer in flight when the reset is
 asserted is covered in section 5.14.
 
 5.13 A ring reset alone
 -----------------------
 
-The segments return to their defaults and the handshake to idle. Traffic goes
-on with the configuration that the core last took. A transfer in flight is
-either taken by the core or lost, and which is free. Status reads after the
-release show the core's state unchanged.
+The segments return to their defaults and the handshake to idle, and the
+reset never makes the core take a word. Traffic goes on with the configuration
+that the core last took. A transfer whose request had risen before the reset
+completes, so the core holds either its previous word or the word in flight,
+never a default or mixed value. A transfer whose request had not risen is
+lost. This holds while ``core_clk`` is more than three times faster than
+``cfg_clk``, as in func mode. Status reads after the release show the core's
+state unchanged.
 
 5.14 Both resets together, and a core reset during a transfer
 -------------------------------------------------------------
@@ -428,15 +457,17 @@ answered the resend. The order of the two releases is free.
 When the core resets during a transfer and the ring does not, a transfer whose
 request is still high when the core leaves reset is taken with its commands
 removed, because the core may already have carried them out before the reset.
-A command is therefore never carried out after a core reset unless its update
-was still held at the ring and so had never been sent. Done reads 1 after the
+A command is therefore delivered at most once, a command in flight at the
+reset may be lost, and a command is carried out after a core reset only when
+its update was still waiting at the ring and had never been sent. Done reads 1 after the
 reset only when BIST ran after it.
 
 5.15 An access in the first cycle after a reset
 -----------------------------------------------
 
 After ``core_rst_n`` rises, a beat offered in the first cycle is not accepted,
-because ``s_axis_tready`` stays low until every slice's sweep has ended.
+because ``s_axis_tready`` stays low for about 265 core cycles, until every
+slice's sweep has ended.
 It transfers once ``s_axis_tready`` rises. ``m_axis_tvalid`` stays low until a
 result is ready, so ``m_axis_tready`` has no effect meanwhile.
 

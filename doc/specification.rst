@@ -103,32 +103,39 @@ keys ``0x0000_0000_0000_0000`` and ``0x0000_0000_0000_2001`` both map to slice
 3.1 Pipeline and latency
 ------------------------
 
-Keys flow west to east. A key that misses everywhere passes the stages given
-in the following table when there is no contention. The table gives the
-planned allocation of 11 cycles.
+Keys flow west to east. A key that misses everywhere is loaded into the
+registers given in the following table when there is no contention. Edge E1 is
+the input handshake edge, at which the input register takes the beat.
 
-=====  =====  =========================================================
-Cycle  Level  Stage
-=====  =====  =========================================================
-1      top    input register, with a three-beat skid buffer behind it
-2      top    hash and within-beat merge, in parallel
-3      top    crossbar write into the slice's ingress queue
-4      slice  input register
-5      slice  front-table compare, hit select and hit counter update
-6      slice  in-flight tracker compare and allocate, bank request
-7      slice  SRAM read
-8      slice  read data register
-9      slice  bucket compare and outcome, result register
-10     top    output queue write
-11     top    merger select and pack, output register
-=====  =====  =========================================================
+=====  =====  ===========================================================
+Edge   Level  Register loaded
+=====  =====  ===========================================================
+E1     top    input register, with a three-beat skid buffer behind it
+E2     top    hash and within-beat merge register
+E3     top    accepted-beat register
+E4     top    ingress queue entry
+E5     slice  input register (the ``in_`` handshake edge)
+E6     slice  front-table compare, hit select and hit counter update
+E7     slice  in-flight tracker compare and bank request
+E8     slice  SRAM read data at the macro's output
+E9     slice  read data register
+E10    slice  bucket compare and outcome, result register
+E11    top    output queue entry
+E12    top    merger select
+E13    top    output register
+=====  =====  ===========================================================
 
 The miss latency is counted from the input handshake edge of a key to the
 handshake edge of the output beat that carries its result, with
-``m_axis_tready`` held high and no other traffic. It must be at most 14 cycles.
-The planned stages use 11 of them. The RTL's exact figure is measured by the
-testbench's latency run (figure ``miss_latency_cycles``), which has not run
-yet.
+``m_axis_tready`` held high and no other traffic. It must be at most 14
+cycles. With the output register loaded at E13, the beat transfers at the next
+edge, 13 cycles after E1. The testbench's latency run measured 13 cycles
+(figure ``miss_latency_cycles``, commit ffda329).
+
+Within the slice the result register is loaded exactly five edges after the
+``in_`` handshake edge. Contention adds one cycle for each write-back to the
+same bank that the read meets, the cycles that the key waits in the tracker,
+and three lookup cycles for each front-table install.
 
 The front-table compare, hit select and counter update fit in one cycle,
 because back-to-back repeats of a key meet in the same slice and the second
@@ -137,17 +144,23 @@ copy must see the first copy's update.
 3.2 Ingress and crossbar
 ------------------------
 
-``s_axis_tready`` is a register. A three-beat skid buffer behind the input
-register absorbs the beats that arrive while a stall propagates to it. A beat
-stalls at the queue write when one of its target queues lacks room for it.
+``s_axis_tready`` is a register. It is set only when the three-beat skid
+buffer behind the input register can take every beat that may arrive before a
+stall reaches the source. A beat is written into all its target queues in one
+cycle, or it stalls whole in the accepted-beat register. The accept decision
+uses a credit count for each ingress queue, kept next to the beat-merge
+register, so that it does not wait for the queues' own fill levels. A queue
+returns a credit for every entry that its slice reads, for every marker place
+that was reserved and not used, and for every key that merged into its tail.
 
 Within-beat merge keeps the lowest lane of each distinct key of the beat and
 counts the dropped copies into that lane's count. The crossbar writes up to
 four entries into each of the eight ingress queues in one cycle, in lane
-order. Every queue holds four entries (plan figure) and is read at most once a
-cycle by its slice. A queue entry carries the following fields: a key flag,
-the key, its bank and row, a count of the copies that it stands for (1 to 127,
-saturating) and ``ends``, the number of batch ends that follow it (0 to 7).
+order. Every queue holds 8 entries and is read at most once a cycle by its
+slice. A queue entry carries a key flag, the key, a count of the copies that
+it stands for (1 to 127, saturating) and ``ends``, the number of batch ends
+that follow it (0 to 7). The bank and row that go to the slice are computed
+again from the key at the queue head.
 
 A key equal to the youngest entry still waiting in its queue, where that entry
 is not being read in the same cycle and has ``ends`` = 0, is merged into it,
@@ -158,22 +171,29 @@ merge bounds the load on the slice that owns a hot key.
 ------------------------
 
 A batch end travels as a count on the queue entries, so that one-beat batches
-cost no queue bandwidth. The rules are these:
+cost little queue bandwidth. The rules are these:
 
 1. The last key that a TLAST beat writes into a queue gets ``ends`` = 1.
 2. When a TLAST beat gives a queue no key and the youngest entry of that
    queue is still waiting (not read in the same cycle) with ``ends`` below 7,
    its ``ends`` is incremented.
-3. Otherwise a marker entry (key flag 0, ``ends`` = 1) is written. Apart from
-   the case of seven ends, a marker is therefore written only into a queue
-   whose entries have all been read, and it uses a read cycle that would
-   otherwise be idle.
-4. A beat with TLAST and TKEEP all zero applies rule 2 or 3 to all eight
+3. When a TLAST beat gives no key to a queue that holds exactly one entry,
+   and that entry is on offer to the slice, the end is added to the entry's
+   ``in_ends`` on offer (early batch end). It counts only if the slice reads
+   the entry in that cycle. Otherwise rule 2 adds it to the stored entry, and
+   a flag keeps a stalled beat from counting it twice.
+4. Otherwise a marker entry (key flag 0, ``ends`` = 1) is written.
+5. A beat with TLAST and TKEEP all zero applies rule 2, 3 or 4 to all eight
    queues.
 
 The room that a beat needs in each queue is the number of its distinct keys
-for that queue after within-beat and tail merge, plus one when rule 3 applies
-to that queue.
+for that queue after within-beat and tail merge. A batch end without a key
+for the queue reserves one more place, for a marker, only when the queue's
+registered ``marker_risk`` flag is set. The flag is set when the queue holds
+at most two entries or its youngest entry carries five or more ends. When the
+flag is clear, the queue still holds a waiting entry with room in its
+``ends`` when the beat is written, two cycles later, so rule 2 applies. A
+reserved place that no marker uses is returned as a credit.
 
 The slice processes its entries in order and passes ``ends`` on in order. A
 key that is dropped while its ``ends`` is nonzero becomes a marker result that
@@ -182,23 +202,30 @@ carries those ends, and a marker entry becomes a marker result.
 3.4 Front table
 ---------------
 
-The front table holds ``FT_ENTRIES`` entries (planned 24). Each entry holds a
-valid bit, the key, its bank and row and an 8-bit hit counter. Every key entry
-read from the ingress queue is compared with all entries in one cycle. A hit
-adds the entry's count to the hit counter, saturating at 255, and drops the
-key. After every 2\ :sup:`A` lookups, with the aging exponent A taken from the
-ring, all hit counters are halved. Marker entries are not lookups. The table
-takes one operation per cycle, either a lookup or an install from the
-promotion unit.
+The front table holds ``FT_ENTRIES`` entries, set to 32 (section 11). Each
+entry holds a valid bit, the key, its bank and row and an 8-bit hit counter.
+Every key entry read from the ingress queue is compared with all entries in
+one cycle. The key under lookup is held in three copies of its register, each
+feeding a third of the entries, to keep the fanout of the 56 key bits within
+the cycle. A hit adds the entry's count to the hit counter, saturating at
+255, and drops the key. Marker entries are not lookups.
+
+Aging uses a free-running 15-bit lookup counter. At the lookup that finds the
+low A bits of the counter all ones, with the aging exponent A taken from the
+ring, every hit counter is halved. A hit in that cycle halves its own updated
+value. The table takes one operation per cycle, either a lookup or an install
+from the promotion unit.
 
 3.5 In-flight tracker
 ---------------------
 
-A key that misses the front table goes to the in-flight tracker. The tracker
-holds every bank access from its read to its write, including promotion marks
-and demotions, together with the batch of the key. The tracker compares the
-key with all its entries, and the first matching rule in the following table
-applies.
+A key that misses the front table goes to the in-flight tracker, which is
+formed by the bank-request and SRAM-read stages (E7 and E8). The key is
+compared with the entries of these two stages only, and copies merge only into
+them. The outcome and write-back stages need no compare, because a write-back
+has priority at the bank port and holds back a read of the same bank for one
+cycle, so every later read sees the written word. The first matching rule in
+the following table applies.
 
 =========================================  ===================================
 Tracker holds                              Outcome for the arriving key
@@ -207,14 +234,16 @@ the same key, from the same batch          count joins the entry, key dropped
 the same key, as a demotion entry          count joins the entry, key dropped
 the same key, from an older batch          waits until that entry is written
 another key with the same bank and row     waits until that entry is written
-none of these                              allocates an entry, reads the bank
+none of these                              enters the tracker, reads the bank
 =========================================  ===================================
 
-Because a copy from a later batch waits instead of merging, an overflow key
-gets its own result in every batch in which it arrives. Because two accesses
-to one bucket never overlap, no write starts from a stale word. Keys of one
-slice are judged in queue order, so when two new keys compete for the last
-free slot of a bucket, the earlier one (by beat, then by lane) takes it.
+Tracker entries carry a 4-bit batch tag. At most 14 batch ends separate two
+entries that are in the slice together, so the tag never wraps onto a live
+entry. Because a copy from a later batch waits instead of merging, an overflow
+key gets its own result in every batch in which it arrives. Because two
+accesses to one bucket never overlap, no write starts from a stale word. Keys
+of one slice are judged in queue order, so when two new keys compete for the
+last free slot of a bucket, the earlier one (by beat, then by lane) takes it.
 
 3.6 Bank outcome
 ----------------
@@ -234,7 +263,8 @@ Valid  Count     Meaning
 
 The bank is read, the two slots are compared with the key, and the outcome
 follows the next table, where n is the entry's count and T is the promotion
-threshold from the ring. A promotion occurs only when T is not 0.
+threshold from the ring. A promotion occurs only when T is not 0 and the
+promotion queue has room (section 3.7).
 
 =================================  ===========================================  ========
 Bucket read                        Write                                        Result
@@ -247,10 +277,10 @@ no slot with the key, a free slot  {1, n, key} into the free slot, or           
 no slot with the key, none free    none                                         overflow
 =================================  ===========================================  ========
 
-An insert takes slot 0 when it is free and slot 1 otherwise. The write back
-has priority over a read at the SRAM port. Slots are freed only by a clear, so
-a bucket never regains room and a key that has overflowed can never later
-leave as new.
+An insert takes slot 0 when it is free and slot 1 otherwise. Every write is a
+read-modify-write of the whole word. Slots are freed only by a clear, so a
+bucket never regains room and a key that has overflowed can never later leave
+as new.
 
 3.7 Promotion and demotion
 --------------------------
@@ -260,21 +290,27 @@ describes the AXI4-Stream handshake (section 2.4.2.1) and gives no promotion
 or demotion policy, so this specification sets the policy.
 
 A key is promoted by the bank write in which its count reaches the threshold
-T (default 8, where 0 disables promotion). That write sets the slot's count to
-0, which reserves the slot for the key until the next clear, and the key is
-queued for install. When the install queue is full, the write keeps the new
-count instead, and the key is promoted by a later write, since any count of T
-or more promotes. The install takes a free front-table entry, or else
-evicts the valid entry with the lowest hit counter, taking the lowest index
-on a tie, so it always succeeds. The installed entry's hit counter starts at
-the promoting key's count, limited to 255. While a promotion waits, the
-install has priority over the next lookup.
+T or more (default 8, where 0 disables promotion). That write sets the slot's
+count to 0, which reserves the slot for the key until the next clear, and
+pushes the key into the promotion queue of four entries. An outcome promotes
+only while the queue has room, counting a push still in flight. Otherwise the
+write keeps the new count, and a later copy of the key promotes it. The
+outcome never waits for the queue, because a wait would deadlock the slice.
 
-The evicted key is demoted by a read-modify-write of its own reserved slot,
-which sets that slot's count to 1. The demotion goes through the tracker like
-any other write and enters it ahead of the next key from the ingress queue.
-It waits only on entries of other keys in its bucket, because the slot that
-it writes is reserved for its key.
+While a promotion waits, lookups stop. After two cycles without a lookup the
+victim search runs in two register stages. It takes the entry with the lowest
+value of {valid, hit counter}, so a free entry first and otherwise the entry
+with the lowest hit counter, with the lowest index on a tie. An install
+therefore costs three lookup cycles, and it starts only when its demotion has
+room to enter the tracker. The installed entry's hit counter starts at the
+count that reached the threshold.
+
+The evicted key is demoted by a read-modify-write of its own reserved slot.
+The demotion enters the tracker in place of the lookup that the install
+displaced, and it waits only on entries of other keys in its bucket, because
+the slot that it writes is reserved for its key. It writes a count of 1 plus
+the counts of the copies that merged into it, and it never promotes. With
+T = 1, a demotion that promoted would install its key again without end.
 
 No step holds a bucket while it waits for the front table, so promotion
 cannot deadlock. A copy of a key that arrives at any point of its promotion
@@ -286,21 +322,28 @@ by a full bucket.
 -----------------
 
 Every slice writes its results into its own output queue in the top, which
-holds eight entries. The slice keeps a credit for each free entry, so a result
+holds 16 entries. The slice keeps a credit for each free entry, so a result
 never waits for room (see *Distinct-key deduplicator interface*, section 4).
 
-The merger numbers batches from 0 after a core reset. A queue has finished the
-current batch once a result with nonzero ``ends`` has been removed from it,
-and ends beyond the first count towards later batches. The merger builds each
-output beat from key results of the current batch only, up to four a cycle
-and up to four from any one queue, in round-robin order across the slices, and
-packs them from lane 0. It removes marker results without using a lane. A
-queue gives at most four entries a cycle, markers included.
+The merger keeps a copy of the flags of every output-queue entry and a
+registered window of the four head entries of each queue, and it looks at
+those four entries only. It numbers batches from 0 after a core reset. A queue
+has finished the current batch once a result with nonzero ``ends`` has been
+removed from it, and ends beyond the first count towards later batches. The
+merger builds each output beat from key results of the current batch only, up
+to four a cycle and up to four from any one queue, in round-robin order across
+the slices, and packs them from lane 0. The round-robin start advances by one
+slice on every beat that carries keys. The merger removes marker results
+without using a lane, and a queue gives at most four entries a cycle, markers
+included. The count of entries removed from each queue is registered and sent
+to its slice as ``out_release``.
 
 TLAST is set on a beat when, after the entries removed for that beat, all
 eight queues have finished the current batch. When the last results of a
 batch have already left and the batch end becomes known later, the merger
-sends an empty beat with TLAST. The merger then moves to the next batch.
+sends an empty beat with TLAST. The merger then moves to the next batch. A
+three-beat buffer between the merger and the output register absorbs the
+beats built while a stall of ``m_axis_tready`` reaches the merger.
 
 3.9 Throughput
 --------------
@@ -313,17 +356,36 @@ divided by cycles.
 
 Uniform new keys fill the banks, and a key that overflows writes nothing, so a
 long run would measure mostly without inserts. The uniform figure is
-therefore measured in windows of the first 1,000 full-rate cycles after each
-of at least three clears, with the sweeps excluded, for batches of 1, 16 and
-64 beats. For each batch length the keys of all its windows are divided by
-the cycles of those windows, and the figure ``uniform_keys_per_cycle`` is the
-lowest of the three results. It must be 4.0. In such a window about 4,000
-keys meet 8,192 empty buckets, and a Poisson estimate gives about 97% of them
-inserted (plan figure). The run checks that at least 95% are inserted.
+therefore measured in windows of the first 1,000 full-rate cycles after a
+clear, with the sweeps excluded and at least three clears, for batches of 1,
+16 and 64 beats. The figure ``uniform_keys_per_cycle`` is the lowest of the
+three window rates, and it must be 4.0. In such a window about 4,000 keys meet
+8,192 empty buckets, and a Poisson estimate gives about 97% of them inserted.
+The run requires an insert rate of at least 95% in every window.
 
 For the hot workload, every lane independently carries one fixed key with
 probability one half and a uniform new key otherwise. Its figure
-``hot_keys_per_cycle`` must be at least 3.0.
+``hot_keys_per_cycle`` must be at least 3.0. The rate holds for every batch
+length, one-beat batches included, and for a hot key that has been evicted
+from the front table and promoted again.
+
+The measured figures are given in the following table. They come from the
+workload and hot runs of the testbench, seed 1, at commit ffda329.
+
+================================  ========  ==========  ==============
+Figure                            Target    Measured    Status
+================================  ========  ==========  ==============
+Uniform, 16-beat batches          4.0       4.000       met
+Uniform, 64-beat batches          4.0       4.000       met
+Uniform, one-beat batches         4.0       3.988       miss
+Insert rate in the windows        >= 0.95   0.96-0.97   met
+Hot key                           >= 3.0    4.000       met
+Miss latency (latency run)        <= 14     13          met
+================================  ========  ==========  ==============
+
+The one-beat miss is one to three input stall cycles in 1,000. They come from
+the lag between a slice's read of an ingress queue and the return of that
+place to the accept decision. The miss is listed as open.
 
 4 Clear and BIST
 ================
@@ -359,14 +421,20 @@ Total                              2,560
 
 Up runs from row 0 to row 255 and down from 255 to 0. A read that does not
 match sets the fail bit of its bank. The run ends with every bank all zero,
-and the clear sweep that follows every BIST run then empties the front table
-and tracker, so BIST loses the dedup state. BIST done and the fail bits are
-final when element 6 ends, and the segment stays busy through the sweep, so a
-status read that shows busy at 0 after a BIST shows its final result.
+and the 256-cycle clear sweep that always follows BIST then empties the front
+table and tracker, so BIST loses the dedup state.
 
-When one update carries both commands, BIST runs, since it ends with a clear.
-A command that the core takes while a clear, BIST or sweep is running is
-carried out after it.
+The BIST timing is counted in core_clk edges from the edge that samples the
+start, which is edge 1. The SRAM operations are on the macro pins at edges 2
+to 2,561, and done and the fail bits are set at edge 2,564. BIST is busy for
+2,563 cycles, and the sweep follows. The segment stays busy through the sweep,
+so a status read that shows busy at 0 after a BIST shows its final result.
+
+A clear or BIST start taken by the core is held as a pending flag until the
+slice has drained. When one update carries both commands, BIST runs, since it
+ends with a clear. A BIST start that the core takes while BIST runs is
+ignored. Any other command that the core takes while a clear, BIST or sweep
+is running is carried out after it.
 
 5 Configuration ring
 ====================
@@ -432,34 +500,67 @@ The segment raises the request with its data already stable, the core takes
 the data once its synchronized request has risen and raises the acknowledge,
 the segment drops the request once its synchronized acknowledge has risen, and
 the core then drops the acknowledge. The data stays stable while the request
-is high, and the segment shows busy from the update edge until the
-acknowledge has fallen again. The core raises its own busy within a few
-core cycles of taking a command, long before the segment's handshake returns
-to idle, so busy never reads 0 between a command and its end.
+is high. Every signal that crosses between the clocks passes a two-flop
+synchronizer (``ddu_sync``): the request, the acknowledge, the resend request
+and each status bit. The data under a request crosses unsynchronized and is
+sampled only after the synchronized request has risen.
 
-An update that arrives while a transfer is in flight is held and sent when the
-handshake returns to idle. A later update replaces the held one, commands
-included, so the host waits for busy = 0 between two commands.
+The timing of one transfer is given in the following table. U is the
+``cfg_clk`` edge at which ``cfg_update`` is sampled, and U+k is the k-th
+``cfg_clk`` edge after it.
 
-The clear and BIST start commands are one-shot. They travel with the transfer
-of the update that sets them, and the segment drops them once that transfer
-is acknowledged.
+=================================  ================================================
+Event                              Time
+=================================  ================================================
+transfer word loaded               U+1
+request raised                     U+2
+core takes the word                3 core_clk edges after the request rises, 4 when
+                                   the synchronizer's first stage resolves late
+handshake busy                     U to U+8, U+10 at worst
+=================================  ================================================
+
+In the ring segment's own simulation, which is not part of the committed
+testbench, the core took the word 21.2 to 24.6 core periods after U in func
+mode. The core therefore takes the word of an update within 3 ``cfg_clk``
+cycles of U when the handshake is idle. An update that arrives while a
+transfer is in flight waits for that transfer, which ends by its own U+10, so
+its word is taken within 13 ``cfg_clk`` cycles of its own update edge. This
+bound of 13 ring cycles holds for every update while the core is out of reset,
+and the testbench may rely on it. A command taken during a clear, BIST or
+sweep is carried out after it (section 4).
+
+An update that arrives while a transfer is in flight replaces any word that
+waits, commands included. Updates that pile up during one transfer therefore
+give exactly two transfers, of the first and of the last word, and the host
+waits for busy = 0 between two commands.
+
+The clear and BIST start bits are one-shot. They leave the segment's
+configuration register when the acknowledge of their transfer returns, unless
+a newer update waits, so they are never sent twice.
+
+The captured busy bit is the core's busy, held for one extra ``cfg_clk``
+cycle, or the handshake's own busy, which is set while a transfer is active,
+an update waits or a resend is requested. A change of a core status bit is
+loaded by a capture at the third ``cfg_clk`` edge after it, or the fourth at
+worst. Busy falling shows one ``cfg_clk`` cycle later still, so the other
+status bits are final when a capture reads busy = 0.
 
 After a core reset the core's copy returns to the defaults and the core
 requests a resend through a synchronizer. The segment answers with a transfer
-of enable, threshold and aging exponent, without commands unless an update is
-held. The request is raised while the core is still in reset, and with
-``cfg_clk`` at 100 MHz the resend is taken within about ten ring cycles, well
-inside the 256-cycle sweep, so the restored configuration is in force before
-the first key. While the ring is itself in reset, the core runs on the
-defaults, which are also the ring's. A transfer whose request is still high
-when the core leaves reset is taken with its commands removed, because the
-core may already have carried them out before the reset.
+of enable, threshold and aging exponent, without commands unless an update
+waits. A request that is already high when the core reset ends is taken with
+its command bits cleared, because the core may already have carried them out
+before the reset. A command is therefore delivered at most once, and a command
+in flight at a core reset may be lost. The resend is taken within 13 ring
+cycles, 117 core cycles, well inside the 256-cycle sweep, so the restored
+configuration is in force before the first key.
 
-Every signal that crosses between the clocks passes a two-flop synchronizer
-(``ddu_sync``): the request, the acknowledge, the resend request and each
-status bit. The data under a request crosses unsynchronized and is sampled
-only after the synchronized request has risen.
+A ring reset never causes the core to take a word. A transfer whose request
+had already risen still completes, so the core's copy either stays as it was
+or becomes the word in flight, and never a default or mixed value. This relies
+on ``core_clk`` being more than three times faster than ``cfg_clk``, which
+holds in func mode. While the ring is itself in reset, the core keeps the
+configuration that it last took.
 
 6 Resets
 ========
@@ -540,15 +641,20 @@ configuration to the defaults, clears BIST done and fail, and restarts batch
 numbering at 0. The output beat on offer, if any, is withdrawn, and a batch
 whose TLAST beat has not left is cut short and is not completed later. After
 the release, every slice runs its 256-cycle clear sweep and the core takes
-the resend from the ring. ``s_axis_tready`` rises once every slice has ended
-its sweep and the top is idle, within 300 core cycles of the release (plan
-figure). The ring keeps its configuration.
+the resend from the ring. The input opens on a timer, exactly ROWS + 4 = 260
+core cycles after the slices' ``core_rst_n`` ports rise, whatever the slices'
+``in_ready`` shows, because a slice that the ring has disabled keeps
+``in_ready`` low. The ports rise five core edges after the synchronizer first
+samples the pin high (three in the synchronizer and two in the distribution),
+so ``s_axis_tready`` rises about 265 core cycles after the pin, or one cycle
+later when the first stage resolves late. The ring keeps its configuration.
 
 A ring reset alone loads the defaults into every segment's configuration
 and shift registers and returns the handshake to idle. It does not disturb
 the core, which keeps the configuration it last took, so the segment and the
-core can differ until the host's next update. A transfer in
-flight at the reset is either taken by the core or lost.
+core can differ until the host's next update. A transfer whose request had
+risen before the reset completes, and one whose request had not risen is lost
+(section 5.3).
 
 When both resets are asserted together, each domain acts as above. The core
 runs on the defaults, which are also the ring's, until the ring has left reset
@@ -591,6 +697,13 @@ Chain               Domain                              Level
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Each slice has the ports
 ``scan_in[2:0]`` and ``scan_out[2:0]`` for its chains in the same order.
+
+In the slice every one of the 4,007 flops is a scan flop. The chains hold
+1,971 and 1,971 flops on ``core_clk`` and 65 on ``cfg_clk`` (slice run 007).
+The kit's scan flop (SDFH) has only an inverted output, so the chains invert
+at every stage, and a shift pattern must account for the parity of each
+chain's length. The top's own chains 0 to 2 are not stitched yet, so their
+``scan_out`` bits are still tied low.
 
 Clock gates are ASAP7 ICG cells behind the ``ddu_clock_gate`` wrapper, with the
 test enable on ``scan_en``, so every gated clock runs in shift. While
@@ -636,7 +749,7 @@ derived in the following table, where S is the slice side.
 ===================  ==========================  ===========
 Item                 In P7                       um
 ===================  ==========================  ===========
-Slice side S         12 (estimate, section 9.3)  138.24
+Slice side S         12 (section 9.3)            138.24
 Plain gap            1                           11.52
 Keep-out gap         4                           46.08
 Edge margin          1/2                         5.76
@@ -671,38 +784,32 @@ The spine lies between y = 144.00 and y = 172.80 um.
 9.3 Slice side
 --------------
 
-The slice side is set so that the routed slice, with the scan flops and the
-buffers that placement, the clock tree and hold repair add, is at 54%
-utilization, counting the SRAMs. The estimate is built in the next table. It
-will be replaced by the figures measured at the first placement and routing.
+The slice side was planned so that the routed slice, with the scan flops and
+the buffers that placement, the clock tree and hold repair add, is at 54%
+utilization, counting the SRAMs. The plan's estimate is set against the
+measured figures in the following table.
 
-=====================================  ================  =================================================
-Item                                   um\ :sup:`2`      Basis
-=====================================  ================  =================================================
-Four SRAMs                             5,618             4 x 16.72 x 84 um
-Logic after synthesis                  3,430             estimate: 24,000 cells, of which about 3,200 flops
-                                                         at 0.29 um\ :sup:`2` and 20,800 others at 0.12
-Scan flop swap                         233               3,200 x 0.073 um\ :sup:`2` (DFFHQN to SDFH)
-Hold buffers at the SRAM inputs        162               4 x 139 inputs x 5 buffers x 0.058 um\ :sup:`2`
-Growth in placement, tree and repair   306 to 918        8% to 24% of the three lines above
-Routed total                           9,750 to 10,360   estimate
-=====================================  ================  =================================================
+=====================================  =================  =================================
+Item                                   Plan estimate      Measured
+=====================================  =================  =================================
+Four SRAMs                             5,618 um2          5,618 um2 (4 x 16.72 x 84 um)
+Cells after synthesis                  24,000             19,171, of which 4,007 flops
+                                                          (slice run 007)
+Logic after synthesis                  3,430 um2          not recorded separately
+Growth in placement, tree and repair   8% to 24%          placement only so far
+Utilization at 12 P7                   51% to 54% routed  46.9% placed (run 007),
+                                                          48% to 51% routed estimate
+Utilization at 11 P7                   61% to 65% routed  56.0% placed (run 003),
+                                                          57.7% to 60.7% routed estimate
+=====================================  =================  =================================
 
-The resulting utilization at three sides on the P7 grid is given in the
-following table.
-
-===========  ==========  =======================  ==============
-S in P7      S (um)      Area (um\ :sup:`2`)      Utilization
-===========  ==========  =======================  ==============
-11           126.72      16,058                   61% to 65%
-12           138.24      19,110                   51% to 54%
-13           149.76      22,428                   43% to 46%
-===========  ==========  =======================  ==============
-
-S = 12 P7 is the side nearest 54%, and it leaves 4,702 um\ :sup:`2` for cells at
-exactly 54%. The side is also 512 rows of 0.27 um and 2,560 sites of 0.054 um.
-The measured placement decides the side. A side other than 12 P7 changes the
-die by 4 P7 in width and 2 P7 in height.
+The side is 12 P7 = 138.24 um, that is 512 rows of 0.27 um and 2,560 sites
+of 0.054 um. The slice came out smaller than the estimate, because
+``FT_ENTRIES`` was set from trial synthesis (section 11), so neither side on
+the P7 grid reaches 54%. At 11 P7 the routed estimate lies above 54% and the
+channels would grow, so the side stays 12 P7. The slice's utilization is a
+miss against the 54% target, and it is listed as open. A side other than
+12 P7 changes the die by 4 P7 in width and 2 P7 in height.
 
 9.4 Keep-out, channels and pins
 -------------------------------
@@ -726,20 +833,32 @@ Edge margins                   5.76 um   die edge
 
 The input stream pins, ``core_clk`` and ``core_rst_n`` are placed on the west
 edge and the output stream pins on the east edge, within the spine's height.
-The ring, scan and ``test_mode`` pins are placed on the south edge within the
-S1-S2 gap, where the ring's top segment sits. The slice pins lie on the slice's spine edge, with the clock pin
-at its middle.
+The ring pins (``cfg_*``), the scan pins and ``test_mode`` are placed on the
+south edge within the S1-S2 gap, where the ring's top segment sits. Pins are
+on M4 and M6 on the west and east edges and on M5 on the south edge.
+
+Every slice pin lies on the slice's north edge on M5, which faces the spine in
+R0 and keeps its x position in MX. From west to east the edge holds the ring
+and test pins, the ``in_`` bus, ``core_clk`` at the middle and the ``out_``
+bus. Each bus lies in one run of pins in bit order.
 
 9.5 Inside the slice
 --------------------
 
-The four SRAMs (16.72 x 84 um, pins on one long edge on M4) stand along the
-slice edge away from the spine, in two back-to-back pairs placed R0 and MY, so
-that each bank's pins face a logic channel where its compare logic sits. With
-the pairs placed symmetrically, the outer channels are about 17.8 um wide and
-the shared middle channel about 35.7 um (plan figures). Each SRAM input needs
-room for about five hold buffers at its pin. The front table and the tracker
-sit between the SRAMs and the spine edge, in a band about 50 um deep.
+The four SRAMs (16.72 x 84 um, pins on one long edge on M4) stand on the
+slice's south edge, away from the spine, in two back-to-back pairs. In each
+pair the west bank is placed R0 with its pins facing west and the east bank MY
+with its pins facing east. Each pair is centred in its half of the slice, so
+the pairs lie exactly S/2 apart, the two outer channels are 17.84 um wide and
+the middle channel 35.68 um. Rows stop 1.08 um from the banks, which leaves
+room for the router at the M4 pins and keeps hold buffers close to them.
+
+The slice reads all four banks through one shared read mux that feeds one
+bucket compare, not through compare logic beside each bank. The outcome logic
+therefore gathers between the north pins and the middle channel, and the
+outer channels hold little logic. The read data and address buses of banks 0
+and 3 are wired from their outer pins round to that logic, so the SRAM read to
+bucket compare path of those two banks is the longest of the four.
 
 10 Power
 ========
@@ -748,40 +867,48 @@ sit between the SRAMs and the spine edge, in a band about 50 um deep.
 ----------
 
 Supply enters only at bumps on a 50 um checkerboard of alternating VDD and
-VSS over the whole die. The array has 12 columns and 6 rows, centred on the
-die, with the first bump at x = 41.8 um and y = 33.4 um. The bump in column c
-and row r (both counted from 0 at the south-west) is VDD when c + r is even
-and VSS when it is odd. A bump is omitted when its pad overlaps the keep-out.
-With the planned 25 um square pad, this omits the bump at (291.8, 233.4), a VSS
-bump beside N1, and the bump at (341.8, 233.4), a VDD bump beside N2, leaving
-35 VDD and 35 VSS bumps. The bump map is a committed generated file with its
-generator.
+VSS over the whole die. The array has 13 columns and 7 rows, centred on the
+die, with the first bump at x = 16.8 um and y = 8.4 um. The pad is 16 um
+square. A bump is named by its row letter (A to G from the south) and column
+number (1 to 13 from the west). The bump in column c and row r, both counted
+from 0 at the south-west, is VDD when c + r is even and VSS when it is odd. A
+bump is omitted when its pad overlaps the keep-out, which omits only F7, a VSS
+bump at (316.8, 258.4). The map holds 90 bumps, 46 VDD and 44 VSS. It is the
+committed file ``flow/ddu_top/bumps.csv``, written by
+``flow/ddu_top/bumps.py`` from the slice side.
 
 10.2 Grid
 ---------
 
-The grid layers are listed in the following table. Strap widths are recorded
-in the grid description that is handed over with the layout.
+The grid is given per layer in the following table. Positions are strap
+centres in die coordinates for the top and in slice coordinates for the slice.
 
-=====  ==========  ==================================  =========================================
-Layer  Direction   Pitch                               Role
-=====  ==========  ==================================  =========================================
-M9     vertical    50 um, a VDD and a VSS strap        power only, under the bump columns
-                   under each column
-M8     horizontal  50 um, a pair under each row        power only, under the bump rows
-M7     vertical    P7 = 11.52 um, a VDD and a VSS      top, over slices and channels, shared
-                   strap in each pitch                 with the top's signals
-M6     horizontal  set by the grid stage               slice straps, the slice's supply pins
-M5     vertical    set by the grid stage               slice straps, over the SRAMs too, taking
-                                                       the SRAMs' M4 supply pins
-M1/M2  rails       0.27 um rows                        standard-cell rails
-=====  ==========  ==================================  =========================================
+=====  ==========  ========  =================================================  ======================================
+Layer  Direction   Width     Pitch and position                                 Role
+=====  ==========  ========  =================================================  ======================================
+M9     vertical    1.6 um    six straps (VDD, VSS, VDD, VSS, VDD, VSS) at        power only, under each bump column
+                             2.8 um pitch per bump column, groups 50 um apart,
+                             first strap at x = 9.8 um
+M8     horizontal  1.6 um    six straps as on M9 per bump row, groups 50 um     power only, under each bump row
+                             apart, first strap at y = 1.4 um
+M7     vertical    0.544 um  VDD at x = 8.64 + 11.52k um, VSS at                top, over slices and channels, shared
+                             x = 14.40 + 11.52k um                              with the top's signals
+M6     horizontal  0.288 um  top: a VDD and VSS pair every 4.32 um;             top logic areas; in the slice the
+                             slice: VDD at (2k+1) P7/4, VSS at k P7/2,          supply pins, full slice width
+                             full width
+M5     vertical    0.12 um   top: a pair every 2.88 um; slice: a pair every     also over the SRAMs, taking their M4
+                             P7/2 = 5.76 um, offset 2.16 um from a bank pair    supply pins
+M1/M2  rails       0.018 um  0.54 um, following the 0.27 um rows                standard-cell rails
+=====  ==========  ========  =================================================  ======================================
 
-Each bump lands on the M9 strap of its own net under its pad. The top's logic
-areas have M1 and M2 rails joined to the M7 straps by M5 and M6 straps in the
-same pattern as a slice (plan figure). Because the slice x offsets and the
-slice width are multiples of P7 from one origin, every slice, mirrored or not,
-meets the same M7 straps and gets the same count of M7 to M6 vias.
+The M8 and M9 groups sit inside the 16 um pads, the first strap 7 um before
+the bump centre, and each bump connects to the straps of its own net under
+its pad. Slice origins lie at 5.76 um plus a multiple of P7, so every slice,
+R0 or MX, sees VDD at 2.88 um and VSS at 8.64 um from its west edge. The slice
+M6 pattern maps onto itself when the slice is mirrored about x, so every
+placement connects alike and gets the same count of M7 to M6 vias. The flow
+widens the via cut pitch on V6 and V7 to 0.078 um and on V8 to 0.114 um,
+because the default arrays break the deck's cut spacing.
 
 10.3 IR budget
 --------------
@@ -821,22 +948,39 @@ are estimates.
 11 Size
 =======
 
-The planned sizes are given in the following table. None has been measured
-yet.
+``FT_ENTRIES`` was set from trial synthesis of the slice. The counts at 16, 24
+and 32 entries were 12.2k, 14.4k and 17.3k cells (yosys with abc at a
+1,111 ps target), so 32 entries, the most that the architects accept, come
+nearest the 24,000-cell estimate. The flow's synthesis of the slice at 32
+entries gives 19,171 cells, of which 4,007 are flops (slice run 007).
 
-==========================  =================  ===================================
-Item                        Planned            Note
-==========================  =================  ===================================
-Cells per slice             24,000 (estimate)  sign-off ceiling 48,000
-Cells in the top's logic    16,000 (estimate)  sign-off ceiling 32,000
-Cells in all                208,000            8 x 24,000 + 16,000
-SRAMs                       32                 four per slice
-``FT_ENTRIES``              24                 accepted from 16 to 32
-==========================  =================  ===================================
+The top's own logic, with the slices as black boxes, synthesizes to 56,899
+cells in yosys with abc and to 67,391 cells, 14,906 of them flops, in the
+flow's synthesis (top run 4). The plan's 16,000 is far off, because the
+throughput needs deeper queues than the plan had. The ingress queues hold 8
+entries each (8 x 8 in all) and the output queues 16 each (8 x 16), and the
+merger keeps a copy of every output-queue entry's flags. With the plan's 4 and
+8 entries the workload run (seed 1) gave 3.49, 3.77 and 2.98 keys per cycle
+for batches of 16, 64 and one beat, on the RTL that preceded commit af24a5c,
+which deepened the queues.
 
-``FT_ENTRIES`` is set within 16 to 32 from the first synthesis, to bring the
-slice nearest 24,000 cells. The counts measured at synthesis and the choice are
-recorded with that run.
+The corrected planned sizes are given in the following table.
+
+==========================  ===================  ==================  ==========================================
+Item                        Plan                 Corrected plan      Basis
+==========================  ===================  ==================  ==========================================
+Cells per slice             24,000 (estimate)    19,000 to 20,000    synthesis at ``FT_ENTRIES`` = 32
+Cells in the top's logic    16,000 (estimate)    57,000 to 67,000    synthesis, slices as black boxes
+Cells in all                208,000              209,000 to 227,000  8 slices and the top, at synthesis
+SRAMs                       32                   32                  four per slice
+``FT_ENTRIES``              24                   32                  accepted from 16 to 32
+==========================  ===================  ==================  ==========================================
+
+The top is over its locked ceiling of 32,000 cells, and over the 48,000 cells
+(1.5 times the ceiling) that sign-off allows at synthesis. This is a miss,
+and it is listed as open. The cause is the queue depths that the throughput
+needs, and no function is cut to reach the ceiling. The slice lies within its
+ceiling of 48,000 cells.
 
 12 Timing targets
 =================
@@ -858,7 +1002,13 @@ Stream outputs               output delay 555 ps on ``m_axis_*`` and
                              ``s_axis_tready`` (the aggregation unit sits
                              across the die)
 Ring ports                   45% of the ring period (4.5 ns), in and out
-Scan ports                   45% of the shift period (plan figure)
+Scan ports                   40% of the chain clock's period outside, in
+                             both modes (444 ps on core_clk chains in func)
+``scan_en``, ``test_mode``   0 ps outside, static in operation
+Resets                       nominal 0 ps input delay at their own clock,
+                             under a 1,111 ps maximum delay to every
+                             register, hold not checked
+Port electrical              driver BUFx4 and 4 fF load at the top
 OCV                          5% early and late on cells and nets, 10% on the
                              SRAM instances (typical-only view)
 Vt                           LVT base, SLVT at most 25% of instances
@@ -868,9 +1018,27 @@ Static IR drop               3% per rail at 1.25 times the peak power
 ===========================  ==============================================
 
 Every crossing between ``core_clk`` and ``cfg_clk`` is bounded to one core_clk
-period (1.111 ns, plan figure) with its hold check removed. The data under a
-ring request is sampled no earlier than two core_clk edges after the request,
-so the bound leaves a full cycle of margin.
+period (1.111 ns) with its hold check removed. The data under a ring request
+is sampled no earlier than two core_clk edges after the request, so the bound
+leaves a full cycle of margin.
+
+The slice's own budgets are given in the following table. They are set for
+the slice's hardening and are checked against the top's wiring when the two
+levels are timed flat.
+
+=====================================  ===============================================
+Slice ports                            Budget outside the slice
+=====================================  ===============================================
+``in_*``, ``out_*``, ``core_rst_n``    50% of the core period (555 ps), on each side
+Ring and scan ports                    45% of their clock's period
+Electrical                             driver BUFx4f, 5 fF load on every output
+=====================================  ===============================================
+
+The top's placed timing (top run 4) was -16.4 ps setup WNS at the slow corner,
+within the 5% of the period allowed at placement, with the slices' pins
+untimed for want of the slice's Liberty. A global route estimate on the same
+database (top run 5) gave 71,441 overflows and -307.9 ps, so the top is not
+routable as placed. Both are open.
 
 13 Verification
 ===============
@@ -889,41 +1057,46 @@ judged on either side (see *Distinct-key deduplicator interface*, section 5).
 --------------
 
 The self-checking top-level testbench is written from this specification,
-independently of the RTL, with its own model of ``fakeram_256x128``. Every run checks the rules of section 2.2, the stream
-rules of *Distinct-key deduplicator interface*, section 2, and that no key
-leaves in a batch that it did not arrive in. The runs are selected by
-``+test=NAME`` and are listed in the following table. All are planned, and
-none has run yet.
+independently of the RTL, with its own model of ``fakeram_256x128``. Every
+run checks the rules of section 2.2, the stream rules of *Distinct-key
+deduplicator interface*, section 2, and that no key leaves in a batch that it
+did not arrive in. The runs are selected by ``+test=NAME``. They are listed in
+the following table with their state at commit ffda329, seed 1.
 
-==========  ================================================================  ========================
-Run         Content                                                           Figure
-==========  ================================================================  ========================
-workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_keys_per_cycle
-            windows after several clears, insert rate, power window
-hot         one key carrying half the traffic                                 hot_keys_per_cycle
-latency     single misses without contention, a batch ended by a later beat   miss_latency_cycles
-promotion   directed promotion and demotion cases, full front table
-batches     one-beat batches, empty beats, batch ends, random TREADY and
+==========  ================================================================  ========================  ==================
+Run         Content                                                           Figure                    State
+==========  ================================================================  ========================  ==================
+workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_keys_per_cycle    fails: one-beat
+            windows after at least three clears, insert rate, power window                              window 3.988
+hot         one key carrying half the traffic, also in one-beat batches and   hot_keys_per_cycle        passes
+            after eviction and promotion again
+latency     single misses without contention, a batch ended by a later beat   miss_latency_cycles       passes
+promotion   directed promotion and demotion cases, full front table,                                    passes
+            promotion storm at threshold 1 under output stalls
+batches     one-beat batches, empty beats, batch ends, random TREADY and                                passes
             TKEEP, an overflow key across TLAST
-resets      each reset alone in mid-traffic, at minimum length, together,
+resets      each reset alone in mid-traffic, at minimum length, together,                               passes
             random start, every cycle of a ring-to-core transfer, reset
             at several phases within a cycle, access after each reset
-ring        configuration, clear, resend after a core reset, one-shot
+ring        configuration, clear, resend after a core reset, one-shot                                   passes
             commands, update while a transfer is in flight
-bist        BIST started through the ring with status read back
-==========  ================================================================  ========================
+bist        BIST started through the ring with status read back, with                                   passes
+            faults forced into chosen banks
+==========  ================================================================  ========================  ==================
+
+The BIST run offers one key per slice about 140 ring cycles after the update
+edge of a BIST start and requires that key to leave no earlier than 2,560 +
+256 core cycles after that edge. It relies on the bound of section 5.3.
 
 13.3 Model checking
 -------------------
 
 The protocol among the front table, the tracker, the banks and the promotion
-unit is model-checked in Murphi before the slice RTL that implements it. Two
-models are planned, at the smallest size at which keys collide (one bucket of
-two slots, three keys, a front table of one entry, two batches). The first
-models the messages among the units, and a message that a state does not
-expect is an error. The second models the slice pipeline cycle by cycle, with
-all its tables and only the stalls and bypasses stated here. Both check
-ownership (a key leaves as new at most once), data (counts), order (batch
-ends) and deadlock. Their results, what they leave out, and the decisions
-that their writing required are added here when they have run, and every
-counterexample becomes a testbench case.
+unit is model-checked in Murphi, in one model of the messages and one of the
+slice pipeline cycle by cycle. Their sizes, properties, results and
+counterexamples, and what they leave out, are given in *Distinct-key
+deduplicator protocol models*. The decisions that their writing required are
+stated in sections 3.5 to 3.7 of this document, with one difference. The
+models let a demotion whose joined count reaches T promote its key again,
+while the design never promotes on a demotion (section 3.7). The models have
+not been run with the design's rule, and this is listed as open.
