@@ -54,7 +54,7 @@ bench at the slice), the slice flow through global placement, the top's
 synthesis, `signoff run --early` at both levels and the floorplan checks.
 Other targets: `make bench` (all testbench runs in Verilator), `make model`
 (the Murphi protocol models; needs the `rumur` package, outside CI),
-`make slice-place`, `make top-place`, `make check-floorplan`.
+`make slice-place`, `make top-place`, `make check-floorplan`, `make fourstate` (Icarus run in which no control output may be unknown after reset).
 
 The project needs these installed tools: the `signoff` command (the sign-off of
 the project), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys
