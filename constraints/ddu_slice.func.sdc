@@ -53,7 +53,11 @@ set inputs  [get_ports {core_clk core_rst_n in_valid in_is_key in_key in_bank in
                         cfg_clk cfg_rst_n cfg_si cfg_shift cfg_capture cfg_update scan_en test_mode scan_in}]
 set outputs [get_ports {in_ready out_valid out_is_key out_key out_overflow out_ends cfg_so scan_out}]
 
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y $inputs
+# The timing views are written without the driver, because the model
+# generator counts the clock port's driving cell into every arc
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_L -pin Y $inputs
+}
 set_load 5 $outputs
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow_slice.mk : slice flow from synthesis to placement
+# flow_slice.mk : slice flow from synthesis to GDS and views
 # ============================================================================
 
 SLICE_BUILD   := $(BUILD)/ddu_slice
@@ -82,8 +82,76 @@ $(eval $(call slice_stage,scan,$(SLICE_BUILD)/pdn.odb,scan.tcl))
 $(eval $(call slice_stage,gpl,$(SLICE_BUILD)/scan.odb,global_place.tcl))
 $(eval $(call slice_stage,place,$(SLICE_BUILD)/gpl.odb,place.tcl))
 
-# Reports and the layout picture of the placed slice
-$(SLICE_BUILD)/reports/place.metrics: $(SLICE_BUILD)/report.stamp $(SLICE_BUILD)/place.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and stream-out
+# ----------------------------------------------------------------------------
+
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-gds slice-views
+
+slice-cts:   $(SLICE_BUILD)/cts.odb
+slice-grt:   $(SLICE_BUILD)/grt.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-eco:   $(SLICE_BUILD)/eco.odb
+slice-gds:   $(SLICE_BUILD)/final.gds
+
+$(call slice_stamp,cts,$(SLICE_BUILD)/place.stamp flow/ddu_slice/cts.tcl $(SLICE_COMMON))
+$(call slice_stamp,grt,$(SLICE_BUILD)/cts.stamp flow/ddu_slice/global_route.tcl $(SLICE_COMMON))
+$(call slice_stamp,route,$(SLICE_BUILD)/grt.stamp flow/ddu_slice/route.tcl $(SLICE_COMMON))
+$(call slice_stamp,eco,$(SLICE_BUILD)/route.stamp flow/ddu_slice/eco.tcl $(SLICE_COMMON))
+$(call slice_stamp,final,$(SLICE_BUILD)/eco.stamp flow/ddu_slice/final.tcl flow/ddu_slice/stream.py $(SLICE_COMMON))
+
+$(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb,cts.tcl))
+$(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb,global_route.tcl))
+$(eval $(call slice_stage,route,$(SLICE_BUILD)/grt.odb,route.tcl))
+$(eval $(call slice_stage,eco,$(SLICE_BUILD)/route.odb,eco.tcl))
+$(eval $(call slice_stage,final,$(SLICE_BUILD)/eco.odb,final.tcl))
+
+# Stream-out by KLayout, with the kit's cell layouts
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/ddu_slice/stream.py
+	set -o pipefail; $(SLICE_TIME) $(PYTHON_EXE) flow/ddu_slice/stream.py $(SLICE_BUILD)/final.def $@ \
+	  2>&1 | tee $(SLICE_BUILD)/logs/stream.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Abstract and Liberty models of the top's slice, from the final database
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEWS := $(SLICE_BUILD)/ddu_slice.lef $(foreach corner,slow fast typical,$(SLICE_BUILD)/ddu_slice_$(corner).lib)
+
+$(call slice_stamp,views,$(SLICE_BUILD)/$(SLICE_VIEW_STAGE).stamp flow/ddu_slice/views.tcl $(SLICE_COMMON),$(SLICE_VIEW_STAGE))
+
+slice-views: $(SLICE_BUILD)/views.done
+
+# One session a corner
+$(SLICE_BUILD)/views.done: $(SLICE_BUILD)/views.stamp $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
+	mkdir -p $(SLICE_BUILD)/logs
+	set -o pipefail; for corner in SS FF TT; do \
+	  env SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEW_CORNER=$$corner $(SLICE_OPENROAD) flow/ddu_slice/views.tcl \
+	    2>&1 | tee $(SLICE_BUILD)/logs/views_$$corner.log || exit 1; done
+	ls $(SLICE_VIEWS) > $@
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, each in its own session
+# with the stage's parasitics
+define slice_report
+$(SLICE_BUILD)/reports/$(1).metrics: $(SLICE_BUILD)/report.stamp $(SLICE_BUILD)/$(1).odb
 	mkdir -p $(SLICE_BUILD)/reports $(SLICE_BUILD)/logs
-	set -o pipefail; $(SLICE_TIME) env SLICE_STAGE=place QT_QPA_PLATFORM=offscreen \
-	  $(SLICE_OPENROAD) flow/ddu_slice/report.tcl 2>&1 | tee $(SLICE_BUILD)/logs/report.log
+	set -o pipefail; for corner in FF SS; do \
+	  env SLICE_STAGE=$(1) SLICE_REPORT_CORNER=$$$$corner QT_QPA_PLATFORM=offscreen \
+	    $(SLICE_OPENROAD) flow/ddu_slice/report.tcl 2>&1 | tee $(SLICE_BUILD)/logs/report_$(1)_$$$$corner.log || exit 1; done
+	convert $(SLICE_BUILD)/reports/$(1).png -resize 420x -colors 64 $(SLICE_BUILD)/reports/$(1).small.png
+endef
+
+$(foreach stage,place cts grt route eco final,$(eval $(call slice_report,$(stage))))
+
+.PHONY: slice-report-cts slice-report-grt slice-report-route slice-report-eco slice-report-final
+slice-report-cts:   $(SLICE_BUILD)/reports/cts.metrics
+slice-report-grt:   $(SLICE_BUILD)/reports/grt.metrics
+slice-report-route: $(SLICE_BUILD)/reports/route.metrics
+slice-report-eco:   $(SLICE_BUILD)/reports/eco.metrics
+slice-report-final: $(SLICE_BUILD)/reports/final.metrics

@@ -53,7 +53,7 @@ default, 50% for ``core_rst_n``, ``in_*`` and ``out_*``, driver BUFx4f, load
 5 fF) passed all five groups. The four flow gates of run 004 were run again
 on this database and each still stopped on its bad input.
 
-The picture 007-slice-placement.png is the placement view of this run,
+The placement view of this run (007-slice-placement.png, not kept because of its size) was
 written by the report stage (``save_image`` in OpenROAD, supply nets hidden).
 Logic gathers between the north pins and the middle channel. The outer
 channels hold little, because the RTL reads all four banks through one

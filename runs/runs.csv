@@ -11,3 +11,8 @@ top-3-placement,2026-12-25,uncommitted,ddu_top,place,-19.2,-6871.9,0.1,,,11589,7
 top-4-placement,2026-12-25,uncommitted,ddu_top,place,-16.4,-336.4,-0.1,,,11467,70046,latest RTL through make top-report; 85 failing endpoints all inside ingress queue 3 (tail pointer to entry write); slice pins untimed (no slice Liberty); area is the top's cells
 007-slice-placement,2026-12-25,uncommitted,ddu_slice,place,17.2,0.0,-4.7,0,,8824,19181,pins grouped by bus; 46.9% placed; GR estimate -1.5 ps on out_release to credits[4] (RTL); present flow state
 top-5-route-estimate,2026-12-25,uncommitted,ddu_top,global route estimate,-307.9,-108884.1,,71441,,11467,70046,top-4 database; three congestion rounds; overflow mostly on M2 and M4 in the spine and in gcells of no capacity inside slice outlines; not routable as placed
+008-slice-views,2026-12-25,uncommitted,ddu_slice,place,110.1,0.0,-5.8,,,8824,19334,chain rerun on the RTL with registered credit sums; abstract and slow/fast/typical models one corner a session; worst core_rst_n to age_due
+009-slice-clock-tree,2026-12-25,uncommitted,ddu_slice,cts,29.3,0.0,6.3,,,9148,22603,trees from M5 wire RC; banks hung on register leaves; 2658 hold buffers from the clock-gate spread; insertion 193 to 274 ps; skew 81 ps
+010-slice-global-route,2026-12-25,uncommitted,ddu_slice,grt,1.0,0.0,4.0,0,,9158,22744,no overflow (18.9% used); 141 hold buffers; worst core_rst_n to age_due; bank 3 clock slew 65.8 ps at SS
+top-6-placement-regions,2026-12-25,uncommitted,ddu_top,global route estimate,-299.5,-901363.5,0.4,356304,,11520,70579,current RTL with placement regions (output side east; ingress queues of columns 2-3 in the south gap) and new layer capacities; top-4 netlist 81268 without and 450017 with regions; regions made routing worse; placed WNS -11.8 ps
+011-slice-final,2026-12-25,uncommitted,ddu_slice,gds,32.8,0.0,5.1,0,0,9159,22755,routed in 8.4 min with 0 markers; ECO of 10 hold buffers and one slew buffer on the routed database; 48.68% routed; GDS by KLayout with empty SRAM cells

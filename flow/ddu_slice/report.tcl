@@ -6,20 +6,52 @@ source flow/common/views.tcl
 
 set build  $::env(SLICE_BUILD)
 set stage  $::env(SLICE_STAGE)
+set corner $::env(SLICE_REPORT_CORNER)
 set prefix $build/reports/$stage
 
 read_db $build/$stage.odb
-read_timing_views {SS FF}
+read_timing_views $corner
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_sdc constraints/ddu_slice.func.sdc
 set_wire_estimates
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Timing
+# Parasitics of the stage
 # ----------------------------------------------------------------------------
 
-# Slow corner setup and fast corner hold, clocks ideal before the tree
-report_checks -scenes SS -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+# Placement estimates with ideal clocks before the tree, the stored global
+# routes after it, and extraction once routed
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+switch $stage {
+  place - cts { estimate_parasitics -placement }
+  grt         { estimate_parasitics -global_routing }
+  default     { read_spef $build/$stage.spef }
+}
+
+# ----------------------------------------------------------------------------
+# Hold at the fast corner
+# ----------------------------------------------------------------------------
+
+if {$corner eq "FF"} {
+  report_checks -path_delay min -sort_by_slack -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 > $prefix.hold.rpt
+  set hold_wns [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+  set violators [sta::endpoint_violation_count min]
+  set file [open $prefix.hold.metrics w]
+  puts $file [format "%-13s %s" hold_wns_ps [format %.1f $hold_wns]]
+  puts $file [format "%-13s %s" hold_tns_ps [format %.1f $hold_tns]]
+  puts $file [format "%-13s %s" hold_failing $violators]
+  close $file
+  puts "report: hold $hold_wns ps, $violators failing endpoints"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Setup at the slow corner
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
 
 # The same without scan_en, which the flow times at the functional clock
@@ -27,16 +59,34 @@ set functional [all_registers]
 foreach port [all_inputs] {
   if {[get_full_name $port] ni {scan_en test_mode}} { lappend functional $port }
 }
-report_checks -scenes SS -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -from $functional -fields {slew cap fanout} -digits 1 > $prefix.setup_functional.rpt
-
-report_checks -scenes FF -path_delay min -sort_by_slack -group_path_count 10 \
-  -fields {slew cap fanout} -digits 1 > $prefix.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.rpt
 
-set setup_wns [sta::worst_slack -corner SS -max]
-set setup_tns [sta::total_negative_slack -corner SS -max]
-set hold_wns  [sta::worst_slack -corner FF -min]
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Skew, insertion delay and the slew at every register and bank clock pin
+set latency_max 0.0
+set latency_min 1e9
+set slew_max 0.0
+set slew_pin ""
+set clock_pins [all_registers -clock_pins]
+if {$stage ne "place"} {
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $slew_max} { set slew_max $slew; set slew_pin [get_full_name $pin] }
+  }
+}
+report_clock_skew -setup -digits 1 > $prefix.clock.rpt
+catch {report_clock_latency -digits 1 >> $prefix.clock.rpt}
+set file [open $prefix.clock.rpt a]
+puts $file [format "clock pins %d, largest slew %.1f ps at %s" [llength $clock_pins] $slew_max $slew_pin]
+close $file
 
 # ----------------------------------------------------------------------------
 # Area and cells
@@ -79,7 +129,7 @@ foreach {key value} [list \
     stage        $stage \
     setup_wns_ps [format %.1f $setup_wns] \
     setup_tns_ps [format %.1f $setup_tns] \
-    hold_wns_ps  [format %.1f $hold_wns] \
+    clock_slew_ps [format %.1f $slew_max] \
     core_um2     [format %.1f $core_area] \
     cell_um2     [format %.1f $cell_area] \
     tap_um2      [format %.1f $tap_area] \
@@ -100,8 +150,8 @@ close $metrics
 # Picture
 # ----------------------------------------------------------------------------
 
-# Placement view: cells, banks and pins, without the supply grid
-save_image -width 700 \
+# Cells, banks and pins, without the supply grid
+save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $prefix.png
