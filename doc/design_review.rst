@@ -25,6 +25,13 @@ commit ffda329, seed 1. Every run passes except workload, which fails on its
 one-beat window (3.988 keys per cycle against 4.0). A cover marked planned
 has not run. No row is closed by a run that did not take place.
 
+The directed cases of the model-checking findings drive each traced input
+sequence from the ports, with gap sweeps where the trace needs an internal
+interleaving. The ports cannot force that interleaving, so a pass shows that
+the output rules hold on those sequences, not that the trace was replayed.
+The faults of M1 and M2 change no output, so their cases check only the
+output rules.
+
 2 Findings
 ==========
 
@@ -176,14 +183,14 @@ The findings, their fixes and their covers are listed in the following table.
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | M1      | A copy of K reaches stage 6 while K's earlier  | medium      | The tracker compare leaves out an entry that   | Murphi pipeline model (count         |
 |         | entry finishes in stage 9 in the same cycle.   |             | finishes in the same cycle. In the design the  | property). Directed case in the      |
-|         | The copy merges into that entry, the entry     |             | compare covers the bank-request and read       | promotion run: planned.              |
+|         | The copy merges into that entry, the entry     |             | compare covers the bank-request and read       | promotion run: passes.               |
 |         | writes and leaves, and the copy's count is     |             | stages only, and a write-back holds back a     |                                      |
 |         | lost, so a later promotion comes too late or   |             | read of the same bank (section 3.5).           |                                      |
 |         | never.                                         |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | M2      | A new key arrives with a merged count of T or  | low         | An insert whose count is T or more is promoted | Murphi pipeline model (count below T |
 |         | more and is inserted with that count. Its slot |             | by the same write, as {1, 0, key} (section     | unless deferred). Directed case in   |
-|         | then holds a count of T or more with no        |             | 3.6).                                          | the promotion run: planned.          |
+|         | then holds a count of T or more with no        |             | 3.6).                                          | the promotion run: passes.           |
 |         | promotion pending, and the key is promoted     |             |                                                |                                      |
 |         | only by a later copy, if any.                  |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
@@ -202,7 +209,7 @@ The findings, their fixes and their covers are listed in the following table.
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | M5      | A tracker entry is freed when its write-back   | high        | A tracker entry is freed when its write-back   | Murphi pipeline model (ownership).   |
 |         | is sent, and a read is served ahead of that    |             | lands, and a write-back has priority over a    | Directed case in the promotion run:  |
-|         | write. A second copy of a new key then reads   |             | read at the SRAM port (section 3.5).           | planned.                             |
+|         | write. A second copy of a new key then reads   |             | read at the SRAM port (section 3.5).           | passes.                              |
 |         | the old word, finds no key and leaves as new   |             |                                                |                                      |
 |         | again.                                         |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

@@ -44,3 +44,15 @@ load_ff    = 5
 name       = ["core_rst_n", "in_*", "out_*"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# Crossings between core_clk and cfg_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist.done", "u_bist.fail", "u_control.busy", "u_ring_segment.acknowledge", "u_ring_segment.request", "u_ring_segment.resend_request"]
+reason = "ring handshake and status bits, each through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_segment.transfer_data"]
+to     = ["u_ring_segment.core_config"]
+reason = "the configuration word is held from before the request rises until the acknowledge returns, and is taken only after the synchronized request rises"

@@ -987,6 +987,7 @@ module ddu_tb;
     wait_drain(40000);
 
     promotion_across_clear();
+    protocol_cases();
   endtask
 
   // A clear empties the front table and every pending promotion, so keys
@@ -1026,6 +1027,246 @@ module ddu_tb;
     wait_drain(4000);
     foreach (keys[i])
       expect_held(keys[i], 2'd1, "key promoted before a clear, sent after it");
+  endtask
+
+  // ==========================================================================
+  // promotion: model-checking counterexamples as directed cases
+  // ==========================================================================
+
+  // Each case is the input sequence of a protocol-model counterexample, one
+  // beat per model cycle. Empty beats without TLAST stand for the idle cycles
+  // of the trace, so the gaps reach the slice unchanged.
+
+  localparam int FRONT_ENTRIES = 32;
+
+  function automatic void push_idle(int count);
+    for (int i = 0; i < count; i++)
+      push_beat(56'h0, 56'h0, 56'h0, 56'h0, 4'b0000, 1'b0);
+  endfunction
+
+  function automatic void push_twice(bit [55:0] key, bit last);
+    push_beat(key, key, 56'h0, 56'h0, 4'b0011, last);
+  endfunction
+
+  function automatic bit [12:0] free_bucket(int slice_index);
+    bit [12:0] target;
+    do target = bucket_hash(slice_index, $urandom_range(3), $urandom_range(255)); while (bucket_taken[target]);
+    bucket_taken[target] = 1'b1;
+    return target;
+  endfunction
+
+  // Another row of the same bank, so both buckets share one SRAM port
+  function automatic bit [12:0] free_bucket_beside(bit [12:0] bucket);
+    bit [12:0] target;
+    do target = {8'($urandom), bucket[4:0]}; while (bucket_taken[target]);
+    bucket_taken[target] = 1'b1;
+    return target;
+  endfunction
+
+  function automatic bit [55:0] mate_of(bit [55:0] key);
+    bit [55:0] mate;
+    do mate = key_in(hash13(key)); while (mate == key);
+    return mate;
+  endfunction
+
+  // The models have one front-table entry. Leaving one entry of 32 free and
+  // the others hotter than any case key makes the next install take the free
+  // entry and the one after it evict that install, as in the traces.
+  task automatic fill_front_tables(int slices [$]);
+    bit [55:0] fill [SLICES][$];
+    foreach (slices[s])
+      for (int i = 0; i < FRONT_ENTRIES - 1; i++)
+        fill[slices[s]].push_back(lone_key_of_slice(slices[s]));
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < FRONT_ENTRIES - 1; i++)
+        foreach (slices[s])
+          push_beat(fill[slices[s]][i], fill[slices[s]][i], fill[slices[s]][i], fill[slices[s]][i], 4'b1111,
+                    i == FRONT_ENTRIES - 2);
+      wait_drain(8000);
+    end
+  endtask
+
+  // Every case key again in a later batch, with one new key in each case
+  // bucket. A key lost from its bucket leaves as new a second time, and a
+  // slot freed by mistake lets a new key in where it must overflow.
+  task automatic send_again(bit [55:0] keys [$], string what);
+    bit [55:0] probes [$];
+    probes = keys;
+    foreach (keys[i])
+      probes.push_back(key_in(hash13(keys[i])));
+    push_keys(probes, 1'b1);
+    wait_drain(4000);
+    foreach (keys[i])
+      expect_held(keys[i], 2'd1, what);
+  endtask
+
+  task automatic protocol_cases();
+    bit [55:0] k1, k2, k3;
+    bit [55:0] queue_keys [$];
+    bit [12:0] bucket;
+    int        base;
+    int        checked;
+    int        filled [$]     = '{1, 5, 6};
+    int        case1_gaps [10] = '{4, 0, 1, 2, 3, 5, 6, 7, 8, 9};
+
+    valid_percent = 100;
+    ready_percent = 100;
+    wait_drain(20000);
+    u_scoreboard.clear_state();
+    configure(2, 15, 1'b1);
+    fill_front_tables(filled);
+
+    // Model-checking case 1: demotion outside the tracker. K1 is installed
+    // into the free entry, K3's install evicts it, and K2's insert meets the
+    // demotion of K1 in bucket 0. The gap before K2 is swept around the
+    // trace's four idle cycles.
+    foreach (case1_gaps[trial]) begin
+      $display("model-checking case 1: demotion outside the tracker, %0d idle cycles before K2", case1_gaps[trial]);
+      bucket = free_bucket(1);
+      k1 = key_in(bucket);
+      k2 = mate_of(k1);
+      k3 = key_in(free_bucket_beside(bucket));
+      push_one(k1, 1'b1);
+      push_one(k1, 1'b0);
+      push_one(k1, 1'b0);
+      push_idle(2);
+      push_twice(k3, 1'b0);
+      push_idle(case1_gaps[trial]);
+      push_one(k2, 1'b0);
+      push_end();
+      wait_drain(4000);
+      send_again('{k1, k2, k3}, "model-checking case 1");
+    end
+
+    // Model-checking case 2: promotion frees the slot. K1 reaches the
+    // threshold on its insert while its batch-1 copy waits behind K2.
+    $display("model-checking case 2: promotion frees the slot");
+    bucket = free_bucket(2);
+    k1 = key_in(bucket);
+    k2 = mate_of(k1);
+    push_twice(k1, 1'b0);
+    push_one(k2, 1'b1);
+    push_one(k1, 1'b0);
+    push_idle(2);
+    push_one(k1, 1'b0);
+    push_idle(1);
+    push_one(k1, 1'b0);
+    push_end();
+    wait_drain(4000);
+    send_again('{k1, k2}, "model-checking case 2");
+
+    // Message form of case 2, where the second K3 reads the bucket before
+    // the install
+    $display("model-checking case 2: promotion frees the slot, message form");
+    bucket = free_bucket(2);
+    k1 = key_in(bucket);
+    k3 = mate_of(k1);
+    push_one(k1, 1'b1);
+    push_twice(k3, 1'b0);
+    push_one(k3, 1'b0);
+    push_end();
+    wait_drain(4000);
+    send_again('{k1, k3}, "model-checking case 2, message form");
+
+    // Model-checking case 3: a copy merges into the entry in its outcome
+    // cycle. The lost count shows at the ports only as a later promotion.
+    $display("model-checking case 3: merge into the entry in its outcome cycle");
+    k1 = key_in(free_bucket(3));
+    for (int i = 0; i < 5; i++)
+      push_one(k1, 1'b0);
+    push_end();
+    wait_drain(4000);
+    send_again('{k1}, "model-checking case 3");
+
+    // Model-checking case 4: insert at the threshold not promoted. The two
+    // K2 copies merge in the tracker and insert with count 2.
+    $display("model-checking case 4: insert at the threshold");
+    bucket = free_bucket(4);
+    k1 = key_in(bucket);
+    k2 = mate_of(k1);
+    push_one(k1, 1'b0);
+    push_end();
+    push_one(k2, 1'b0);
+    push_one(k2, 1'b0);
+    push_one(k1, 1'b0);
+    push_one(k1, 1'b0);
+    push_end();
+    wait_drain(4000);
+    send_again('{k1, k2}, "model-checking case 4");
+
+    // Model-checking case 6: stage 9 waiting on a full promotion queue.
+    // K2's install evicts K1 while K3 of batch 1 waits behind the older K3.
+    $display("model-checking case 6: outcome waiting on a full promotion queue");
+    bucket = free_bucket(6);
+    k1 = key_in(bucket);
+    k2 = mate_of(k1);
+    k3 = key_in(free_bucket_beside(bucket));
+    base = u_scoreboard.in_batch;
+    u_scoreboard.file_batch(base);
+    u_scoreboard.file_expect(base, k3, 1'b0);
+    u_scoreboard.file_expect(base, k1, 1'b0);
+    u_scoreboard.file_expect(base, k2, 1'b0);
+    u_scoreboard.file_batch(base + 1);
+    checked = u_scoreboard.file_checked;
+    push_one(k3, 1'b0);
+    push_twice(k1, 1'b0);
+    push_twice(k2, 1'b0);
+    push_one(k3, 1'b1);
+    push_idle(2);
+    push_one(k3, 1'b0);
+    push_idle(1);
+    push_end();
+    wait_drain(4000);
+    if (u_scoreboard.file_checked - checked != 2)
+      fail("model-checking case 6: batches 0 and 1 were not both checked");
+    send_again('{k1, k2, k3}, "model-checking case 6");
+
+    // The slice's promotion queue holds four keys, not one. Three more keys
+    // that promote on insert are placed ahead, so K2 meets a full queue.
+    $display("model-checking case 6: outcome waiting on a full promotion queue, four-entry queue");
+    bucket = free_bucket(5);
+    k1 = key_in(bucket);
+    k2 = mate_of(k1);
+    k3 = key_in(free_bucket_beside(bucket));
+    queue_keys = {};
+    for (int i = 0; i < 3; i++)
+      queue_keys.push_back(key_in(free_bucket(5)));
+    base = u_scoreboard.in_batch;
+    u_scoreboard.file_batch(base);
+    u_scoreboard.file_expect(base, k3, 1'b0);
+    u_scoreboard.file_expect(base, k1, 1'b0);
+    u_scoreboard.file_expect(base, k2, 1'b0);
+    foreach (queue_keys[i])
+      u_scoreboard.file_expect(base, queue_keys[i], 1'b0);
+    u_scoreboard.file_batch(base + 1);
+    checked = u_scoreboard.file_checked;
+    push_one(k3, 1'b0);
+    foreach (queue_keys[i])
+      push_twice(queue_keys[i], 1'b0);
+    push_twice(k1, 1'b0);
+    push_twice(k2, 1'b0);
+    push_one(k3, 1'b1);
+    push_idle(2);
+    push_one(k3, 1'b0);
+    push_idle(1);
+    push_end();
+    wait_drain(4000);
+    if (u_scoreboard.file_checked - checked != 2)
+      fail("model-checking case 6, four-entry queue: batches 0 and 1 were not both checked");
+    send_again('{k1, k2, k3}, "model-checking case 6, four-entry queue");
+
+    // Model-checking case 7: entry freed when its write-back is sent. The
+    // second K2 follows the first after every gap up to the write-back.
+    for (int gap = 0; gap < 8; gap++) begin
+      $display("model-checking case 7: entry freed at write-back issue, %0d idle cycles", gap);
+      k2 = key_in(free_bucket(7));
+      push_twice(k2, 1'b1);
+      push_idle(gap);
+      push_one(k2, 1'b0);
+      push_end();
+      wait_drain(4000);
+      send_again('{k2}, "model-checking case 7");
+    end
   endtask
 
   // ==========================================================================

@@ -66,7 +66,7 @@ module ddu_tb_scoreboard #(
   bit [55:0] model_key  [BUCKETS][2];
   int        model_used [BUCKETS];
 
-  // Expected sets read from a vector file
+  // Expected sets given by a vector file or a directed case
   bit [1:0] file_expected [BATCH_SLOTS][bit [55:0]];
   bit       file_slot     [BATCH_SLOTS];
   int       file_checked  = 0;
@@ -256,7 +256,7 @@ module ddu_tb_scoreboard #(
   // The source is chosen by a flag, since the simulator takes no reference
   // to one element of an array of sets
   function automatic void compare_sets(int slot, bit from_file);
-    string source = from_file ? "vector file" : "reference model";
+    string source = from_file ? "given set" : "reference model";
     int    mismatches = 0;
     bit    wanted;
     if (from_file) begin
