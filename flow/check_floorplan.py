@@ -16,9 +16,22 @@ import odb
 # ----------------------------------------------------------------------------
 P7                 = 11.52
 SLICE_UTILIZATION  = 54.0
-# Placement to routing adds 8 to 24% of the slice's cell area, one to three
-# points of utilization, so a placed slice sized for 54% routed stays inside.
 UTILIZATION_MARGIN = 4.0
+
+# The 54% target holds for the routed slice. From placement to global route
+# the slice grew from 8,824 to 9,158 um2 (slice runs 008 and 010, mostly
+# hold buffers after the clock tree), 1.8 points of its 18,813 um2 core, and
+# its routed database kept that figure. A placed slice is held to 54 +- 4%
+# less that growth. Global and legal placement measured 47.0% and 46.9%,
+# so both stages share the placed band.
+PLACED_GROWTH      = 1.8
+UTILIZATION_BANDS  = {
+    "routed": (SLICE_UTILIZATION - UTILIZATION_MARGIN, SLICE_UTILIZATION + UTILIZATION_MARGIN,
+               "routed database, the specification's target"),
+    "placed": (SLICE_UTILIZATION - UTILIZATION_MARGIN - PLACED_GROWTH,
+               SLICE_UTILIZATION + UTILIZATION_MARGIN - PLACED_GROWTH,
+               f"placed database, 54 +- 4% routed less {PLACED_GROWTH} points of routing growth"),
+}
 PLAIN_CHANNEL_MAX  = 12.0
 KEEPOUT_SIZE       = 40.0
 KEEPOUT_LAYERS     = ("M1", "M2", "M3")
@@ -64,6 +77,17 @@ def load(path, lefs):
     if chip is None or chip.getBlock() is None:
         sys.exit(f"check_floorplan: no design in {path}")
     return chip.getBlock()
+
+
+def stage(block):
+    """Routed, placed (global or legal) or floorplan, from the database itself."""
+    for net in block.getNets():
+        if net.getSigType() == "SIGNAL" and net.getWire() is not None:
+            return "routed"
+    for inst in block.getInsts():
+        if inst.getMaster().getType() == "CORE" and inst.isPlaced():
+            return "placed"
+    return "floorplan"
 
 
 def microns(block, value):
@@ -247,10 +271,17 @@ def check_slice(report, block, settings, scan):
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * used / core_area
+    found = stage(block)
     faults = []
-    if abs(utilization - SLICE_UTILIZATION) > UTILIZATION_MARGIN:
-        faults.append(f"utilization {utilization:.1f}%, target {SLICE_UTILIZATION:.0f} +- {UTILIZATION_MARGIN:.0f}%")
-    report.result(level, "utilization", faults, f"{utilization:.1f}% of {core_area:.0f} um2")
+    if found not in UTILIZATION_BANDS:
+        faults.append(f"utilization {utilization:.1f}% not judged: {found} database, no cells placed")
+        band = ""
+    else:
+        low, high, reason = UTILIZATION_BANDS[found]
+        band = f"band {low:.1f} to {high:.1f}% ({reason})"
+        if not low <= utilization <= high:
+            faults.append(f"utilization {utilization:.1f}%, outside the {band}")
+    report.result(level, "utilization", faults, f"{utilization:.1f}% of {core_area:.0f} um2, {band}")
 
     # Signal pins on the north edge, the spine side in R0
     faults = []
@@ -285,7 +316,7 @@ def check_slice(report, block, settings, scan):
     if scan:
         check_chains(report, level, block)
     else:
-        print(f"skip  {level:9s} scan chains: not checked (--no-scan given)")
+        print(f"skip  {level:9s} scan chains: not checked, chains not yet stitched at this stage")
 
 
 # ----------------------------------------------------------------------------
@@ -463,7 +494,7 @@ def check_top(report, block, settings, scan, bumps):
     if scan:
         check_chains(report, level, block)
     else:
-        print(f"skip  {level:9s} scan chains: not checked (--no-scan given)")
+        print(f"skip  {level:9s} scan chains: not checked, chains not yet stitched at this stage")
 
 
 def main():
@@ -475,11 +506,14 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files for a .def input, technology first")
     parser.add_argument("--bumps", help="bump map to hold to the top's die")
     parser.add_argument("--no-scan", action="store_true", help="leave the chains out, before stitching")
+    parser.add_argument("--top-floorplan", action="store_true",
+                        help="the top database is a floorplan, whose chains are stitched later")
     args = parser.parse_args()
 
     report = Report()
     check_slice(report, load(args.slice, args.lef), args.slice_settings, not args.no_scan)
-    check_top(report, load(args.top, args.lef), args.top_settings, not args.no_scan, args.bumps)
+    check_top(report, load(args.top, args.lef), args.top_settings,
+              not (args.no_scan or args.top_floorplan), args.bumps)
 
     if report.failures:
         print(f"check_floorplan: FAIL, {report.failures} check(s) failed")

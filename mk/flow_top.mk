@@ -58,7 +58,7 @@ $(call top_stamp,synth,flow/ddu_top/config.mk flow/ddu_top/synth_canonicalize.tc
 $(call top_stamp,abstract,$(TOP_SLICE_BUILD)/pdn.stamp flow/ddu_top/slice_abstract.tcl)
 $(call top_stamp,floorplan,$(TOP_BUILD)/synth.stamp flow/ddu_top/floorplan.tcl $(TOP_COMMON) $(TOP_SLICE_LEF),$(TOP_SLICE_LEF))
 $(call top_stamp,pdn,$(TOP_BUILD)/floorplan.stamp flow/ddu_top/pdn.tcl $(TOP_COMMON))
-$(call top_stamp,place,$(TOP_BUILD)/pdn.stamp flow/ddu_top/place.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_DENSITY) $(TOP_DONT_USE))
+$(call top_stamp,place,$(TOP_BUILD)/pdn.stamp flow/ddu_top/place.tcl flow/ddu_top/route_layers.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_DENSITY) $(TOP_DONT_USE))
 $(call top_stamp,report,$(TOP_BUILD)/place.stamp flow/ddu_top/report.tcl flow/ddu_top/picture.py $(TOP_COMMON))
 
 # ----------------------------------------------------------------------------
@@ -126,10 +126,18 @@ top-sources: $(TOP_BUILD)/pdn.odb
 CHECK_FLOORPLAN := openroad -no_splash -no_init -threads 1 -python -exit flow/check_floorplan.py
 CHECK_KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-ci check-floorplan-bad
 
 check-floorplan: $(TOP_BUILD)/place.odb $(TOP_SLICE_BUILD)/place.odb
 	$(CHECK_FLOORPLAN) --top $(TOP_BUILD)/place.odb --slice $(TOP_SLICE_BUILD)/place.odb \
+	  --top-settings flow/ddu_top/config.mk $(wildcard flow/ddu_top/*.tcl) \
+	  --slice-settings flow/ddu_slice/config.mk $(wildcard flow/ddu_slice/*.tcl) \
+	  --bumps flow/ddu_top/bumps.csv
+
+# For CI: the slice through global placement and the top's floorplan with
+# its grid, whose chains are stitched only at placement
+check-floorplan-ci: $(TOP_BUILD)/pdn.odb $(TOP_SLICE_BUILD)/gpl.odb
+	$(CHECK_FLOORPLAN) --top $(TOP_BUILD)/pdn.odb --slice $(TOP_SLICE_BUILD)/gpl.odb --top-floorplan \
 	  --top-settings flow/ddu_top/config.mk $(wildcard flow/ddu_top/*.tcl) \
 	  --slice-settings flow/ddu_slice/config.mk $(wildcard flow/ddu_slice/*.tcl) \
 	  --bumps flow/ddu_top/bumps.csv
@@ -140,7 +148,7 @@ CHECK_BAD        := tests/cases/floorplan_bad
 CHECK_BAD_FAULTS := 'u_slice_4 is R0, planned MX' 'u_slice_3 at x 490.600' 'u_slice_2 to u_slice_3: 12.520' \
                     'cell u_monitor_buffer lies in the keep-out' 'no hard placement blockage' \
                     's_axis_tvalid at (99.98, 0.00), not on the west edge' \
-                    "orientations {'R0': 4}" 'in_valid at y' 'settings.mk:3 routes up to M8, above M6' \
+                    "orientations {'R0': 4}" 'in_valid at y' 'utilization 29.4%, outside the band 48.2 to 56.2%' 'settings.mk:3 routes up to M8, above M6' \
                     'settings.mk:3 routes up to M8, above M7'
 
 check-floorplan-bad:

@@ -16,3 +16,5 @@ top-5-route-estimate,2026-12-25,uncommitted,ddu_top,global route estimate,-307.9
 010-slice-global-route,2026-12-25,uncommitted,ddu_slice,grt,1.0,0.0,4.0,0,,9158,22744,no overflow (18.9% used); 141 hold buffers; worst core_rst_n to age_due; bank 3 clock slew 65.8 ps at SS
 top-6-placement-regions,2026-12-25,uncommitted,ddu_top,global route estimate,-299.5,-901363.5,0.4,356304,,11520,70579,current RTL with placement regions (output side east; ingress queues of columns 2-3 in the south gap) and new layer capacities; top-4 netlist 81268 without and 450017 with regions; regions made routing worse; placed WNS -11.8 ps
 011-slice-final,2026-12-25,uncommitted,ddu_slice,gds,32.8,0.0,5.1,0,0,9159,22755,routed in 8.4 min with 0 markers; ECO of 10 hold buffers and one slew buffer on the routed database; 48.68% routed; GDS by KLayout with empty SRAM cells
+top-7-slice-views,2026-12-25,uncommitted,ddu_top,global route estimate,-148.7,-52503.1,-0.2,77695,,11518,70633,current RTL on the slice's LEF and slow/fast Liberty; placed WNS -51.7 ps (u_slice_3/in_ready to ingress queue 3) and TNS -9.43 ns; no regions; spine cannot carry the output side; 68168 synth cells over the 32000 ceiling
+top-7-slice-views-rerun,2026-12-25,uncommitted,ddu_top,place,-69.6,-16621.6,-0.1,,,,70729,make top-place top-report from the floorplan with the committed scripts and the routed slice's views; worst u_slice_3/in_ready to ingress queue 3 in_valid; route estimate not run

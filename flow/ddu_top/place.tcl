@@ -18,8 +18,8 @@ set_cell_choice
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The top routes on M1 to M7; M8 and M9 carry power only
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Layers, and capacities for the placer's congestion estimate
+source flow/ddu_top/route_layers.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -18,8 +18,7 @@ set_wire_estimates
 # ----------------------------------------------------------------------------
 # An estimate only: three rounds against congestion, and the result is not
 # saved
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/ddu_top/route_layers.tcl
 global_route -congestion_report_file $prefix.congestion.rpt -allow_congestion \
   -congestion_iterations 3 -verbose
 

@@ -5,11 +5,12 @@ BUSBITCHARS "[]" ;
 DESIGN ddu_slice ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 138240 138240 ) ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - u_bank_0 fakeram_256x128 + FIXED ( 12000 540 ) N ;
     - u_bank_1 fakeram_256x128 + FIXED ( 28720 540 ) N ;
     - u_bank_2 fakeram_256x128 + FIXED ( 81120 540 ) N ;
     - u_bank_3 fakeram_256x128 + FIXED ( 97840 540 ) N ;
+    - u_logic BUFx2_ASAP7_75t_L + PLACED ( 60000 1080 ) N ;
 END COMPONENTS
 PINS 2 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
