@@ -10,34 +10,40 @@ their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
 0.63 V, 100 C, as a top level (`ddu_top`) holding eight copies of one hardened
 slice (`ddu_slice`), 32 SRAMs in all.
 
-![Top placement: eight slices, the monitor keep-out and the spine](runs/top-4-placement.png)
+![Top placement: eight slices, the monitor keep-out and the spine](runs/top-7-placement.png)
 
-The picture is the top's placement of run top-4: slices in blue, the monitor
+The picture is the top's placement of run top-7: slices in blue, the monitor
 keep-out in red, top logic in the spine and the south row's wide gap.
 
-**State: not signed off.** Both levels are placed on the designed floorplan.
-Clock trees, routing, GDS and a whole sign-off run are the next work.
+**State: not signed off.** The slice is routed to GDS (run 011); its first
+whole sign-off run passes 20 checks and fails mutants, power and IR (all
+blocked by the workload run's miss), crossings, one DRC rule and the record.
+The top is placed on the designed floorplan (run top-7) but does not route:
+its east-west wiring has only the spine and the south gap. The RTL is not
+frozen yet.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. RTL figures come from commit ffda329; layout figures name their
-run in `runs/`, whose records give the state they were made from.
+measurement. RTL figures come from commit ffda329; layout figures name their run in `runs/`, whose records give the
+state they were made from; the slice's sign-off figures come from a whole run
+on commit 38d5630.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Uniform throughput | 4.0 keys/cycle | 4.000 (16- and 64-beat batches), 3.988 (one-beat) | bench `workload`, seed 1 | open |
 | Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot` | met |
 | Miss latency | at most 14 cycles | 13 | bench `latency` | met |
-| Slice setup at SS, placed | WNS no worse than -56 ps at placement | +17.2 ps (ideal clocks) | run 007 | met at placement |
-| Top setup at SS, placed | WNS no worse than -56 ps at placement | -16.4 ps, top paths only (no slice timing view yet) | run top-4 | partly judged |
-| Top global route | no overflow | 71,441 overflow (estimate) | run top-5 | open |
-| Timing closed, both modes, both corners | slack >= 0 after routing | not run | | open |
+| Slice setup at SS | slack >= 0, routed | +32.8 ps (sign-off: +34.0 ps) | run 011 | met |
+| Slice hold at FF | slack >= 0, routed | +5.1 ps | run 011 | met |
+| Top setup at SS, placed | WNS no worse than -56 ps at placement | -69.6 ps on the routed slice views | run top-7 | open |
+| Top global route | no overflow | 77,695 overflow (estimate) | run top-7 | open |
+| Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in sign-off; top: not routed | sign-off of run 011 | open |
 | SLVT share | at most 25% | slice 9.8%, top 5.6% | runs 007, top-4 | met at placement |
-| Slice utilization | 54% routed | 46.9% placed, 48 to 51% routed estimate | run 007 | open |
+| Slice utilization | 54% routed | 48.68% routed | run 011 | open |
 | Plain channels | at most 12 um | 11.52 um | floorplan check, run top-3 | met |
 | Slice size | about 24,000 cells | 19,171 cells (synthesis) | run 007 | recorded |
-| Top size | about 16,000 cells, ceiling 32,000 | 67,391 cells (synthesis) | run top-4 | open |
+| Top size | about 16,000 cells, ceiling 32,000 | 68,168 cells (synthesis) | run top-7 | open |
 | Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
 | Memory BIST | passes in simulation on the final netlist | passes on RTL | bench `bist` | open on netlist |
 
