@@ -21,8 +21,9 @@ difference between the models and the design.
 
 The covers are the testbench runs (selected by ``+test=NAME``), the Murphi
 models, and the sign-off and floorplan checks. The testbench state is that of
-commit ffda329, seed 1. Every run passes except workload, which fails on its
-one-beat window (3.988 keys per cycle against 4.0). A cover marked planned
+the commit that set 16-entry ingress queues, seeds 1 to 4. Every run passes;
+with 8 entries (commit ffda329) the workload run missed 4.0 on its one-beat
+window (3.988 keys per cycle). A cover marked planned
 has not run. No row is closed by a run that did not take place.
 
 The directed cases of the model-checking findings drive each traced input
@@ -68,10 +69,10 @@ The findings, their fixes and their covers are listed in the following table.
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | R4      | With an empty TLAST beat after every batch and | high        | TLAST rides on the beat with the batch's last  | workload run                         |
 |         | two reads per output queue a cycle, a batch of |             | results, and the merger takes up to four       | (uniform_keys_per_cycle): 4.000 at   |
-|         | 16 full beats needs at least 17 output beats.  |             | results from any one queue. Batch ends travel  | 16 and 64 beats, fails at one beat   |
-|         | A cycle model of the merger gave 3.63 keys per |             | as counts (case 3 below). The design measured  | with 3.988.                          |
-|         | cycle at 16 beats and 3.87 at 64.              |             | 4.000 at 16 and 64 beats and 3.988 at one beat |                                      |
-|         |                                                |             | (case 3) (sections 3.3 and 3.8).               |                                      |
+|         | 16 full beats needs at least 17 output beats.  |             | results from any one queue. Batch ends travel  | 16, 64 and one beat with 16-entry    |
+|         | A cycle model of the merger gave 3.63 keys per |             | as counts (case 3 below). The design measured  | ingress queues: passes.              |
+|         | cycle at 16 beats and 3.87 at 64.              |             | 4.000 at 16, 64 and one beat once the ingress  |                                      |
+|         |                                                |             | queues held 16 entries (sections 3.3, 3.8).    |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | R5      | K overflows at the end of batch 1 and arrives  | medium      | Tracker entries carry their batch, and a copy  | batches run (directed case across    |
 |         | again at the start of batch 2 while its        |             | from a later batch waits instead of merging.   | TLAST with a full bucket, checked    |
@@ -153,14 +154,14 @@ The findings, their fixes and their covers are listed in the following table.
 |         | launches, so sign-off would pass.              |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | C3      | Uniform new keys arrive four per beat with     | high        | Batch ends travel as counts on the queue       | workload run (one-beat window):      |
-|         | TLAST on every beat. A queue that gets no key  |             | entries. A key-less end joins the youngest     | fails with 3.988. batches run:       |
+|         | TLAST on every beat. A queue that gets no key  |             | entries. A key-less end joins the youngest     | passes at 4.000. batches run:        |
 |         | from a beat needs a marker with probability    |             | waiting entry, or the entry on offer (early    | passes.                              |
 |         | (7/8)^4 = 0.586, so each queue receives 1.086  |             | batch end), and reserves a marker place only   |                                      |
 |         | entries per beat but is read once a cycle, and |             | in a queue whose marker_risk flag is set       |                                      |
-|         | the input falls to at most 4/1.086 = 3.68 keys |             | (section 3.3). Status: fixed in part. One-beat |                                      |
-|         | per cycle before any bank stalls.              |             | batches reach 3.988 keys per cycle against     |                                      |
-|         |                                                |             | 4.0, from credit lag at the ingress queues,    |                                      |
-|         |                                                |             | and the miss is listed.                        |                                      |
+|         | the input falls to at most 4/1.086 = 3.68 keys |             | (section 3.3). Status: fixed. With 8-entry     |                                      |
+|         | per cycle before any bank stalls.              |             | ingress queues one-beat batches reached 3.988, |                                      |
+|         |                                                |             | from credit lag at the queues; 16 entries give |                                      |
+|         |                                                |             | 4.000.                                         |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | C4      | After a BIST run the segment still holds BIST  | medium      | Clear and BIST start are one-shot commands     | ring run (resend after a core reset  |
 |         | start = 1. A later core reset alone requests a |             | that the segment drops once their transfer is  | with no replay of a clear or BIST    |

@@ -213,8 +213,8 @@ table.
 ============================  ===============================================================
 Item                          State
 ============================  ===============================================================
-Uniform throughput            3.988 keys per cycle on one-beat batches against 4.0 (workload
-                              run, seed 1), from credit lag at the ingress queues
+Uniform throughput            met at 4.000 with 16-entry ingress queues; the top's layout
+                              has not been redone with them
 Top size                      67,391 cells at synthesis (top run 4) against a ceiling of
                               32,000, caused by the queue depths that the throughput needs
 Top routability               71,441 overflows at the global route estimate (top run 5),

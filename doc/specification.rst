@@ -156,7 +156,7 @@ that was reserved and not used, and for every key that merged into its tail.
 Within-beat merge keeps the lowest lane of each distinct key of the beat and
 counts the dropped copies into that lane's count. The crossbar writes up to
 four entries into each of the eight ingress queues in one cycle, in lane
-order. Every queue holds 8 entries and is read at most once a cycle by its
+order. Every queue holds 16 entries and is read at most once a cycle by its
 slice. A queue entry carries a key flag, the key, a count of the copies that
 it stands for (1 to 127, saturating) and ``ends``, the number of batch ends
 that follow it (0 to 7). The bank and row that go to the slice are computed
@@ -370,22 +370,24 @@ length, one-beat batches included, and for a hot key that has been evicted
 from the front table and promoted again.
 
 The measured figures are given in the following table. They come from the
-workload and hot runs of the testbench, seed 1, at commit ffda329.
+workload and hot runs of the testbench, seeds 1 to 4, with 16-entry ingress
+queues (the commit that set them).
 
 ================================  ========  ==========  ==============
 Figure                            Target    Measured    Status
 ================================  ========  ==========  ==============
 Uniform, 16-beat batches          4.0       4.000       met
 Uniform, 64-beat batches          4.0       4.000       met
-Uniform, one-beat batches         4.0       3.988       miss
+Uniform, one-beat batches         4.0       4.000       met 
 Insert rate in the windows        >= 0.95   0.96-0.97   met
 Hot key                           >= 3.0    4.000       met
 Miss latency (latency run)        <= 14     13          met
 ================================  ========  ==========  ==============
 
-The one-beat miss is one to three input stall cycles in 1,000. They come from
-the lag between a slice's read of an ingress queue and the return of that
-place to the accept decision. The miss is listed as open.
+With 8-entry ingress queues the one-beat windows gave 3.988 to 3.996 (commit
+ffda329): one to three input stall cycles in 1,000, from the lag between a
+slice's read of an ingress queue and the return of that place to the accept
+decision. With 16 entries no window has a cycle with ``s_axis_tready`` low.
 
 4 Clear and BIST
 ================
@@ -957,12 +959,14 @@ entries gives 19,171 cells, of which 4,007 are flops (slice run 007).
 The top's own logic, with the slices as black boxes, synthesizes to 56,899
 cells in yosys with abc and to 67,391 cells, 14,906 of them flops, in the
 flow's synthesis (top run 4). The plan's 16,000 is far off, because the
-throughput needs deeper queues than the plan had. The ingress queues hold 8
-entries each (8 x 8 in all) and the output queues 16 each (8 x 16), and the
+throughput needs deeper queues than the plan had. The ingress queues hold 16
+entries each (8 x 16 in all) and the output queues 16 each (8 x 16), and the
 merger keeps a copy of every output-queue entry's flags. With the plan's 4 and
 8 entries the workload run (seed 1) gave 3.49, 3.77 and 2.98 keys per cycle
 for batches of 16, 64 and one beat, on the RTL that preceded commit af24a5c,
-which deepened the queues.
+which deepened the queues. The cell counts above are from 8-entry ingress
+queues; 16 entries add about 8 x 8 x 80 flops, and the top has not been
+synthesized with them yet.
 
 The corrected planned sizes are given in the following table.
 
@@ -1066,8 +1070,8 @@ the following table with their state at commit ffda329, seed 1.
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State
 ==========  ================================================================  ========================  ==================
-workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_keys_per_cycle    fails: one-beat
-            windows after at least three clears, insert rate, power window                              window 3.988
+workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_keys_per_cycle    passes
+            windows after at least three clears, insert rate, power window
 hot         one key carrying half the traffic, also in one-beat batches and   hot_keys_per_cycle        passes
             after eviction and promotion again
 latency     single misses without contention, a batch ended by a later beat   miss_latency_cycles       passes

@@ -39,7 +39,7 @@ package ddu_pkg;
   // Queues between top and slice
   // ==========================================================================
 
-  localparam int INGRESS_DEPTH  = 8;
+  localparam int INGRESS_DEPTH  = 16;
   localparam int OUT_DEPTH      = 16;
   localparam int CREDIT_WIDTH   = 5;
 

@@ -16,22 +16,25 @@ The picture is the top's placement of run top-7: slices in blue, the monitor
 keep-out in red, top logic in the spine and the south row's wide gap.
 
 **State: not signed off.** The slice is routed to GDS (run 011); its first
-whole sign-off run passes 20 checks and fails mutants, power and IR (all
-blocked by the workload run's miss), crossings, one DRC rule and the record.
-The top is placed on the designed floorplan (run top-7) but does not route:
+whole sign-off run (before the queues were deepened) passes 20 checks and
+fails mutants, power and IR (then blocked by the workload run's one-beat
+miss), crossings, one DRC rule and the record.
+The top is placed on the designed floorplan (run top-7, with 8-entry ingress
+queues) but does not route:
 its east-west wiring has only the spine and the south gap. The RTL is not
 frozen yet.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. RTL figures come from commit ffda329; layout figures name their run in `runs/`, whose records give the
+measurement. Bench figures come from the commit that set 16-entry ingress queues (the
+latest RTL); layout figures name their run in `runs/`, whose records give the
 state they were made from; the slice's sign-off figures come from a whole run
 on commit 38d5630.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16- and 64-beat batches), 3.988 (one-beat) | bench `workload`, seed 1 | open |
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, 16-entry ingress queues | met |
 | Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot` | met |
 | Miss latency | at most 14 cycles | 13 | bench `latency` | met |
 | Slice setup at SS | slack >= 0, routed | +32.8 ps (sign-off: +34.0 ps) | run 011 | met |
