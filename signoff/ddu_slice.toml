@@ -56,3 +56,12 @@ scheme = "qualified"
 from   = ["u_ring_segment.transfer_data"]
 to     = ["u_ring_segment.core_config"]
 reason = "the configuration word is held from before the request rises until the acknowledge returns, and is taken only after the synchronized request rises"
+
+# Power run: the sustained workload's windows after the clears, and the
+# SRAM figure of the specification (3 mW a bank at the peak workload, of
+# which the Liberty already gives about 2.55 mW at a free-running clock)
+[power]
+workload        = "test=workload"
+from_ns         = "power_from_ns"
+to_ns           = "power_to_ns"
+macro_mw.fakeram_256x128 = 0.45
