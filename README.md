@@ -16,9 +16,10 @@ The picture is the top's placement of run top-7: slices in blue, the monitor
 keep-out in red, top logic in the spine and the south row's wide gap.
 
 **State: not signed off.** The slice is routed to GDS (run 011); its first
-whole sign-off run (before the queues were deepened) passes 20 checks and
-fails mutants, power and IR (then blocked by the workload run's one-beat
-miss), crossings, one DRC rule and the record.
+whole sign-off run (before the queues were deepened) passed 20 checks and
+failed mutants, power and IR (then blocked by the workload run's one-beat
+miss), crossings, one DRC rule and the record. The bench now passes every
+run, and the top's mutant check passes in CI.
 The top is placed on the designed floorplan (run top-7, with 8-entry ingress
 queues) but does not route:
 its east-west wiring has only the spine and the south gap. The RTL is not
@@ -48,6 +49,7 @@ on commit 38d5630.
 | Slice size | about 24,000 cells | 19,171 cells (synthesis) | run 007 | recorded |
 | Top size | about 16,000 cells, ceiling 32,000 | 68,168 cells (synthesis) | run top-7 | open |
 | Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
+| Mutants (top) | 26 of 30, 14 of 20 in control | 26 of 30 caught, 16 of 20 in control (one proved equivalent) | CI `signoff --only mutants`, commit 5a80cfa | met |
 | Memory BIST | passes in simulation on the final netlist | passes on RTL | bench `bist` | open on netlist |
 
 Open items with their figures are listed in `signoff/pending`.
