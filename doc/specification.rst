@@ -965,8 +965,9 @@ merger keeps a copy of every output-queue entry's flags. With the plan's 4 and
 8 entries the workload run (seed 1) gave 3.49, 3.77 and 2.98 keys per cycle
 for batches of 16, 64 and one beat, on the RTL that preceded commit af24a5c,
 which deepened the queues. The cell counts above are from 8-entry ingress
-queues; 16 entries add about 8 x 8 x 80 flops, and the top has not been
-synthesized with them yet.
+queues. With 16 entries the flow's synthesis gives 87,643 cells (12,600
+um\ :sup:`2`), measured in the CI synthesis at commit 70eeb79, and the top has
+not been placed with them yet.
 
 The corrected planned sizes are given in the following table.
 

@@ -47,7 +47,7 @@ on commit 38d5630.
 | Slice utilization | 54% routed | 48.68% routed | run 011 | open |
 | Plain channels | at most 12 um | 11.52 um | floorplan check, run top-3 | met |
 | Slice size | about 24,000 cells | 19,171 cells (synthesis) | run 007 | recorded |
-| Top size | about 16,000 cells, ceiling 32,000 | 68,168 cells (synthesis) | run top-7 | open |
+| Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues); 68,168 with 8 | CI synthesis at commit 70eeb79; run top-7 | open |
 | Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
 | Mutants (top) | 26 of 30, 14 of 20 in control | 26 of 30 caught, 16 of 20 in control (one proved equivalent) | CI `signoff --only mutants`, commit 5a80cfa | met |
 | Memory BIST | passes in simulation on the final netlist | passes on RTL | bench `bist` | open on netlist |
