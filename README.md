@@ -28,16 +28,16 @@ frozen yet.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Bench figures come from the commit that set 16-entry ingress queues (the
-latest RTL); layout figures name their run in `runs/`, whose records give the
+measurement. Bench figures come from commit 5a80cfa (16-entry ingress
+queues; the RTL is unchanged since); layout figures name their run in `runs/`, whose records give the
 state they were made from; the slice's sign-off figures come from a whole run
 on commit 38d5630.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, 16-entry ingress queues | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot` | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency` | met |
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, commit 5a80cfa | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, commit 5a80cfa | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, commit 5a80cfa | met |
 | Slice setup at SS | slack >= 0, routed | +32.8 ps (sign-off: +34.0 ps) | run 011 | met |
 | Slice hold at FF | slack >= 0, routed | +5.1 ps | run 011 | met |
 | Top setup at SS, placed | WNS no worse than -56 ps at placement | -69.6 ps on the routed slice views | run top-7 | open |
@@ -49,10 +49,11 @@ on commit 38d5630.
 | Slice size | about 24,000 cells | 19,171 cells (synthesis) | run 007 | recorded |
 | Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues); 68,168 with 8 | CI synthesis at commit 70eeb79; run top-7 | open |
 | Static IR drop | 3% per rail at 1.25 x peak power | not run | | open |
-| Mutants (top) | 26 of 30, 14 of 20 in control | 26 of 30 caught, 16 of 20 in control (one proved equivalent) | CI `signoff --only mutants`, commit 5a80cfa | met |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL | bench `bist` | open on netlist |
+| Mutants (top) | 26 of 30, 14 of 20 in control | 26 of 30 caught, 16 of 20 in control (one proved equivalent) | CI `signoff --only mutants`, commit 70eeb79 | met |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and, in the slice's whole run, on its netlists | bench `bist`, commit 5a80cfa; whole slice run at 38d5630 | open on the top's netlist |
 
-Open items with their figures are listed in `signoff/pending`.
+Open items with their figures are listed in `signoff/pending`. The top has
+had no whole sign-off run yet, since it has no routed database.
 
 ## Building and testing
 
