@@ -75,10 +75,12 @@ puts "eco: [llength $buffered] nets buffered for slew"
 
 # Setup on the extracted wires, with scan_en and test_mode low as in the
 # functional mode (see the global route stage), then hold with the delay
-# cells
+# cells. The nets that repair creates have no wires yet and count as zero,
+# so setup is repaired to a margin of 15 ps: run top-14's ECO reached
+# +0.3 ps on those terms, which their routed wires would have taken back
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
-repair_timing -setup -skip_last_gasp -max_utilization 80
+repair_timing -setup -skip_last_gasp -setup_margin 15 -max_utilization 80
 unset_case_analysis $test_controls
 # One round of the hold stage's delay chains (hold_cells.tcl) on the
 # extracted wires: the new nets stay without wires, which counts their
