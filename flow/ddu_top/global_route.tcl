@@ -53,9 +53,15 @@ check_placement -verbose
 
 # The repaired netlist is routed again in full. Incremental routing of the
 # repair stopped with an edge usage of 65535 (GRT-0229), an underflow in the
-# router.
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/reports/grt.congestion.rpt
+# router. Run top-15's first route needed 15 extra iterations and its
+# second ran out of 30 with 347 overflow (M4, M6 and M5, at most 3 an edge)
+# in a few gcells of the spine, so this route may take 100. On overflow the
+# stage stops, and the repaired database is kept for a route of its own.
+if {[catch {global_route -congestion_iterations 100 -verbose \
+             -congestion_report_file $build/reports/grt.congestion.rpt} message]} {
+  write_db $build/grt_overflow.odb
+  error "global route after repair: $message (database in grt_overflow.odb)"
+}
 
 global_connect
 estimate_parasitics -global_routing
