@@ -55,8 +55,12 @@ check_placement -verbose
 # repair stopped with an edge usage of 65535 (GRT-0229), an underflow in the
 # router. Run top-15's first route needed 15 extra iterations and its
 # second ran out of 30 with 347 overflow (M4, M6 and M5, at most 3 an edge)
-# in a few gcells of the spine, so this route may take 100. On overflow the
+# in gcells of the spine, where all east-west wires pass the slices on M2,
+# M4 and M6 and the repair's buffers and delay cells sit. This route holds
+# back 5% instead of 15% on M4 to M7, where the spine has no cell pins, and
+# may take 100 extra iterations: it converged (run top-15). On overflow the
 # stage stops, and the repaired database is kept for a route of its own.
+set_global_routing_layer_adjustment M4-M7 0.05
 if {[catch {global_route -congestion_iterations 100 -verbose \
              -congestion_report_file $build/reports/grt.congestion.rpt} message]} {
   write_db $build/grt_overflow.odb
