@@ -143,8 +143,33 @@ global_connect
 # Route
 # ----------------------------------------------------------------------------
 
-detailed_route -verbose 1 \
-  -output_drc $build/reports/eco.drc.rpt
+# The router can stop with DRT-1231 at a pin of a cell that the ECO did not
+# touch, whose access points the new neighbours took (run top-15: the SE
+# pin of an output queue register). That pin's net loses its wires too and
+# the route runs again, at most eight times.
+proc eco_route {build} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -verbose 1 -output_drc $build/reports/eco.drc.rpt} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: DRT-1231 names $inst_name, which is not in the block" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: DRT-1231 at $inst_name/$pin_name, whose net has no wires to remove"
+    }
+    puts "eco: route attempt $attempt stopped at $inst_name/$pin_name (DRT-1231); wires of [$net getName] destroyed"
+    odb::dbWire_destroy [$net getWire]
+  }
+  error "eco: detailed route stopped with DRT-1231 eight times"
+}
+eco_route $build
 check_antennas -report_file $build/reports/eco.antenna.rpt
 check_placement -verbose
 
