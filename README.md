@@ -18,20 +18,19 @@ upper part of the south row's wide gap.
 
 **State: not signed off.** The slice is routed to GDS and its whole
 sign-off run passes all 27 checks (SIGNOFF PASS, figures in
-`runs/signoff.csv`; run again on the rebuilt slice of run top-14 with the
+`runs/signoff.csv`; run again on the rebuilt slice of run top-15 with the
 same figures). The top no longer fits the plan's floorplan: its own logic
 is 87,643 cells against the planned 16,000, so the spine was raised to 4.5
 P7 and the die grew to 679.68 x 339.84 um (specification, section 9.6;
-review rows P1 to P1.8). Run top-14 took the top from synthesis through
-its clock tree, trunk, hold and global route stages (overflow 0) to a
-detailed route. The routed, extracted top misses functional setup by
-85.6 ps and fast-corner hold by 20.8 ps, and the router left 14 M6
-markers where west stream pins meet the grid's straps. The pins are now
-kept off the straps in the floorplan (commit 85afdfc), which has not yet
-been routed, and the ECO stage, which repaired setup and hold in its
-own session, was stopped in its detailed route at the end of the session. The top has no GDS
-and no whole sign-off run, so its decks, power, IR, flat timing and the
-levels check are open.
+review rows P1 to P1.8). Run top-15 took the top again from synthesis,
+with the pins kept off the grid's straps, through its clock tree, trunk,
+hold and global route stages (overflow 0 once the route after repair held
+back less on M4 to M7) to a detailed route with no marker. The routed,
+extracted top misses functional setup by 59.1 ps and fast-corner hold by
+27.7 ps on 77 endpoints; its ECO, which repairs both, stopped in its route
+at a pin without access point (DRT-1231) and now routes again around it.
+The top has no GDS and no whole sign-off run, so its decks, power, IR,
+flat timing and the levels check are open.
 
 **RTL freeze.** The RTL is frozen at its state of commit 5a80cfa, unchanged
 since. A later RTL change needs a reason from a report, a review or a failing
@@ -44,13 +43,14 @@ measurement. Bench figures come from commit 5a80cfa (16-entry ingress
 queues; the RTL is unchanged since). Layout figures name their run in
 `runs/`, whose records give the state they were made from. The slice's
 sign-off figures come from its whole run recorded in `runs/signoff.csv`
-(commit 33d4b03), which run top-14 repeated on the rebuilt slice with the
-same figures. The top's figures come from run top-14: the flow of commit
-944e069 to global route, and the route stage of commit 0176db7; the pin
-fix of commit 85afdfc and the ECO fix of commit 748fc48 are not yet in a
-routed top. The table was last brought up to date at commit 8133baf, on
-which a full CI run in a clean worktree with an empty HOME passed in
-13 min 11 s. Later commits change only documents and run records.
+(commit 33d4b03), which runs top-14 and top-15 repeated on the rebuilt
+slice with the same figures. The top's figures come from run top-15: the
+flow of commit 2935b56 to hold, the global route of commit 69a47b8 and the
+route stage of the same commit. The ECO's route retry of commit fce5853
+had not finished. The table was last brought up to date at commit
+fce5853; a full CI run of commit 2935b56 in a clean worktree with an
+empty HOME passed in 9 min 20 s, and later commits change only flow
+scripts outside CI and documents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -60,16 +60,16 @@ which a full CI run in a clean worktree with an empty HOME passed in
 | Slice setup at SS | slack >= 0, routed | +33.3 ps (sign-off: +34.6 ps) | run 012 | met |
 | Slice hold at FF | slack >= 0, routed | +5.0 ps | run 012 | met |
 | Top setup at SS, placed | WNS no worse than -56 ps | -2.7 ps (route estimate -5.2 ps) | run top-8 | met |
-| Top global route | no overflow | 0 (twice: after repair the route runs again in full); functional setup -35.8 ps, hold -37.9 ps on 360 endpoints | run top-14 | met (overflow); timing open |
-| Top after clock tree | slack >= 0 | setup -21.3 ps (func, SS), hold -84.1 ps on 2,393 endpoints (FF); after the hold stage +9.4 ps hold | runs top-10, top-12, top-14 | open |
-| Top detailed route | no marker | 14 M6 markers (12 spacing, 2 shorts) at west stream pins against the grid's straps; floorplan fix not yet routed | run top-14 | open |
-| Top routed timing | slack >= 0 | functional setup -85.6 ps (SS), hold -20.8 ps on 210 endpoints (FF), extracted, before ECO | run top-14 | open |
-| Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in its whole sign-off run; top: routed, not through its ECO | slice runs 012 and top-14 | open |
-| SLVT share | at most 25% | slice 8.63%, top 5.17% placed (run top-8) and 4.81% routed (run top-14 stage report), whole design 7.50% (placed) | `make slvt-share`, runs 012 and top-8; top-14 report | met before the final database |
+| Top global route | no overflow | 0 (twice: after repair the route runs again in full, holding back 5% on M4 to M7); functional setup -75.7 ps, hold -10.8 ps on 5 endpoints | run top-15 | met (overflow); timing open |
+| Top after clock tree | slack >= 0 | setup -21.3 ps (func, SS), hold -84.1 ps on 2,393 endpoints (FF); after the hold stage +9.6 ps hold | runs top-10, top-12, top-15 | open |
+| Top detailed route | no marker | 0 markers (39 min at 13 threads); the ECO's route not finished | run top-15 | met before the ECO |
+| Top routed timing | slack >= 0 | functional setup -59.1 ps (SS), hold -27.7 ps on 77 endpoints (FF), extracted, before ECO | run top-15 | open |
+| Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in its whole sign-off run; top: routed, not through its ECO | slice runs 012 and top-15 | open |
+| SLVT share | at most 25% | slice 8.63%, top 5.17% placed (run top-8) and 4.59% routed (run top-15 stage report), whole design 7.50% (placed) | `make slvt-share`, runs 012 and top-8; top-15 report | met before the final database |
 | Slice utilization | 54% routed | 48.68% routed | run 012 | open |
 | Plain channels | at most 12 um | 11.52 um | floorplan check, run top-8 | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (synthesis) | slice run 012 | met |
-| Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues); 119,289 after tree, hold and repair | synthesis of runs top-8 and top-14 | open |
+| Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues); 119,677 after tree, hold and repair | synthesis of runs top-8, top-14 and top-15 | open |
 | Static IR drop, slice | 0.5% at the workload's power | 0.22% VDD, 0.23% VSS (estimate: typical-only SRAM view) | slice run 012 | met |
 | Static IR drop, slice, 1.25 x power | 0.625% (3% shared) | 0.300% VDD, 0.316% VSS (estimate) | `make ir-own`, slice run 012 | met |
 | Static IR drop, top | 1.9% at the workload's power; 3% at 1.25 times | 1.686% VDD, 1.743% VSS at 1.25 times on the placed top (development run, not a verdict) | `make ir-own` on the placed top, before the clock tree of run top-10 | open |
