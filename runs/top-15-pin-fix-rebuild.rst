@@ -175,5 +175,6 @@ four minutes of pin access:
 The register was not touched by the ECO; the cells placed beside it took
 its pin's access points while its net kept its wires. ``eco.tcl`` now
 catches DRT-1231, destroys the wires of the named pin's net and routes
-again, at most eight times (commit fce5853). The loop's parsing was tried
-on a logged DRT-1231 line in an OpenROAD session before the run.
+again, at most eight times (commit fce5853). Before the run, the loop's
+capture and parsing were tried in an OpenROAD session on a DRT-1231 error
+raised with ``utl::error`` and the logged pin name.
