@@ -178,3 +178,57 @@ catches DRT-1231, destroys the wires of the named pin's net and routes
 again, at most eight times (commit fce5853). Before the run, the loop's
 capture and parsing were tried in an OpenROAD session on a DRT-1231 error
 raised with ``utl::error`` and the logged pin name.
+
+Run 2 (``make top-eco TOP_THREADS=14``, commit fce5853) made the same
+repairs and stopped at the same pin; the loop destroyed that net's wires
+and the second attempt stopped at another untouched register's SE pin
+after its pin access and two minutes of routing (about 6.5 minutes an
+attempt):
+
+.. code-block:: text
+
+   eco: route attempt 1 stopped at g_output_queue\[1\].u_output_queue.g_entry\[5\].stored_data\[14\]$_DFF_P_/SE (DRT-1231); wires of net22812 destroyed
+   eco: route attempt 2 stopped at u_merger.g_skid\[1\].stored_beat\[27\]$_DFF_P_/SE (DRT-1231); wires of net22900 destroyed
+
+A pin at a time would take an attempt for each such cell, so the run was
+stopped in its third attempt. ``eco.tcl`` now also destroys the wires of
+every net of each cell that lies within 1 um of a new or moved cell in its
+row, before the route; the retry loop stays behind it (commit 402ef3f).
+The neighbour step was tried on the routed database with three cells
+marked as changed (30 nets, 1 s).
+
+Run 3 (``make top-eco TOP_THREADS=14``, commit 402ef3f) made the same
+repairs and destroyed the wires of 2,749 nets beside the 459 new or moved
+cells, and its route stopped again at the first run's pin, whose register
+is not within 1 um of a changed cell in its row:
+
+.. code-block:: text
+
+   eco: 459 new or moved cells; wires of 2749 nets beside them destroyed
+   eco: route attempt 1 stopped at g_output_queue\[1\].u_output_queue.g_entry\[5\].stored_data\[14\]$_DFF_P_/SE (DRT-1231); wires of net22812 destroyed
+
+Destroying the named net's wires let the router past that pin in run 2,
+so the access points are lost to the net's own old wires, not to a
+neighbour. ``eco.tcl`` now destroys the wires of every signal net after
+the incremental global route and routes them all again from their guides,
+as the route stage does (the remedy that ``signoff help closing`` gives
+for DRT-1231 in an ECO); the neighbour step is gone and the retry loop
+stays. This has not been run: the session ended first, and
+run 3 was stopped before its end. The top has no ``eco.odb``; the next
+run starts from this run's ``route.odb`` with ``make top-gds -o
+build/ddu_top/grt.odb``, or from synthesis on an empty build folder.
+
+Figures
+=======
+
+========================  =============  ==================================================
+Item                      run top-15     run top-14
+========================  =============  ==================================================
+global route overflow     0 (second run) 0
+functional WNS, routed    -59.1 ps       -85.6 ps
+functional TNS, routed    -2.65 ns       -6.55 ns
+hold WNS at FF, routed    -27.7 ps (77)  -20.8 ps (210)
+router markers            0              14
+cells after route         119,677        119,289
+SLVT share                4.59%          4.81%
+========================  =============  ==================================================

@@ -27,8 +27,10 @@ with the pins kept off the grid's straps, through its clock tree, trunk,
 hold and global route stages (overflow 0 once the route after repair held
 back less on M4 to M7) to a detailed route with no marker. The routed,
 extracted top misses functional setup by 59.1 ps and fast-corner hold by
-27.7 ps on 77 endpoints; its ECO, which repairs both, stopped in its route
-at a pin without access point (DRT-1231) and now routes again around it.
+27.7 ps on 77 endpoints. Its ECO repairs both in its own session, but
+its route stopped at pins without access point (DRT-1231) in three runs;
+the stage now routes every signal net again from its guides after the
+repair, which has not been run yet.
 The top has no GDS and no whole sign-off run, so its decks, power, IR,
 flat timing and the levels check are open.
 
@@ -46,9 +48,10 @@ sign-off figures come from its whole run recorded in `runs/signoff.csv`
 (commit 33d4b03), which runs top-14 and top-15 repeated on the rebuilt
 slice with the same figures. The top's figures come from run top-15: the
 flow of commit 2935b56 to hold, the global route of commit 69a47b8 and the
-route stage of the same commit. The ECO's route retry of commit fce5853
-had not finished. The table was last brought up to date at commit
-fce5853; a full CI run of commit 2935b56 in a clean worktree with an
+route stage of the same commit. The ECO runs of commits fce5853 and
+402ef3f stopped at DRT-1231 and were ended; the full reroute that the ECO
+stage now does has not run. The table was last brought up to date at
+the commit that made this full reroute; a full CI run of commit 2935b56 in a clean worktree with an
 empty HOME passed in 9 min 20 s, and later commits change only flow
 scripts outside CI and documents.
 
@@ -62,7 +65,7 @@ scripts outside CI and documents.
 | Top setup at SS, placed | WNS no worse than -56 ps | -2.7 ps (route estimate -5.2 ps) | run top-8 | met |
 | Top global route | no overflow | 0 (twice: after repair the route runs again in full, holding back 5% on M4 to M7); functional setup -75.7 ps, hold -10.8 ps on 5 endpoints | run top-15 | met (overflow); timing open |
 | Top after clock tree | slack >= 0 | setup -21.3 ps (func, SS), hold -84.1 ps on 2,393 endpoints (FF); after the hold stage +9.6 ps hold | runs top-10, top-12, top-15 | open |
-| Top detailed route | no marker | 0 markers (39 min at 13 threads); the ECO's route not finished | run top-15 | met before the ECO |
+| Top detailed route | no marker | 0 markers (39 min at 13 threads); the ECO's route stopped at DRT-1231 | run top-15 | met before the ECO |
 | Top routed timing | slack >= 0 | functional setup -59.1 ps (SS), hold -27.7 ps on 77 endpoints (FF), extracted, before ECO | run top-15 | open |
 | Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in its whole sign-off run; top: routed, not through its ECO | slice runs 012 and top-15 | open |
 | SLVT share | at most 25% | slice 8.63%, top 5.17% placed (run top-8) and 4.59% routed (run top-15 stage report), whole design 7.50% (placed) | `make slvt-share`, runs 012 and top-8; top-15 report | met before the final database |
