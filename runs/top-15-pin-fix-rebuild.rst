@@ -207,14 +207,21 @@ is not within 1 um of a changed cell in its row:
    eco: 459 new or moved cells; wires of 2749 nets beside them destroyed
    eco: route attempt 1 stopped at g_output_queue\[1\].u_output_queue.g_entry\[5\].stored_data\[14\]$_DFF_P_/SE (DRT-1231); wires of net22812 destroyed
 
-Destroying the named net's wires let the router past that pin in run 2,
-so the access points are lost to the net's own old wires, not to a
-neighbour. ``eco.tcl`` now destroys the wires of every signal net after
-the incremental global route and routes them all again from their guides,
-as the route stage does (the remedy that ``signoff help closing`` gives
-for DRT-1231 in an ECO); the neighbour step is gone and the retry loop
-stays. This has not been run: the session ended first, and
-run 3 was stopped before its end. The top has no ``eco.odb``; the next
+The retry loop then destroyed that net's wires, and the second attempt
+did not stop at the pin of run 2's second stop (a cell that the neighbour
+step may have covered; not checked) and went through its first
+iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28034.   (iteration 0)
+
+The run was stopped in its second iteration to land the work, so the top
+has no ``eco.odb``. Commit 847059f had made ``eco.tcl`` route every
+signal net again from its guides instead (the remedy that ``signoff help
+closing`` gives for DRT-1231 in an ECO); since run 3 got through, the
+next commit puts the stage back to the neighbour step with the retry loop, and the full
+reroute stays the fallback if the ECO's route does not converge. The next
 run starts from this run's ``route.odb`` with ``make top-gds -o
 build/ddu_top/grt.odb``, or from synthesis on an empty build folder.
 

@@ -136,22 +136,47 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $touched nets destroyed"
 
+# A cell beside a new or moved one can lose its pins' access points to it
+# while its nets keep their wires: run top-15's ECO route stopped at such
+# pins (DRT-1231). So the nets of every cell within 1 um of a new or
+# moved cell in its row are routed again too: with this step and one retry
+# below, run top-15's third ECO route got past its first iteration.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [dict get $places_after $name]} {
+    lappend changed_cells $inst
+  }
+}
+set reach [expr {round(1.0 * $dbu)}]
+set neighbours 0
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set y [$box yMin]
+  if {[dict exists $rows $y]} {
+    foreach entry [dict get $rows $y] {
+      lassign $entry x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} { continue }
+      foreach pin [$other getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: [llength $changed_cells] new or moved cells; wires of $neighbours nets beside them destroyed"
+
 global_route -end_incremental
 global_connect
-
-# Run top-15's ECO route stopped at pins of registers that the ECO did not
-# touch (DRT-1231), one pin an attempt, also with the nets of every cell
-# within 1 um of a new or moved one routed again. Every signal net is
-# therefore routed again from its guides, as in the route stage (39
-# minutes at 13 threads in run top-15). The wires go after the incremental
-# global route, which would otherwise route every net again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "eco: wires of $rerouted more nets destroyed; every signal net is routed again"
 
 # ----------------------------------------------------------------------------
 # Route

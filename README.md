@@ -28,9 +28,10 @@ hold and global route stages (overflow 0 once the route after repair held
 back less on M4 to M7) to a detailed route with no marker. The routed,
 extracted top misses functional setup by 59.1 ps and fast-corner hold by
 27.7 ps on 77 endpoints. Its ECO repairs both in its own session, but
-its route stopped at pins without access point (DRT-1231) in three runs;
-the stage now routes every signal net again from its guides after the
-repair, which has not been run yet.
+its route stopped at pins without access point (DRT-1231) in two runs;
+the third, which also reroutes the nets beside changed cells and retries
+after such a stop, got through its first iteration (28,034 markers) and
+was stopped there to land the work.
 The top has no GDS and no whole sign-off run, so its decks, power, IR,
 flat timing and the levels check are open.
 
@@ -49,9 +50,9 @@ sign-off figures come from its whole run recorded in `runs/signoff.csv`
 slice with the same figures. The top's figures come from run top-15: the
 flow of commit 2935b56 to hold, the global route of commit 69a47b8 and the
 route stage of the same commit. The ECO runs of commits fce5853 and
-402ef3f stopped at DRT-1231 and were ended; the full reroute that the ECO
-stage now does has not run. The table was last brought up to date at
-the commit that made this full reroute; a full CI run of commit 2935b56 in a clean worktree with an
+402ef3f were ended after DRT-1231 stops and, in the third, after its
+first routing iteration. The table was last brought up to date at the
+commit that put the ECO stage back to that third run's script; a full CI run of commit 2935b56 in a clean worktree with an
 empty HOME passed in 9 min 20 s, and later commits change only flow
 scripts outside CI and documents.
 
