@@ -124,7 +124,16 @@ while the global route's stage report ran beside it at 2 threads:
    elapsed 2330.82 s, max resident 12174280 kB
 
 No marker is left: the 14 M6 markers of run top-14 at the west pins are
-gone with the pins kept off the strap bands. The stage report
+gone with the pins kept off the strap bands.
+
+.. image:: top-15-route.png
+
+The picture is ``route.odb`` written to DEF and drawn by
+``flow/ddu_top/picture.py --width 900`` with the kit's cell LEFs and the
+slice's LEF, then reduced to 64 colours: slices in blue, the monitor
+keep-out in red, top cells in the spine and the south gap, pins in green.
+
+The stage report
 (``make top-report-route TOP_THREADS=2``, extracted parasitics):
 
 .. code-block:: text

@@ -10,11 +10,11 @@ their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
 0.63 V, 100 C, as a top level (`ddu_top`, 679.68 x 339.84 um) holding eight
 copies of one hardened slice (`ddu_slice`, 138.24 um square), 32 SRAMs in all.
 
-![Routed top: eight slices, the monitor keep-out and the spine](runs/top-14-route.png)
+![Routed top: eight slices, the monitor keep-out and the spine](runs/top-15-route.png)
 
-The picture is the top's detailed route of run top-14 (before its ECO):
-slices in blue, the monitor keep-out in red, top logic in the spine and the
-upper part of the south row's wide gap.
+The picture is the top's detailed route of run top-15 (0 markers, before
+its ECO): slices in blue, the monitor keep-out in red, top cells in the
+spine and the upper part of the south row's wide gap, pins in green.
 
 **State: not signed off.** The slice is routed to GDS and its whole
 sign-off run passes all 27 checks (SIGNOFF PASS, figures in
