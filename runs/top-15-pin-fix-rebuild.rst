@@ -234,6 +234,47 @@ reroute stays the fallback if the ECO's route does not converge. The next
 run starts from this run's ``route.odb`` with ``make top-gds -o
 build/ddu_top/grt.odb``, or from synthesis on an empty build folder.
 
+Run 4 (``make top-gds -o build/ddu_top/grt.odb TOP_THREADS=14``, commit
+694569b, on the same ``route.odb``) made the same repairs and the same
+neighbour step. Its route stopped twice at untouched registers' pins and
+went on after each retry; the third attempt ran to the router's end, but
+with 9,490 markers that no iteration changed from the fourth to the 64th
+(each of those took under a second), 55 minutes for the stage:
+
+.. code-block:: text
+
+   eco: route attempt 1 stopped at g_output_queue\[1\].u_output_queue.g_entry\[5\].stored_data\[14\]$_DFF_P_/SE (DRT-1231); wires of net22812 destroyed
+   eco: route attempt 2 stopped at g_output_queue\[6\].u_output_queue.g_entry\[2\].stored_data\[6\]$_DFF_P_/D (DRT-1231); wires of net21301 destroyed
+   [INFO DRT-0199]   Number of violations = 9490.   (iterations 4 to 64)
+
+The markers (4,112 shorts, 3,544 end-of-line keep-outs, 832 spacing, 460
+end-of-line spacing, 388 cut spacing, 93 rechecks, 60 cut shorts, 1
+corner spacing) lie in the spine rows, where the ECO's cells are. The
+stage wrote ``eco.odb`` all the same, since ``detailed_route`` ends
+without an error whatever it leaves; that database was not used. The
+stage now counts the markers in its report and stops, keeping the
+database as ``eco_markers.odb``, when there are any (the count was tried on
+this run's report, 9,490, and on the route stage's, 0).
+
+Run 5 was started beside run 4 with the full reroute of commit 847059f
+(``eco.tcl`` of that commit, in its own build folder on the same
+``route.odb``, 14 threads), and was held stopped (SIGSTOP) at the start of
+its route while run 4 routed, so that the two never routed at once. It
+made the same repairs, destroyed the wires of the 746 changed nets and
+then of the other 119,735 signal nets, and routed every net from its
+guides:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 49705.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 9)
+   [INFO ANT-0002] Found 0 net violations.
+   elapsed 3816.13 s, max resident 17586108 kB   (17 minutes of it held stopped)
+
+Its ``eco.odb`` and ``eco.spef`` are the top's ECO stage; the committed
+``eco.tcl`` is that script with the marker count added after the route
+(it counts 0 in run 5's report).
+
 Figures
 =======
 

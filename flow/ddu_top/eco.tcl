@@ -136,47 +136,24 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $touched nets destroyed"
 
-# A cell beside a new or moved one can lose its pins' access points to it
-# while its nets keep their wires: run top-15's ECO route stopped at such
-# pins (DRT-1231). So the nets of every cell within 1 um of a new or
-# moved cell in its row are routed again too: with this step and one retry
-# below, run top-15's third ECO route got past its first iteration.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne [dict get $places_after $name]} {
-    lappend changed_cells $inst
-  }
-}
-set reach [expr {round(1.0 * $dbu)}]
-set neighbours 0
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  set y [$box yMin]
-  if {[dict exists $rows $y]} {
-    foreach entry [dict get $rows $y] {
-      lassign $entry x0 x1 other
-      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} { continue }
-      foreach pin [$other getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-        odb::dbWire_destroy [$net getWire]
-        incr neighbours
-      }
-    }
-  }
-}
-puts "eco: [llength $changed_cells] new or moved cells; wires of $neighbours nets beside them destroyed"
-
 global_route -end_incremental
 global_connect
+
+# Run top-15's ECO route stopped at pins of registers that the ECO did not
+# touch (DRT-1231), one pin an attempt, also with the nets of every cell
+# within 1 um of a new or moved one routed again; with a retry for each
+# such pin, its fourth ECO route ended with 9,490 markers that no later
+# iteration changed. Every signal net is therefore routed again from its
+# guides, as in the route stage (39 minutes at 13 threads in run top-15).
+# The wires go after the incremental global route, which would otherwise
+# route every net again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: wires of $rerouted more nets destroyed; every signal net is routed again"
 
 # ----------------------------------------------------------------------------
 # Route
@@ -208,6 +185,19 @@ proc eco_route {build} {
   error "eco: detailed route stopped with DRT-1231 eight times"
 }
 eco_route $build
+
+# The router ends without an error whatever markers it leaves: run top-15's
+# fourth ECO (nets beside changed cells only) ended with 9,490 markers that
+# did not change from its fourth iteration to its 64th. A route with
+# markers keeps its database as eco_markers.odb and stops the stage.
+set report [open $build/reports/eco.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "eco: $markers markers after the detailed route"
+if {$markers > 0} {
+  write_db $build/eco_markers.odb
+  error "eco: the detailed route leaves $markers markers (reports/eco.drc.rpt)"
+}
 check_antennas -report_file $build/reports/eco.antenna.rpt
 check_placement -verbose
 
