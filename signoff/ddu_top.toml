@@ -25,6 +25,29 @@ lib  = { slow = "build/ddu_slice/ddu_slice_slow.lib", fast = "build/ddu_slice/dd
 # the whole slice run of make signoff, which the levels check reads
 report = "build/signoff-run/ddu_slice/report.json"
 
+# Each 64-bit stream lane holds a 56-bit key in bits 55 to 0: bits 63 to 56
+# of an input lane are ignored, and those of an output lane are zero
+# (Distinct-key deduplicator interface, sections 2.2 and 2.3)
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axis_tdata[56]", "s_axis_tdata[57]", "s_axis_tdata[58]", "s_axis_tdata[59]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]",
+  "s_axis_tdata[120]", "s_axis_tdata[121]", "s_axis_tdata[122]", "s_axis_tdata[123]", "s_axis_tdata[124]", "s_axis_tdata[125]", "s_axis_tdata[126]", "s_axis_tdata[127]",
+  "s_axis_tdata[184]", "s_axis_tdata[185]", "s_axis_tdata[186]", "s_axis_tdata[187]", "s_axis_tdata[188]", "s_axis_tdata[189]", "s_axis_tdata[190]", "s_axis_tdata[191]",
+  "s_axis_tdata[248]", "s_axis_tdata[249]", "s_axis_tdata[250]", "s_axis_tdata[251]", "s_axis_tdata[252]", "s_axis_tdata[253]", "s_axis_tdata[254]", "s_axis_tdata[255]",
+]
+reason = "bits 63 to 56 of each input lane lie above the 56-bit key and are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+  "m_axis_tdata[120]", "m_axis_tdata[121]", "m_axis_tdata[122]", "m_axis_tdata[123]", "m_axis_tdata[124]", "m_axis_tdata[125]", "m_axis_tdata[126]", "m_axis_tdata[127]",
+  "m_axis_tdata[184]", "m_axis_tdata[185]", "m_axis_tdata[186]", "m_axis_tdata[187]", "m_axis_tdata[188]", "m_axis_tdata[189]", "m_axis_tdata[190]", "m_axis_tdata[191]",
+  "m_axis_tdata[248]", "m_axis_tdata[249]", "m_axis_tdata[250]", "m_axis_tdata[251]", "m_axis_tdata[252]", "m_axis_tdata[253]", "m_axis_tdata[254]", "m_axis_tdata[255]",
+]
+reason = "bits 63 to 56 of each output lane lie above the 56-bit key and are zero"
+
 # Modes
 [[mode]]
 name = "func"
