@@ -167,7 +167,7 @@ check-floorplan-bad:
 # Clock tree, routing and stream-out
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-trunk top-hold top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-trunk top-hold top-grt top-route top-eco top-eco2 top-final top-gds
 
 top-cts:   $(TOP_BUILD)/cts.odb
 top-trunk: $(TOP_BUILD)/trunk.odb
@@ -175,6 +175,7 @@ top-hold:  $(TOP_BUILD)/hold.odb
 top-grt:   $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco:   $(TOP_BUILD)/eco.odb
+top-eco2:  $(TOP_BUILD)/eco2.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 
@@ -186,13 +187,14 @@ $(call top_stamp,hold,$(TOP_BUILD)/trunk.stamp flow/ddu_top/hold.tcl flow/ddu_to
 $(call top_stamp,grt,$(TOP_BUILD)/hold.stamp flow/ddu_top/global_route.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,route,$(TOP_BUILD)/grt.stamp flow/ddu_top/route.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,eco,$(TOP_BUILD)/route.stamp flow/ddu_top/eco.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
-$(call top_stamp,final,$(TOP_BUILD)/eco.stamp flow/ddu_top/final.tcl $(TOP_COMMON))
+$(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp flow/ddu_top/eco.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
+$(call top_stamp,final,$(TOP_BUILD)/eco2.stamp flow/ddu_top/final.tcl $(TOP_COMMON))
 $(call top_stamp,gds,$(TOP_BUILD)/final.stamp flow/ddu_top/stream.py $(TOP_SLICE_BUILD)/final.stamp)
 
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp $(TOP_BUILD)/$(2).odb
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	set -o pipefail; $(TOP_TIME) $(TOP_OPENROAD) flow/ddu_top/$(3) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
+	set -o pipefail; $(TOP_TIME) $(4) $(TOP_OPENROAD) flow/ddu_top/$(3) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 endef
 
 $(eval $(call top_stage,cts,place,cts.tcl))
@@ -200,8 +202,12 @@ $(eval $(call top_stage,trunk,cts,trunk.tcl))
 $(eval $(call top_stage,hold,trunk,hold.tcl))
 $(eval $(call top_stage,grt,hold,global_route.tcl))
 $(eval $(call top_stage,route,grt,route.tcl))
-$(eval $(call top_stage,eco,route,eco.tcl))
-$(eval $(call top_stage,final,eco,final.tcl))
+# Two ECO rounds, each on the extracted wires of the stage before it: the
+# second sees the first one's buffers and resized cells on their routed
+# wires (run top-15: -98.6 ps functional setup after the first round)
+$(eval $(call top_stage,eco,route,eco.tcl,env TOP_ECO_FROM=route TOP_ECO_TO=eco))
+$(eval $(call top_stage,eco2,eco,eco.tcl,env TOP_ECO_FROM=eco TOP_ECO_TO=eco2))
+$(eval $(call top_stage,final,eco2,final.tcl))
 
 # Stream-out by KLayout, with the slice's GDS in each of its eight places
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.odb $(TOP_SLICE_BUILD)/final.gds
@@ -229,13 +235,14 @@ $(TOP_BUILD)/reports/$(1).metrics: $(TOP_BUILD)/report_$(1).stamp $(TOP_BUILD)/$
 	  convert $(TOP_BUILD)/reports/final.png -colors 64 $(TOP_BUILD)/reports/final.small.png; fi
 endef
 
-$(foreach stage,cts trunk hold grt route eco final,$(eval $(call top_report,$(stage))))
+$(foreach stage,cts trunk hold grt route eco eco2 final,$(eval $(call top_report,$(stage))))
 
-.PHONY: top-report-cts top-report-trunk top-report-hold top-report-grt top-report-route top-report-eco top-report-final
+.PHONY: top-report-cts top-report-trunk top-report-hold top-report-grt top-report-route top-report-eco top-report-eco2 top-report-final
 top-report-cts:   $(TOP_BUILD)/reports/cts.metrics
 top-report-trunk: $(TOP_BUILD)/reports/trunk.metrics
 top-report-hold:  $(TOP_BUILD)/reports/hold.metrics
 top-report-grt:   $(TOP_BUILD)/reports/grt.metrics
 top-report-route: $(TOP_BUILD)/reports/route.metrics
 top-report-eco:   $(TOP_BUILD)/reports/eco.metrics
+top-report-eco2:  $(TOP_BUILD)/reports/eco2.metrics
 top-report-final: $(TOP_BUILD)/reports/final.metrics

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold and slew repair on the routed top
+# eco.tcl : setup, hold and slew repair on the routed top, one round
 # ============================================================================
 
 source flow/common/views.tcl
@@ -8,8 +8,12 @@ source flow/ddu_top/slice_views.tcl
 source flow/ddu_top/hold_cells.tcl
 
 set build $::env(TOP_BUILD)
+# Each round reads the stage before it with that stage's extracted
+# parasitics (route, then the first round) and writes its own
+set from  $::env(TOP_ECO_FROM)
+set to    $::env(TOP_ECO_TO)
 
-read_db $build/route.odb
+read_db $build/$from.odb
 read_top_timing {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/ddu_top.func.sdc
@@ -20,8 +24,8 @@ set_wire_estimates
 set_cell_choice
 
 # ASAP7 has one set of extraction rules, so both corners read the same file
-read_spef -corner SS $build/route.spef
-read_spef -corner FF $build/route.spef
+read_spef -corner SS $build/$from.spef
+read_spef -corner FF $build/$from.spef
 
 report_worst_slack -max
 report_worst_slack -min
@@ -59,19 +63,24 @@ set places_before [cell_places]
 source flow/ddu_top/route_layers.tcl
 global_route -start_incremental
 
-# repair_design sees no slew miss without its own estimates, so each net
-# that misses on the extracted wires gets a buffer behind its driver
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set log [utl::teeStringEnd]
-set buffered {}
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
-  set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
-  if {$net in $buffered} { continue }
-  lappend buffered $net
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -buffer_name eco_slew_[llength $buffered]
+# Slew. Run top-15's first ECO round put a BUFx4f behind the driver of
+# each net that missed on the extracted wires, which left the long wire
+# behind a weaker buffer: its final report read 1,739 ps on the net of
+# the constant lane bits, which runs to the east edge, and 486 ps behind a
+# BUFx10 (limit 320 ps). repair_design buffers along the wire, but judges only on its
+# own estimates, so it runs on placement estimates here, and the
+# extracted parasitics are read again before the setup and hold repair.
+proc slew_misses {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  return [llength [regexp -all -inline -line {\(VIOLATED\)$} [utl::teeStringEnd]]]
 }
-puts "eco: [llength $buffered] nets buffered for slew"
+puts "eco: [slew_misses] pins miss slew on the extracted wires"
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+read_spef -corner SS $build/$from.spef
+read_spef -corner FF $build/$from.spef
+puts "eco: [slew_misses] pins miss slew after repair_design, new nets unextracted"
 
 # Setup on the extracted wires, with scan_en and test_mode low as in the
 # functional mode (see the global route stage), then hold with the delay
@@ -80,7 +89,9 @@ puts "eco: [llength $buffered] nets buffered for slew"
 # +0.3 ps on those terms, which their routed wires would have taken back
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
+puts "eco: functional setup before repair [format %.1f [sta::worst_slack -max]] ps"
 repair_timing -setup -skip_last_gasp -setup_margin 15 -max_utilization 80
+puts "eco: functional setup after repair [format %.1f [sta::worst_slack -max]] ps, new nets unextracted"
 unset_case_analysis $test_controls
 # One round of the hold stage's delay chains (hold_cells.tcl) on the
 # extracted wires: the new nets stay without wires, which counts their
@@ -162,11 +173,11 @@ puts "eco: wires of $rerouted more nets destroyed; every signal net is routed ag
 # Should the router still stop with DRT-1231 at a pin of a cell that the
 # ECO did not touch, that pin's net loses its wires too and the route runs
 # again, at most eight times.
-proc eco_route {build} {
+proc eco_route {build to} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -verbose 1 -output_drc $build/reports/eco.drc.rpt} message]
+    set failed [catch {detailed_route -verbose 1 -output_drc $build/reports/$to.drc.rpt} message]
     set log [utl::teeStringEnd]
     if {!$failed} { return }
     if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
@@ -184,24 +195,24 @@ proc eco_route {build} {
   }
   error "eco: detailed route stopped with DRT-1231 eight times"
 }
-eco_route $build
+eco_route $build $to
 
 # The router ends without an error whatever markers it leaves: run top-15's
 # fourth ECO (nets beside changed cells only) ended with 9,490 markers that
 # did not change from its fourth iteration to its 64th. A route with
-# markers keeps its database as eco_markers.odb and stops the stage.
-set report [open $build/reports/eco.drc.rpt]
+# markers keeps its database as <round>_markers.odb and stops the stage.
+set report [open $build/reports/$to.drc.rpt]
 set markers [regexp -all -line {^violation type:} [read $report]]
 close $report
 puts "eco: $markers markers after the detailed route"
 if {$markers > 0} {
-  write_db $build/eco_markers.odb
-  error "eco: the detailed route leaves $markers markers (reports/eco.drc.rpt)"
+  write_db $build/${to}_markers.odb
+  error "eco: the detailed route leaves $markers markers (reports/$to.drc.rpt)"
 }
-check_antennas -report_file $build/reports/eco.antenna.rpt
+check_antennas -report_file $build/reports/$to.antenna.rpt
 check_placement -verbose
 
-write_db $build/eco.odb
+write_db $build/$to.odb
 
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/eco.spef
+write_spef $build/$to.spef

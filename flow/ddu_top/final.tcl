@@ -7,7 +7,7 @@ source flow/common/checks.tcl
 
 set build $::env(TOP_BUILD)
 
-read_db $build/eco.odb
+read_db $build/eco2.odb
 
 set block [ord::get_db_block]
 
