@@ -67,19 +67,17 @@ global_route -start_incremental
 # each net that missed on the extracted wires, which left the long wire
 # behind a weaker buffer: its final report read 1,739 ps on the net of
 # the constant lane bits, which runs to the east edge, and 486 ps behind a
-# BUFx10 (limit 320 ps). repair_design buffers along the wire, but judges only on its
-# own estimates, so it runs on placement estimates here, and the
-# extracted parasitics are read again before the setup and hold repair.
+# BUFx10 (limit 320 ps). repair_design on the extracted wires does better
+# (it warns EST-0027 and takes the wire load model for the nets that it
+# creates): on that final database it left 29 of 204 misses, against 201
+# on placement estimates, whose wires are shorter than the routed ones.
 proc slew_misses {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   return [llength [regexp -all -inline -line {\(VIOLATED\)$} [utl::teeStringEnd]]]
 }
 puts "eco: [slew_misses] pins miss slew on the extracted wires"
-estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
-read_spef -corner SS $build/$from.spef
-read_spef -corner FF $build/$from.spef
 puts "eco: [slew_misses] pins miss slew after repair_design, new nets unextracted"
 
 # Setup on the extracted wires, with scan_en and test_mode low as in the
