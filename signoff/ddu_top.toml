@@ -48,6 +48,43 @@ names  = [
 ]
 reason = "bits 63 to 56 of each output lane lie above the 56-bit key and are zero"
 
+# Crossings between core_clk and cfg_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.u_sync.meta"]
+reason = "the asynchronous core reset is released through a two-flop reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.u_sync.meta"]
+reason = "the asynchronous ring reset is released through a two-flop reset synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_segment.acknowledge", "u_ring_segment.request", "u_ring_segment.resend_request"]
+reason = "ring handshake, each bit through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_segment.transfer_data"]
+to     = ["u_ring_segment.core_config"]
+reason = "the configuration word is held from before the request rises until the acknowledge returns, and is taken only after the synchronized request rises"
+
+# The busy status bit is the sweep timer's compare with its end value, into
+# the bit's synchronizer with no register between: a glitch of the compare
+# during a count step (255 to 256 can pass through 260) can be sampled as
+# one low cycle. The ring segment ORs the synchronizer's output with its
+# copy one cfg_clk cycle later, which hides a single low sample, and the
+# timer stops at its end value. Not proved by the tool; a register on busy
+# in the core domain would remove the glitch (see the README's open items).
+[[crossing]]
+scheme = "other"
+from   = ["sweep_timer"]
+to     = ["u_ring_segment.g_status_sync[*].u_status_sync.meta"]
+reason = "busy is a combinational compare of the sweep timer; a single glitch sample is hidden by the ring segment's one-cycle hold of busy, and the timer stops at its end value"
+
 # Modes
 [[mode]]
 name = "func"
