@@ -167,7 +167,7 @@ check-floorplan-bad:
 # Clock tree, routing and stream-out
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-trunk top-hold top-grt top-route top-eco top-eco2 top-final top-gds
+.PHONY: top-cts top-trunk top-hold top-grt top-route top-eco top-eco2 top-eco3 top-final top-gds
 
 top-cts:   $(TOP_BUILD)/cts.odb
 top-trunk: $(TOP_BUILD)/trunk.odb
@@ -176,6 +176,7 @@ top-grt:   $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco:   $(TOP_BUILD)/eco.odb
 top-eco2:  $(TOP_BUILD)/eco2.odb
+top-eco3:  $(TOP_BUILD)/eco3.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 
@@ -186,9 +187,11 @@ $(call top_stamp,trunk,$(TOP_BUILD)/cts.stamp flow/ddu_top/trunk.tcl $(TOP_ROUTE
 $(call top_stamp,hold,$(TOP_BUILD)/trunk.stamp flow/ddu_top/hold.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,grt,$(TOP_BUILD)/hold.stamp flow/ddu_top/global_route.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,route,$(TOP_BUILD)/grt.stamp flow/ddu_top/route.tcl $(TOP_ROUTE_COMMON))
-$(call top_stamp,eco,$(TOP_BUILD)/route.stamp flow/ddu_top/eco.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
-$(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp flow/ddu_top/eco.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
-$(call top_stamp,final,$(TOP_BUILD)/eco2.stamp flow/ddu_top/final.tcl $(TOP_COMMON))
+TOP_ECO_SCRIPTS := flow/ddu_top/eco.tcl flow/ddu_top/tie_split.tcl flow/ddu_top/hold_cells.tcl
+$(call top_stamp,eco,$(TOP_BUILD)/route.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON))
+$(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON))
+$(call top_stamp,eco3,$(TOP_BUILD)/eco2.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON))
+$(call top_stamp,final,$(TOP_BUILD)/eco3.stamp flow/ddu_top/final.tcl $(TOP_COMMON))
 $(call top_stamp,gds,$(TOP_BUILD)/final.stamp flow/ddu_top/stream.py $(TOP_SLICE_BUILD)/final.stamp)
 
 define top_stage
@@ -202,12 +205,14 @@ $(eval $(call top_stage,trunk,cts,trunk.tcl))
 $(eval $(call top_stage,hold,trunk,hold.tcl))
 $(eval $(call top_stage,grt,hold,global_route.tcl))
 $(eval $(call top_stage,route,grt,route.tcl))
-# Two ECO rounds, each on the extracted wires of the stage before it: the
-# second sees the first one's buffers and resized cells on their routed
-# wires (run top-15: -98.6 ps functional setup after the first round)
+# Three ECO rounds, each on the extracted wires of the stage before it:
+# each sees the last one's buffers and resized cells on their routed wires
+# (run top-15: functional setup -98.6 ps after the first round and -27.8 ps
+# after the second, with 3 slew misses)
 $(eval $(call top_stage,eco,route,eco.tcl,env TOP_ECO_FROM=route TOP_ECO_TO=eco))
 $(eval $(call top_stage,eco2,eco,eco.tcl,env TOP_ECO_FROM=eco TOP_ECO_TO=eco2))
-$(eval $(call top_stage,final,eco2,final.tcl))
+$(eval $(call top_stage,eco3,eco2,eco.tcl,env TOP_ECO_FROM=eco2 TOP_ECO_TO=eco3))
+$(eval $(call top_stage,final,eco3,final.tcl))
 
 # Stream-out by KLayout, with the slice's GDS in each of its eight places
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/final.odb $(TOP_SLICE_BUILD)/final.gds
@@ -235,9 +240,9 @@ $(TOP_BUILD)/reports/$(1).metrics: $(TOP_BUILD)/report_$(1).stamp $(TOP_BUILD)/$
 	  convert $(TOP_BUILD)/reports/final.png -colors 64 $(TOP_BUILD)/reports/final.small.png; fi
 endef
 
-$(foreach stage,cts trunk hold grt route eco eco2 final,$(eval $(call top_report,$(stage))))
+$(foreach stage,cts trunk hold grt route eco eco2 eco3 final,$(eval $(call top_report,$(stage))))
 
-.PHONY: top-report-cts top-report-trunk top-report-hold top-report-grt top-report-route top-report-eco top-report-eco2 top-report-final
+.PHONY: top-report-cts top-report-trunk top-report-hold top-report-grt top-report-route top-report-eco top-report-eco2 top-report-eco3 top-report-final
 top-report-cts:   $(TOP_BUILD)/reports/cts.metrics
 top-report-trunk: $(TOP_BUILD)/reports/trunk.metrics
 top-report-hold:  $(TOP_BUILD)/reports/hold.metrics
@@ -245,4 +250,5 @@ top-report-grt:   $(TOP_BUILD)/reports/grt.metrics
 top-report-route: $(TOP_BUILD)/reports/route.metrics
 top-report-eco:   $(TOP_BUILD)/reports/eco.metrics
 top-report-eco2:  $(TOP_BUILD)/reports/eco2.metrics
+top-report-eco3:  $(TOP_BUILD)/reports/eco3.metrics
 top-report-final: $(TOP_BUILD)/reports/final.metrics

@@ -77,6 +77,8 @@ proc slew_misses {} {
   return [llength [regexp -all -inline -line {\(VIOLATED\)$} [utl::teeStringEnd]]]
 }
 puts "eco: [slew_misses] pins miss slew on the extracted wires"
+source flow/ddu_top/tie_split.tcl
+puts "eco: [split_tie_nets] tie cells placed, one for each load of a constant net that misses slew"
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 puts "eco: [slew_misses] pins miss slew after repair_design, new nets unextracted"
 

@@ -7,7 +7,7 @@ source flow/common/checks.tcl
 
 set build $::env(TOP_BUILD)
 
-read_db $build/eco2.odb
+read_db $build/eco3.odb
 
 set block [ord::get_db_block]
 

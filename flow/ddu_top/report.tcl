@@ -134,8 +134,8 @@ if {$stage eq "place"} {
     close $file
     lappend stage_figures overflow $overflow
   }
-  if {$stage in {route eco eco2 final}} {
-    set markers [dict get {route route eco eco eco2 eco2 final eco2} $stage]
+  if {$stage in {route eco eco2 eco3 final}} {
+    set markers [dict get {route route eco eco eco2 eco2 eco3 eco3 final eco3} $stage]
     set file [open $build/reports/$markers.drc.rpt]
     lappend stage_figures router_markers [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
     close $file
