@@ -1,0 +1,133 @@
+=============================================
+top-16 ECO rounds on the routed top, and the top's first whole sign-off run
+=============================================
+
+The build folder of run top-15 was still there, so this run starts from
+its routed and extracted top (``route.odb``, 0 markers; functional setup
+-59.1 ps, hold -27.7 ps on 77 endpoints) and goes through the ECO rounds,
+the final stage, stream-out and the top's whole sign-off run. Every
+OpenROAD stage ran at 14 threads unless named otherwise.
+
+ECO round 1
+===========
+
+Two runs of the first round started from the same ``route.odb``. Run 4 of
+the record of top-15 (``make top-gds -o build/ddu_top/grt.odb``, commit
+694569b: nets beside changed cells rerouted, retry after DRT-1231) ended
+its route with 9,490 markers that no iteration changed from the fourth to
+the 64th; its database was not used. Run 5 (the full reroute of commit
+847059f, in its own build folder, held stopped while run 4 routed) routed
+to 0 markers. Both are written up in the record of top-15. Commit 444d923
+made the full reroute the stage and stops it on any marker.
+
+Run 5's database went through the final stage and stream-out (``make
+top-gds top-report-final -o build/ddu_top/eco.odb``). Its final report:
+
+========================  ======================================================
+functional setup, SS      -98.6 ps, TNS -4.84 ns
+hold, FF                  +2.1 ps
+slew over 320 ps          186 pins; 1,739 ps on the tie net of the 32 zero
+                          lane bits, 665 ps at a hold delay cell
+cells                     119,968
+========================  ======================================================
+
+The worst path ran through a slew buffer of the round itself: the round
+had put a BUFx4f behind each driver whose net missed slew
+(``insert_buffer -net``), and on the constant net and at a BUFx10 of the
+merger's fetch select that left the long wire behind a weaker buffer:
+
+.. code-block:: text
+
+       1    1.0   12.8   37.4 1215.5 v place17250/Y (BUFx10_ASAP7_75t_L)
+      34   66.7  161.8   39.7 1255.2 v eco_slew_2052083/Y (BUFx4f_ASAP7_75t_L)
+      24   42.7   90.3  242.5 1497.7 v place17249/Y (BUFx6f_ASAP7_75t_L)
+                             -98.6   slack (VIOLATED)
+
+A whole sign-off run on this final top (``signoff run
+signoff/ddu_top.toml -j 12 --record``, commit 444d923) was stopped once a
+second round was ready; by then it had given: lock, design, coverage,
+bench, equiv, placement, rtl, gatesim, mutants, grid, parasitics and
+corners pass; drc passes (its pending row then had nothing under it:
+the 4th item); lvs passes the same way (7 of 8); size open (79,843 cells
+with buffers and ties aside, against 48,000); structure failed on the 32
+unread input and 32 constant output lane bits (bits 63 to 56 of each
+lane, listed under [[allow]] by commit 5c709f9); crossings failed on 15
+unlisted crossings (listed by commit 79fc0c5); electrical failed on the
+186 slew pins; slack open at -98.6 ps. Each of structure and crossings
+then passed alone with ``--only`` on the same top (7 of 7 each). Its
+record was not written, since the run did not end.
+
+ECO round 2
+===========
+
+Commits b7e0be3 and 74855c4 made the ECO a stage that can run again on
+its own output (``TOP_ECO_FROM``, ``TOP_ECO_TO``) and repair slew with
+``repair_design`` on the extracted wires. ``repair_design`` on placement
+estimates had been tried first in this round and left 201 of 204 slew
+misses, since those estimates are shorter than the routed wires; on the
+extracted wires, tried on the first round's final database, it left 29 of
+204 (it warns EST-0027 and takes the wire load model for its own new
+nets). The round (``make top-eco2 -o build/ddu_top/eco.odb``, 2,853 s):
+
+.. code-block:: text
+
+   eco: 204 pins miss slew on the extracted wires
+   [INFO RSZ-0034] Found 52 slew violations.
+   [INFO RSZ-0038] Inserted 22 buffers in 48 nets.
+   eco: 29 pins miss slew after repair_design, new nets unextracted
+   eco: functional setup before repair -48.2 ps
+   eco: functional setup after repair 15.1 ps, new nets unextracted
+   eco: 29 delay cells in chains
+   eco: wires of 120593 more nets destroyed; every signal net is routed again
+   [INFO DRT-0199]   Number of violations = 49433.   (iteration 0)
+   eco: 0 markers after the detailed route
+
+Final stage and stream-out (``make top-gds top-report-final -o
+build/ddu_top/eco.odb``), final report:
+
+========================  ======================================================
+functional setup, SS      -27.8 ps, TNS -0.49 ns (same start and end as
+                          round 1's worst path, now through a second buffer
+                          that repair_design added behind the BUFx4f)
+hold, FF                  +3.9 ps
+slew over 320 ps          3 pins: the tie net of the lane bits (1,715 ps),
+                          384 and 342 ps
+clock                     mean 770.0 ps, 724.5 to 890.7 ps; slices' core_clk
+                          547.0 to 562.0 ps
+cells                     120,019, 17,491.5 um2, 39.38% of the rows
+SLVT share                4.72%
+router markers            0
+========================  ======================================================
+
+Own checks on this final top
+============================
+
+``make flat-timing FLAT_THREADS=2`` (each level's final netlist, each
+slice copy's SPEF, both modes, both corners; 285 to 341 s a session):
+functional setup at SS fails at -43.7 ps (TNS -3.87 ns); every other item
+passes (functional FF setup +171.6 ps, shift setup +867.8 ps at SS; hold
++3.3 ps at FF and +4.2 ps at SS in both modes). The worst flat path starts
+at the ``m_axis_tready`` port, whose budget is taken at the mean clock
+arrival, and runs through three hold buffers (124 ps) and a BUFx10 with
+103 loads (206 ps in the next gate) to an output data register; the top's
+own report, which takes the mean arrival over the top's registers and
+the slices' Liberty pins, does not show it among its worst 30 paths (not
+investigated further).
+
+``make slvt-share``: top 4.72% (5,669 of 120,019), slice 8.63%, whole
+design 7.08% (21,373 of 302,051); passes (limit 25%).
+
+``make scan-shift`` on the final netlists: slice 3 of 3 chains and top
+27 of 27 chains pass.
+
+``make ir-own``: the slice passes again (0.300% VDD, 0.316% VSS against
+0.625%, estimate: typical-only SRAM view). The top's first attempt
+stopped in Verilator: the own gate-level models had only ICGx1, and the
+top's clock tree stage turns all 529 gates into ICGx3 (commit 5efd924
+adds its model).
+The second attempt (``make ir-own LEVEL=ddu_top IR_THREADS=3``) ran the
+workload on the final top's netlist (slices as RTL; 413,229 of 413,229
+net pins annotated) and passes at 1.25 times its power (228.3 mW, of
+which 184.6 mW is the eight slices; estimate: typical-only SRAM view):
+VDD 1.700% and VSS 1.743% against 2.375%, worst at slices 0 and 3; with
+the slice's own drop 2.000% and 2.059% against 3%.
