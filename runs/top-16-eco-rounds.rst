@@ -109,10 +109,10 @@ passes (functional FF setup +171.6 ps, shift setup +867.8 ps at SS; hold
 +3.3 ps at FF and +4.2 ps at SS in both modes). The worst flat path starts
 at the ``m_axis_tready`` port, whose budget is taken at the mean clock
 arrival, and runs through three hold buffers (124 ps) and a BUFx10 with
-103 loads (206 ps in the next gate) to an output data register; the top's
-own report, which takes the mean arrival over the top's registers and
-the slices' Liberty pins, does not show it among its worst 30 paths (not
-investigated further).
+103 loads (206 ps in the next gate) to an output data register. The
+top's own final report does not show it among its worst 30 paths, and
+the cause of the difference was not found. Sign-off's own timing of the
+top finds the same path worst (-38.3 ps, below).
 
 ``make slvt-share``: top 4.72% (5,669 of 120,019), slice 8.63%, whole
 design 7.08% (21,373 of 302,051); passes (limit 25%).
