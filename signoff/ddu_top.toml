@@ -120,11 +120,11 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Power run: the sustained workload's windows after the clears, and the
-# SRAM figure of the specification (3 mW a bank at the peak workload, of
-# which the Liberty already gives about 2.55 mW at a free-running clock)
+# Power run: the sustained workload's windows after the clears. The bank
+# SRAMs lie inside the slices, so each slice counts with its own run's
+# power, which holds the SRAM figure of the specification (3 mW a bank;
+# see the slice's configuration)
 [power]
 workload        = "test=workload"
 from_ns         = "power_from_ns"
 to_ns           = "power_to_ns"
-macro_mw.fakeram_256x128 = 0.45
