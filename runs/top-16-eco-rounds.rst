@@ -131,3 +131,74 @@ net pins annotated) and passes at 1.25 times its power (228.3 mW, of
 which 184.6 mW is the eight slices; estimate: typical-only SRAM view):
 VDD 1.700% and VSS 1.743% against 2.375%, worst at slices 0 and 3; with
 the slice's own drop 2.000% and 2.059% against 3%.
+
+Whole sign-off run of the top
+=============================
+
+``signoff run signoff/ddu_top.toml -j 13 --out build/signoff-run/ddu_top
+--record`` on the second round's final database and GDS, at commit
+94e12a9, about 1.5 h (the third ECO round ran beside it at lower
+priority from 06:04). The tool's summary:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ddu_top (not signed off): 21 passed; failed: routing, clocks, electrical, levels, record; open: size, power, ir, slack; not applicable: frozen, antenna, rebuilt, faults
+
+========================  ======================================================
+check                     result
+========================  ======================================================
+lock, design, bench,      pass
+coverage, mutants,
+gatesim, equiv, rtl,
+structure, crossings,
+placement, macros, grid,
+corners, parasitics, sdc,
+constrained, exceptions,
+goals
+drc                       pass (3 of 3; the deck ran on 463 of the die's 2,312
+                          windows, as the tool draws them)
+lvs                       pass (7 of 7; metal and vias traced to the cells'
+                          pins, the slices not looked into)
+size                      open: 79,843 cells with buffers and ties aside, at
+                          most 48,000
+slack                     open: functional setup at SS -38.3 ps,
+                          m_axis_tready to u_merger.m_axis_tdata[179]; 128 of
+                          40,980 endpoints miss, by 1.493 ns in all; every
+                          other mode, corner and kind passes (hold +3.9 ps)
+electrical                fail: slew at SS 3 pins (1.715 ns on the tie net of
+                          the zero lane bits, 384 and 342 ps), 2 pins at TT
+                          and FF, in both modes
+clocks                    fail: port skew at SS, 2 of 472 port registers over;
+                          u_ingress.input_valid at 789.8 ps against the mean
+                          725 ps (64.8 ps, at most 55.6 ps)
+power, ir                 not run: "power.macro_mw: fakeram_256x128 must be a
+                          macro of the layout, with a power above zero"; the
+                          bank SRAMs are inside the slices, whose own run's
+                          power (with the SRAMs' 3 mW each) counts by
+                          default (commit 80a5b2e removes the entry)
+routing, levels, record   their items pass; each failed on its open-item
+                          row, which commit d45ed05 had already removed
+                          after the run started
+========================  ======================================================
+
+The run wrote 17 top figures to ``runs/signoff.csv`` (setup -0.038284
+ns, hold +0.003947 ns, 82,484 timed endpoints, 14 exceptions on 1,010
+endpoints, cell area 17,491.5 um2, synthesized cells 87,635 as the tool
+counts them).
+
+Figures
+=======
+
+========================  =======================  =======================
+Item                      ECO round 1 (final)      ECO round 2 (final)
+========================  =======================  =======================
+functional setup, SS      -98.6 ps (report)        -27.8 ps (report),
+                                                   -38.3 ps (sign-off)
+functional TNS            -4.84 ns                 -0.49 ns (report),
+                                                   -1.49 ns (sign-off)
+hold, FF                  +2.1 ps                  +3.9 ps
+slew misses, SS           186 pins                 3 pins
+router markers            0                        0
+cells                     119,968                  120,019
+SLVT share                4.69%                    4.72%
+========================  =======================  =======================

@@ -10,11 +10,11 @@ their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
 0.63 V, 100 C, as a top level (`ddu_top`, 679.68 x 339.84 um) holding eight
 copies of one hardened slice (`ddu_slice`, 138.24 um square), 32 SRAMs in all.
 
-![Routed top: eight slices, the monitor keep-out and the spine](runs/top-15-route.png)
+![Final top: eight slices, the monitor keep-out and the spine](runs/top-16-final.png)
 
-The picture is the top's detailed route of run top-15 (0 markers, before
-its ECO): slices in blue, the monitor keep-out in red, top cells in the
-spine and the upper part of the south row's wide gap, pins in green.
+The picture is the top's final database of run top-16 (after its second
+ECO round, 0 router markers): slices in blue, the monitor keep-out in
+red, top cells in orange, clock cells in teal, pins in green.
 
 **State: not signed off.** The slice is routed to GDS and its whole
 sign-off run passes all 27 checks (SIGNOFF PASS, figures in
@@ -22,18 +22,37 @@ sign-off run passes all 27 checks (SIGNOFF PASS, figures in
 same figures). The top no longer fits the plan's floorplan: its own logic
 is 87,643 cells against the planned 16,000, so the spine was raised to 4.5
 P7 and the die grew to 679.68 x 339.84 um (specification, section 9.6;
-review rows P1 to P1.8). Run top-15 took the top again from synthesis,
-with the pins kept off the grid's straps, through its clock tree, trunk,
-hold and global route stages (overflow 0 once the route after repair held
-back less on M4 to M7) to a detailed route with no marker. The routed,
-extracted top misses functional setup by 59.1 ps and fast-corner hold by
-27.7 ps on 77 endpoints. Its ECO repairs both in its own session, but
-its route stopped at pins without access point (DRT-1231) in two runs;
-the third, which also reroutes the nets beside changed cells and retries
-after such a stop, got through its first iteration (28,034 markers) and
-was stopped there to land the work.
-The top has no GDS and no whole sign-off run, so its decks, power, IR,
-flat timing and the levels check are open.
+review rows P1 to P1.8). Run top-15 took the top from synthesis to a
+detailed route with no marker; run top-16 took that routed top through
+two ECO rounds (each a repair on the extracted wires and a full reroute
+from the guides, 0 markers), the final stage and stream-out to GDS, and
+through the top's first whole sign-off run (commit 94e12a9, about 1.5 h at
+13 cores): **SIGNOFF FAIL**, 21 checks pass, among them drc, lvs, bench,
+gatesim (with the memory BIST test on the final netlist), mutants,
+equiv, rtl, crossings, structure, grid, placement, macros, corners,
+parasitics, sdc, constrained and exceptions. The misses:
+
+- slack: functional setup at SS -38.3 ps (128 of 40,980 endpoints, TNS
+  -1.49 ns), from `m_axis_tready` to output data registers; hold +3.9 ps;
+- electrical: 3 pins over the 320 ps slew limit, worst 1.715 ns on the
+  tie net of the 32 zero output lane bits;
+- clocks: 2 of 472 port registers' clock arrival 64.8 ps from the mean
+  (limit 55.6 ps);
+- size: 79,843 cells with buffers and ties aside, against 48,000;
+- power and IR did not run: the configuration named the bank SRAM, which
+  lies inside the slices, as a macro of the top (fixed by commit 80a5b2e;
+  see the table for the run of those two checks alone);
+- routing, levels and record passed their items but failed on open-item
+  rows that this run had made stale (removed since).
+
+The project's own checks on the same final top: SLVT share, scan shift
+(27 of 27 chains) and static IR at 1.25 times the workload (1.700% VDD,
+1.743% VSS against 2.375%, estimate) pass; flat timing across the
+levels misses functional setup at SS by 43.7 ps on the same
+`m_axis_tready` paths. A third ECO round (one tie cell for each load of
+a constant net that misses slew, commit e7ec6fe) is the flow's last ECO
+stage now; it had not been through the final stage and sign-off when
+this was written (see run top-16).
 
 **RTL freeze.** The RTL is frozen at its state of commit 5a80cfa, unchanged
 since. A later RTL change needs a reason from a report, a review or a failing
@@ -47,14 +66,15 @@ queues; the RTL is unchanged since). Layout figures name their run in
 `runs/`, whose records give the state they were made from. The slice's
 sign-off figures come from its whole run recorded in `runs/signoff.csv`
 (commit 33d4b03), which runs top-14 and top-15 repeated on the rebuilt
-slice with the same figures. The top's figures come from run top-15: the
-flow of commit 2935b56 to hold, the global route of commit 69a47b8 and the
-route stage of the same commit. The ECO runs of commits fce5853 and
-402ef3f were ended after DRT-1231 stops and, in the third, after its
-first routing iteration. The table was last brought up to date at the
-commit that put the ECO stage back to that third run's script; a full CI run of commit 2935b56 in a clean worktree with an
-empty HOME passed in 9 min 20 s, and later commits change only flow
-scripts outside CI and documents.
+slice with the same figures. The top's routed figures come from run
+top-15 (flow of commit 2935b56 to hold, global route and route of commit
+69a47b8); its final figures come from run top-16: ECO round 1 by the
+script of commit 847059f, round 2 by that of commit 74855c4, the final
+stage and stream-out of the same commit, the whole sign-off run at
+commit 94e12a9 (recorded in `runs/signoff.csv`) and the own checks at
+commits cf73ddb and 5efd924. A full CI run of commit 2935b56 in a clean
+worktree with an empty HOME passed in 9 min 20 s; the CI run of this
+table's commit is named in run top-16's record.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -66,24 +86,25 @@ scripts outside CI and documents.
 | Top setup at SS, placed | WNS no worse than -56 ps | -2.7 ps (route estimate -5.2 ps) | run top-8 | met |
 | Top global route | no overflow | 0 (twice: after repair the route runs again in full, holding back 5% on M4 to M7); functional setup -75.7 ps, hold -10.8 ps on 5 endpoints | run top-15 | met (overflow); timing open |
 | Top after clock tree | slack >= 0 | setup -21.3 ps (func, SS), hold -84.1 ps on 2,393 endpoints (FF); after the hold stage +9.6 ps hold | runs top-10, top-12, top-15 | open |
-| Top detailed route | no marker | 0 markers (39 min at 13 threads); the ECO's route stopped at DRT-1231 | run top-15 | met before the ECO |
-| Top routed timing | slack >= 0 | functional setup -59.1 ps (SS), hold -27.7 ps on 77 endpoints (FF), extracted, before ECO | run top-15 | open |
-| Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in its whole sign-off run; top: routed, not through its ECO | slice runs 012 and top-15 | open |
-| SLVT share | at most 25% | slice 8.63%, top 5.17% placed (run top-8) and 4.59% routed (run top-15 stage report), whole design 7.50% (placed) | `make slvt-share`, runs 012 and top-8; top-15 report | met before the final database |
+| Top detailed route | no marker | 0 markers (39 min at 13 threads); both ECO rounds' full reroutes 0 markers | runs top-15, top-16 | met |
+| Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints, TNS -1.49 ns), hold +3.9 ps; stage report -27.8 ps setup, +3.9 ps hold | whole run of run top-16 | open |
+| Top slew and clock arrival | within Liberty's limits; port registers within 5% of the period of the mean | 3 pins over 320 ps (1.715 ns on the tie net of the zero lane bits); 2 of 472 port registers 64.8 ps from the mean (limit 55.6 ps) | whole run of run top-16 | open |
+| Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in its whole sign-off run; top: shift mode and hold met, functional setup at SS open | slice run 012, whole run of run top-16 | open |
+| SLVT share | at most 25% | slice 8.63%, top 4.72%, whole design 7.08% (final databases) | `make slvt-share`, run top-16 | met |
 | Slice utilization | 54% routed | 48.68% routed | run 012 | open |
 | Plain channels | at most 12 um | 11.52 um | floorplan check, run top-8 | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (synthesis) | slice run 012 | met |
-| Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues); 119,677 after tree, hold and repair | synthesis of runs top-8, top-14 and top-15 | open |
+| Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues; 79,843 with buffers and ties aside, sign-off's count against 48,000); 120,019 in the final database | synthesis of runs top-8 to top-15; whole run of run top-16 | open |
 | Static IR drop, slice | 0.5% at the workload's power | 0.22% VDD, 0.23% VSS (estimate: typical-only SRAM view) | slice run 012 | met |
 | Static IR drop, slice, 1.25 x power | 0.625% (3% shared) | 0.300% VDD, 0.316% VSS (estimate) | `make ir-own`, slice run 012 | met |
-| Static IR drop, top | 1.9% at the workload's power; 3% at 1.25 times | 1.686% VDD, 1.743% VSS at 1.25 times on the placed top (development run, not a verdict) | `make ir-own` on the placed top, before the clock tree of run top-10 | open |
+| Static IR drop, top | 1.9% at the workload's power; 3% at 1.25 times with the slice | 1.700% VDD, 1.743% VSS at 1.25 times against 2.375%; 2.000% and 2.059% with the slice's own drop (estimate) | `make ir-own`, run top-16 | met (own check); sign-off's ir check not yet run |
 | Slice power | | 19.1 mW at TT, 12.7 mW of it in the SRAMs (estimate) | slice run 012 | recorded |
 | Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit 80e3637 | met |
 | Mutants (slice) | 85% of all, 70% in control | 28 of 30 caught (93.3%), 17 of 20 in control (85%) | `signoff --only mutants`, commit 5f268b3 | met |
 | Coverage | 90% of lines and branches | 100% lines and branches at both levels | `signoff --only coverage`, commit 80e3637 | met |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and on the slice's final netlist | bench `bist`; slice run 012 (gatesim) | open on the top's netlist |
-| Scan chains | every chain shifts | 3 slice chains and 27 top chains pass | `make scan-shift`, runs 012 and top-8 | met |
-| Flat timing across levels | slack >= 0 | not judged: no final top database | `make flat-timing` | open |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL, on the slice's final netlist and on the top's final netlist (gatesim, four starts) | bench `bist`; slice run 012, whole run of run top-16 | met |
+| Scan chains | every chain shifts | 3 slice chains and 27 top chains pass on the final netlists | `make scan-shift`, run top-16 | met |
+| Flat timing across levels | slack >= 0 | functional setup at SS -43.7 ps (TNS -3.87 ns); hold +3.3 ps; shift met | `make flat-timing`, run top-16 | open |
 
 Open items with their figures are listed in `signoff/pending`.
 
