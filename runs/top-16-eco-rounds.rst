@@ -202,3 +202,40 @@ router markers            0                        0
 cells                     119,968                  120,019
 SLVT share                4.69%                    4.72%
 ========================  =======================  =======================
+
+ECO round 3
+===========
+
+Commit e7ec6fe added ``tie_split.tcl``: each load of a constant net that
+misses slew gets a tie cell of its own at its place (and a buffer between
+the tie and the loads goes). Tried first on the second round's database
+in its own session: 33 ties placed for the zero lane bits' net, placement
+legal (largest move 1.3 um), 2 of 3 slew-missing nets left for
+``repair_design``. The third round ran beside the whole sign-off run at
+lower priority and 6 threads (``make top-eco3 -o build/ddu_top/eco.odb -o
+build/ddu_top/eco2.odb TOP_THREADS=6``, 5,757 s):
+
+.. code-block:: text
+
+   eco: 3 pins miss slew on the extracted wires
+   eco: 33 tie cells placed, one for each load of a constant net that misses slew
+   eco: 0 pins miss slew after repair_design, new nets unextracted
+   eco: functional setup before repair -27.8 ps
+   eco: functional setup after repair 15.3 ps, new nets unextracted
+   eco: 7 delay cells in chains
+   eco: 0 markers after the detailed route
+
+Its stage report (``make top-report-eco3``, extracted): functional setup
+-18.3 ps at SS (TNS -0.52 ns), now on the ``m_axis_tready`` paths that
+sign-off found worst on the second round; hold +4.4 ps at FF; no slew
+miss; 120,066 cells, SLVT 4.74%, clock mean 770.9 ps. The third round has
+not been through the final stage, stream-out or sign-off: the final
+database and GDS in the build folder, which the sign-off runs above
+judged, are still the second round's.
+
+The ``m_axis_tready`` paths stay the worst: the input passes about
+124 ps of hold buffers (its minimum input delay is 0 at the mean clock
+arrival, and the capturing registers are clocked later than the mean),
+then a BUFx10 with 103 loads. Neither ECO round's setup repair reaches
+them, since in their sessions these paths look better than in sign-off's
+timing (-27.8 ps worst before round 3's repair, against -38.3 ps).
