@@ -235,7 +235,8 @@ judged, are still the second round's.
 
 The ``m_axis_tready`` paths stay the worst: the input passes about
 124 ps of hold buffers (its minimum input delay is 0 at the mean clock
-arrival, and the capturing registers are clocked later than the mean),
-then a BUFx10 with 103 loads. Neither ECO round's setup repair reaches
+arrival, 775 ps in the flat run), then a BUFx10 with 103 loads, and the
+output data registers that capture it are clocked at about 669 ps, some
+106 ps before the mean (flat run's worst path). Neither ECO round's setup repair reaches
 them, since in their sessions these paths look better than in sign-off's
 timing (-27.8 ps worst before round 3's repair, against -38.3 ps).
