@@ -121,12 +121,12 @@ The findings, their fixes and their covers are listed in the following table.
 |         | entries and gave 2.67 keys per cycle.          |             | and the design needed 8-entry ingress queues   |                                      |
 |         |                                                |             | for it (section 3.2).                          |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| R11     | The SRAM Liberty gives 1.345 pJ per clock edge | medium      | The power run adds the difference between 3 mW | sign-off's power report, showing 3.0 |
-|         | and 129 uW of leakage, about 2.55 mW at 900    |             | and the Liberty's own power at the workload's  | mW for each SRAM instance: planned.  |
-|         | MHz, and sign-off adds its macro power figure  |             | SRAM clock activity (section 10.4).            |                                      |
-|         | to that. Adding 3 mW gives 5.55 mW, and adding |             |                                                |                                      |
-|         | nothing gives about 2.7 mW, so neither is the  |             |                                                |                                      |
-|         | 3 mW that the requirements set.                |             |                                                |                                      |
+| R11     | The SRAM Liberty gives 1.345 pJ per clock edge | medium      | The power run adds the difference between 3 mW | slice's whole sign-off run: 12.72 mW |
+|         | and 129 uW of leakage, about 2.55 mW at 900    |             | and the Liberty's own power at the workload's  | for its four SRAMs (Liberty at the   |
+|         | MHz, and sign-off adds its macro power figure  |             | SRAM clock activity (section 10.4).            | workload's activity plus 0.45 mW     |
+|         | to that. Adding 3 mW gives 5.55 mW, and adding |             |                                                | each; estimate); the top's power     |
+|         | nothing gives about 2.7 mW, so neither is the  |             |                                                | check counts each slice at that      |
+|         | 3 mW that the requirements set.                |             |                                                | run's 19.19 mW (run top-16).         |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | R12     | With the front table full, the coldest entry V | medium      | The reserved slot of R1, so a demotion always  | promotion run (full front table and  |
 |         | is always the victim. V's bucket lost V's slot |             | has its slot and is never cancelled (section   | uniform background keys, checking    |

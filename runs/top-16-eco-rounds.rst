@@ -186,6 +186,17 @@ ns, hold +0.003947 ns, 82,484 timed endpoints, 14 exceptions on 1,010
 endpoints, cell area 17,491.5 um2, synthesized cells 87,635 as the tool
 counts them).
 
+Power and IR alone
+==================
+
+With the entry removed (commit 80a5b2e), ``signoff run
+signoff/ddu_top.toml --only power,ir -j 8`` on the same final top and
+GDS: power passes (4 of 4; 100% of 412,634 pins annotated; 190.9 mW at
+TT on the workload, 153.5 mW of it in the eight slices at their own
+run's 19.19 mW each; 649 s) and ir passes (2 of 2; 1.440% VDD at slice 0
+and 1.515% VSS at slice 3, against 1.9%; 1,184 s). Both rest on the
+typical-only SRAM view and are estimates.
+
 Figures
 =======
 

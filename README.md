@@ -41,7 +41,9 @@ parasitics, sdc, constrained and exceptions. The misses:
 - size: 79,843 cells with buffers and ties aside, against 48,000;
 - power and IR did not run: the configuration named the bank SRAM, which
   lies inside the slices, as a macro of the top (fixed by commit 80a5b2e;
-  see the table for the run of those two checks alone);
+  run alone on the same top after the fix, both pass: 190.9 mW at TT
+  and a drop of 1.440% VDD and 1.515% VSS against 1.9%, estimates on
+  the typical-only SRAM view);
 - routing, levels and record passed their items but failed on open-item
   rows that this run had made stale (removed since).
 
@@ -51,8 +53,10 @@ The project's own checks on the same final top: SLVT share, scan shift
 levels misses functional setup at SS by 43.7 ps on the same
 `m_axis_tready` paths. A third ECO round (one tie cell for each load of
 a constant net that misses slew, commit e7ec6fe) is the flow's last ECO
-stage now; it had not been through the final stage and sign-off when
-this was written (see run top-16).
+stage now. It routed with 0 markers and its stage report reads -18.3 ps
+functional setup, +4.4 ps hold and no slew miss, but it has not been
+through the final stage, stream-out or sign-off: the top's GDS and every
+sign-off figure here are the second round's (run top-16).
 
 **RTL freeze.** The RTL is frozen at its state of commit 5a80cfa, unchanged
 since. A later RTL change needs a reason from a report, a review or a failing
@@ -72,9 +76,9 @@ top-15 (flow of commit 2935b56 to hold, global route and route of commit
 script of commit 847059f, round 2 by that of commit 74855c4, the final
 stage and stream-out of the same commit, the whole sign-off run at
 commit 94e12a9 (recorded in `runs/signoff.csv`) and the own checks at
-commits cf73ddb and 5efd924. A full CI run of commit 2935b56 in a clean
-worktree with an empty HOME passed in 9 min 20 s; the CI run of this
-table's commit is named in run top-16's record.
+commits cf73ddb and 5efd924. A full CI run of commit edbf2e6 in a clean
+worktree with an empty HOME passed in 645 s; later commits change only
+documents, records and open items.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -97,7 +101,8 @@ table's commit is named in run top-16's record.
 | Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues; 79,843 with buffers and ties aside, sign-off's count against 48,000); 120,019 in the final database | synthesis of runs top-8 to top-15; whole run of run top-16 | open |
 | Static IR drop, slice | 0.5% at the workload's power | 0.22% VDD, 0.23% VSS (estimate: typical-only SRAM view) | slice run 012 | met |
 | Static IR drop, slice, 1.25 x power | 0.625% (3% shared) | 0.300% VDD, 0.316% VSS (estimate) | `make ir-own`, slice run 012 | met |
-| Static IR drop, top | 1.9% at the workload's power; 3% at 1.25 times with the slice | 1.700% VDD, 1.743% VSS at 1.25 times against 2.375%; 2.000% and 2.059% with the slice's own drop (estimate) | `make ir-own`, run top-16 | met (own check); sign-off's ir check not yet run |
+| Static IR drop, top | 1.9% at the workload's power; 3% at 1.25 times with the slice | own check: 1.700% VDD, 1.743% VSS at 1.25 times against 2.375%; 2.000% and 2.059% with the slice's own drop (estimate); sign-off's ir (at the workload's power, bumps as sources): 1.440% VDD, 1.515% VSS against 1.9% (estimate) | `make ir-own` and `signoff run --only power,ir`, run top-16 | met |
+| Top power | recorded | sign-off's power check passes (4 of 4), each slice at its own run's 19.19 mW: 190.9 mW at TT on the workload, 153.5 mW of it in the slices (estimate: typical-only SRAM view) | `signoff run --only power,ir`, run top-16 | recorded |
 | Slice power | | 19.1 mW at TT, 12.7 mW of it in the SRAMs (estimate) | slice run 012 | recorded |
 | Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit 80e3637 | met |
 | Mutants (slice) | 85% of all, 70% in control | 28 of 30 caught (93.3%), 17 of 20 in control (85%) | `signoff --only mutants`, commit 5f268b3 | met |
@@ -107,6 +112,23 @@ table's commit is named in run top-16's record.
 | Flat timing across levels | slack >= 0 | functional setup at SS -43.7 ps (TNS -3.87 ns); hold +3.3 ps; shift met | `make flat-timing`, run top-16 | open |
 
 Open items with their figures are listed in `signoff/pending`.
+
+Weaknesses found by reasoning or by the runs, not yet mended:
+
+- The busy status bit that the configuration ring reads is a
+  combinational compare of the sweep timer, sampled by a two-flop
+  synchronizer in the cfg_clk domain. A count step can glitch through the
+  end value (255 to 256 through 260), and the ring segment's one-cycle
+  hold of busy hides a single low sample; sign-off lists the crossing
+  with scheme "other" and does not prove it. A register on busy in the
+  core domain would remove the glitch; it is an RTL change, left for the
+  next change that reruns the top from synthesis.
+- The `m_axis_tready` paths: about 124 ps of hold buffers on the input,
+  a buffer with 103 loads and capture registers clocked about 106 ps
+  before the mean arrival. The ECO's own timing reads them about 10 ps
+  better than sign-off and flat timing do; the cause is not found.
+- Two of the top's port registers are clocked 64.8 ps from the mean
+  arrival (limit 55.6 ps); not yet diagnosed.
 
 ## Building and testing
 
