@@ -240,9 +240,28 @@ Its stage report (``make top-report-eco3``, extracted): functional setup
 -18.3 ps at SS (TNS -0.52 ns), now on the ``m_axis_tready`` paths that
 sign-off found worst on the second round; hold +4.4 ps at FF; no slew
 miss; 120,066 cells, SLVT 4.74%, clock mean 770.9 ps. The third round has
-not been through the final stage, stream-out or sign-off: the final
-database and GDS in the build folder, which the sign-off runs above
-judged, are still the second round's.
+since gone through the final stage and stream-out (``make top-gds -o
+build/ddu_top/eco.odb -o build/ddu_top/eco2.odb``; final report the same
+figures, picture not committed), so the build folder's final database
+and GDS are now the third round's, not the ones that the sign-off runs
+above judged. Sign-off's timing checks alone on it (``signoff run
+signoff/ddu_top.toml --only slack,electrical,clocks -j 14``) were stopped
+unfinished to land the work; the timing reports that it had written
+read:
+
+========================  =============  =============  =====================
+mode and corner           worst setup    worst hold     slew over the limit
+========================  =============  =============  =====================
+func, SS                  -40.0 ps       +5.9 ps        none
+func, TT                  +109.1 ps      +8.3 ps        none
+shift, TT                 +977.6 ps      +8.3 ps        none
+shift, FF                 +1,008.5 ps    +4.4 ps        none
+========================  =============  =============  =====================
+
+func/FF and shift/SS had not been written, and the run gave no verdict.
+The worst setup path is again ``m_axis_tready`` to an output data
+register: in sign-off's timing the third round made it 1.7 ps worse,
+while the round's own report reads -18.3 ps.
 
 The ``m_axis_tready`` paths stay the worst: the input passes about
 124 ps of hold buffers (its minimum input delay is 0 at the mean clock

@@ -53,10 +53,12 @@ The project's own checks on the same final top: SLVT share, scan shift
 levels misses functional setup at SS by 43.7 ps on the same
 `m_axis_tready` paths. A third ECO round (one tie cell for each load of
 a constant net that misses slew, commit e7ec6fe) is the flow's last ECO
-stage now. It routed with 0 markers and its stage report reads -18.3 ps
-functional setup, +4.4 ps hold and no slew miss, but it has not been
-through the final stage, stream-out or sign-off: the top's GDS and every
-sign-off figure here are the second round's (run top-16).
+stage now. It routed with 0 markers and went through the final stage and
+stream-out; its report reads -18.3 ps functional setup, +4.4 ps hold and
+no slew miss, and sign-off's timing reports on it (a timing-only run,
+stopped unfinished) read -40.0 ps setup at func/SS and no slew miss at
+the corners written. Every whole-run figure here is the second round's
+(run top-16); the build folder now holds the third round's final top.
 
 **RTL freeze.** The RTL is frozen at its state of commit 5a80cfa, unchanged
 since. A later RTL change needs a reason from a report, a review or a failing
