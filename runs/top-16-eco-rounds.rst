@@ -245,9 +245,13 @@ build/ddu_top/eco.odb -o build/ddu_top/eco2.odb``; final report the same
 figures, picture not committed), so the build folder's final database
 and GDS are now the third round's, not the ones that the sign-off runs
 above judged. Sign-off's timing checks alone on it (``signoff run
-signoff/ddu_top.toml --only slack,electrical,clocks -j 14``) were stopped
-unfinished to land the work; the timing reports that it had written
-read:
+signoff/ddu_top.toml --only slack,electrical,clocks -j 14``) gave
+electrical 13 of 14 items (every slew, capacitance and fanout item in
+both modes at all three corners passes; the 14th is the open-item row of
+the second round's slew misses) and slack open at -40.0 ps (func/SS,
+``m_axis_tready`` to ``u_merger.m_axis_tdata[167]``; 148 of 40,980
+endpoints miss, by 1.634 ns in all; the other 29 items pass). The run
+was stopped in its clocks check to land the work. Its timing reports:
 
 ========================  =============  =============  =====================
 mode and corner           worst setup    worst hold     slew over the limit
@@ -258,8 +262,8 @@ shift, TT                 +977.6 ps      +8.3 ps        none
 shift, FF                 +1,008.5 ps    +4.4 ps        none
 ========================  =============  =============  =====================
 
-func/FF and shift/SS had not been written, and the run gave no verdict.
-The worst setup path is again ``m_axis_tready`` to an output data
+The func/FF and shift/SS reports had not been written when they were
+read. The worst setup path is again ``m_axis_tready`` to an output data
 register: in sign-off's timing the third round made it 1.7 ps worse,
 while the round's own report reads -18.3 ps.
 

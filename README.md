@@ -55,9 +55,9 @@ levels misses functional setup at SS by 43.7 ps on the same
 a constant net that misses slew, commit e7ec6fe) is the flow's last ECO
 stage now. It routed with 0 markers and went through the final stage and
 stream-out; its report reads -18.3 ps functional setup, +4.4 ps hold and
-no slew miss, and sign-off's timing reports on it (a timing-only run,
-stopped unfinished) read -40.0 ps setup at func/SS and no slew miss at
-the corners written. Every whole-run figure here is the second round's
+no slew miss, and a timing-only sign-off run on it passes electrical
+in every mode and corner and reads -40.0 ps setup at func/SS (148
+endpoints; stopped in its clocks check). Every whole-run figure here is the second round's
 (run top-16); the build folder now holds the third round's final top.
 
 **RTL freeze.** The RTL is frozen at its state of commit 5a80cfa, unchanged
