@@ -186,6 +186,32 @@ ns, hold +0.003947 ns, 82,484 timed endpoints, 14 exceptions on 1,010
 endpoints, cell area 17,491.5 um2, synthesized cells 87,635 as the tool
 counts them).
 
+Worst setup path in sign-off's timing (func, SS; excerpt of
+``timing/func/SS/setup.rpt`` of the whole run, in ns; the port budget is
+taken at the mean clock arrival, 0.770 ns):
+
+.. code-block:: text
+
+   Startpoint: m_axis_tready (input port clocked by core_clk)
+   Endpoint: u_merger.m_axis_tdata[179]$_DFF_P_
+                                 0.4440    1.2136 v input external delay
+        1    0.5980    0.0263    0.0764    1.2918 v hold52353/Y (HB4xp67_ASAP7_75t_L)
+        1    0.5906    0.0132    0.0288    1.3206 v hold50074/Y (BUFx4_ASAP7_75t_SL)
+        1    0.6342    0.0087    0.0185    1.3391 v hold28845/Y (BUFx2_ASAP7_75t_SL)
+      103   65.4858    0.0401    0.0512    1.5024 v place19016/Y (BUFx10_ASAP7_75t_SL)
+                       0.0566    0.0026    1.7616 v u_merger.m_axis_tdata[179]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                       0.0165    0.0002    1.7797 ^ u_merger.m_axis_tdata[179]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                          -0.0383   slack (VIOLATED)
+
+IR map of the top (``make ir-map LEVEL=ddu_top`` on the ir check run
+alone, below; ``runs/top-16-ir-vss.png``, VSS, 4 um tiles):
+
+.. code-block:: text
+
+   ir_map: worst drop 10.08 mV (1.440% of 0.7 V) at x 74.88 um, y 74.88 um      (VDD)
+   ir_map: worst drop 10.61 mV (1.515% of 0.7 V) at x 604.80 um, y 74.88 um     (VSS)
+   ir_map: mean tile drop 2.08 mV (VDD), 2.11 mV (VSS); tiles at 70% of the worst or more: 0.3%
+
 Power and IR alone
 ==================
 

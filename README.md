@@ -157,7 +157,7 @@ Other targets are listed in the following table.
 | `make flat-timing` | flat timing across the levels in OpenSTA, both modes and corners |
 | `make slvt-share` | SLVT share of instances per level and for the whole design |
 | `make ir-own` | static drop at 1.25 times the workload's power, per rail and level |
-| `make ir-map` | small drop picture and excerpt per rail from a level's whole sign-off run (`runs/top-14-slice-ir-vdd.png`) |
+| `make ir-map` | small drop picture and excerpt per rail from a level's sign-off IR run (`runs/top-14-slice-ir-vdd.png`, `runs/top-16-ir-vss.png`) |
 | `make signoff` | both levels from a clean checkout to GDS, both sign-off runs and every own check (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, bump map and grid description in `build/handoff/` |
 
