@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 16,000 cells of the top's own; the ceiling is twice that
-cells = 32000
+# planned 88,000 cells of the top's own, as corrected from trial synthesis
+# (16-entry ingress and output queues); the ceiling is twice that
+cells = 176000
 
 # 3% at 1.25 times the peak workload is 2.4% at the workload's own power;
 # the top's share is 1.9%, the slice's 0.5%
@@ -66,3 +67,9 @@ min = 3.0
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 14
+
+# die outline at RTL freeze: square slices at 54% routed utilization in two
+# rows of four, the 4.5 P7 spine between them, 2:1, with 2% for the spine
+[[goal]]
+figure = "die_area_um2"
+max = 220000
