@@ -16,25 +16,24 @@ import odb
 # ----------------------------------------------------------------------------
 P7                 = 11.52
 SLICE_UTILIZATION  = 54.0
-UTILIZATION_MARGIN = 4.0
+UTILIZATION_MARGIN = 1.0
+ROW_HEIGHT         = 0.27
+SITE_WIDTH         = 0.054
 
-# The 54% target holds for the routed slice. From placement to global route
-# the slice grew from 8,824 to 9,158 um2 (slice runs 008 and 010, mostly
-# hold buffers after the clock tree), 1.8 points of its 18,813 um2 core, and
-# its routed database kept that figure. A placed slice is held to 54 +- 4%
-# less that growth. Global and legal placement measured 47.0% and 46.9%,
-# so both stages share the placed band.
+# The 54% target holds for the routed slice, within a point. From placement
+# to the routed database the slice grows by the tree, its balance stages and
+# hold repair. A placed slice is held to the routed band less that growth,
+# with a point more either side for its spread.
 PLACED_GROWTH      = 1.8
 UTILIZATION_BANDS  = {
     "routed": (SLICE_UTILIZATION - UTILIZATION_MARGIN, SLICE_UTILIZATION + UTILIZATION_MARGIN,
                "routed database, the specification's target"),
-    "placed": (SLICE_UTILIZATION - UTILIZATION_MARGIN - PLACED_GROWTH,
-               SLICE_UTILIZATION + UTILIZATION_MARGIN - PLACED_GROWTH,
-               f"placed database, 54 +- 4% routed less {PLACED_GROWTH} points of routing growth"),
+    "placed": (SLICE_UTILIZATION - UTILIZATION_MARGIN - 1.0 - PLACED_GROWTH,
+               SLICE_UTILIZATION + UTILIZATION_MARGIN + 1.0 - PLACED_GROWTH,
+               f"placed database, 54 +- 2% less {PLACED_GROWTH} points of growth to the routed slice"),
 }
 PLAIN_CHANNEL_MAX  = 12.0
 KEEPOUT_SIZE       = 40.0
-KEEPOUT_SHIFT      = 4.0
 KEEPOUT_LAYERS     = ("M1", "M2", "M3")
 TOP_LAYER          = {"ddu_top": "M7", "ddu_slice": "M6"}
 SLICE_CELL         = "ddu_slice"
@@ -259,9 +258,24 @@ def check_slice(report, block, settings, scan):
     faults = []
     if abs(side - height) > EPSILON:
         faults.append(f"outline {side:.3f} x {height:.3f} um is not square")
-    if not multiple_of(side, P7):
-        faults.append(f"side {side:.3f} um is not a multiple of P7 ({P7} um)")
-    report.result(level, "outline", faults, f"{side:.3f} um = {side / P7:.0f} P7")
+    for step, name in ((ROW_HEIGHT, "rows"), (SITE_WIDTH, "sites")):
+        if not multiple_of(side, step):
+            faults.append(f"side {side:.3f} um is not a whole number of {name} ({step} um)")
+
+    # The M6 supply straps are the slice's pins: each net's set must map
+    # onto itself under MX, so R0 and MX slices meet the top's straps alike
+    for name in ("VDD", "VSS"):
+        net = block.findNet(name)
+        centres = sorted({round((shape.yMin() + shape.yMax()) / 2 / block.getDbUnitsPerMicron(), 3)
+                          for wire in (net.getSWires() if net else [])
+                          for shape in wire.getWires()
+                          if not shape.isVia() and shape.getTechLayer().getName() == "M6"})
+        if not centres:
+            faults.append(f"no {name} straps on M6")
+        elif centres != sorted(round(side - centre, 3) for centre in centres):
+            faults.append(f"{name} M6 straps do not map onto themselves under MX")
+    report.result(level, "outline", faults,
+                  f"{side:.3f} um = {side / ROW_HEIGHT:.0f} rows, M6 supply straps symmetric under MX")
 
     # Utilization as sign-off counts it: cells, taps and macros over the core
     used = 0.0
@@ -387,8 +401,6 @@ def check_top(report, block, settings, scan, bumps):
         x, y = boxes[name][0], boxes[name][1]
         if not multiple_of(x - P7 / 2, P7):
             faults.append(f"{name} at x {x:.3f} um, not P7/2 plus a multiple of P7")
-    if not multiple_of(side, P7):
-        faults.append(f"slice side {side:.3f} um is not a multiple of P7")
     report.result(level, "offsets", faults, "x origins at P7/2 + n P7")
 
     # Plain channels; the gap between the second and third columns is the
@@ -403,10 +415,10 @@ def check_top(report, block, settings, scan, bumps):
                 faults.append(f"{west} to {east}: {gap:.3f} um, limit {PLAIN_CHANNEL_MAX}")
     report.result(level, "plain channels", faults, f"every plain gap at most {PLAIN_CHANNEL_MAX} um")
 
-    # Keep-out: 4 um east of the north wide gap's centre, so that one bump
-    # column keeps its pad, with no cells and no M1 to M3 wires
+    # Keep-out: centred in the north wide gap, with no cells and no M1 to
+    # M3 wires
     faults = []
-    centre_x = (boxes["u_slice_5"][2] + boxes["u_slice_6"][0]) / 2 + KEEPOUT_SHIFT
+    centre_x = (boxes["u_slice_5"][2] + boxes["u_slice_6"][0]) / 2
     centre_y = (boxes["u_slice_5"][1] + boxes["u_slice_5"][3]) / 2
     keepout = (centre_x - KEEPOUT_SIZE / 2, centre_y - KEEPOUT_SIZE / 2,
                centre_x + KEEPOUT_SIZE / 2, centre_y + KEEPOUT_SIZE / 2)

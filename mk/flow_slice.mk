@@ -6,15 +6,15 @@ SLICE_BUILD   := $(BUILD)/ddu_slice
 SLICE_THREADS ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 
-# Side in M7 strap pitches (11.52 um) and global placement density
-SLICE_PITCHES ?= 12
+# Side (um, 484 rows) and global placement density
+SLICE_SIDE    ?= 130.68
 SLICE_DENSITY ?= 0.60
 
 # The platform's list plus DFFHQx4, which has no scan twin
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SLICE_ORFS     := $(abspath $(SLICE_BUILD)/orfs)
-SLICE_ENV      := FLOW_HOME=$(FLOW_HOME) SLICE_BUILD=$(SLICE_BUILD) SLICE_PITCHES=$(SLICE_PITCHES) \
+SLICE_ENV      := FLOW_HOME=$(FLOW_HOME) SLICE_BUILD=$(SLICE_BUILD) SLICE_SIDE=$(SLICE_SIDE) \
                   SLICE_DENSITY=$(SLICE_DENSITY) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_OPENROAD := $(SLICE_ENV) openroad -no_splash -no_init -threads $(SLICE_THREADS) -exit
 SLICE_TIME     := /usr/bin/time -f 'elapsed %e s, max resident %M kB'
@@ -45,7 +45,7 @@ SLICE_RTL    := $(addprefix rtl/,$(shell grep -o '[a-z_0-9]*\.sv' flow/ddu_slice
 SLICE_COMMON := flow/common/views.tcl flow/common/checks.tcl constraints/ddu_slice.func.sdc
 
 $(call slice_stamp,synth,flow/ddu_slice/config.mk $(SLICE_RTL),$(SLICE_DONT_USE))
-$(call slice_stamp,floorplan,$(SLICE_BUILD)/synth.stamp flow/ddu_slice/floorplan.tcl $(SLICE_COMMON),$(SLICE_PITCHES))
+$(call slice_stamp,floorplan,$(SLICE_BUILD)/synth.stamp flow/ddu_slice/floorplan.tcl $(SLICE_COMMON),$(SLICE_SIDE))
 $(call slice_stamp,pdn,$(SLICE_BUILD)/floorplan.stamp flow/ddu_slice/pdn.tcl $(SLICE_COMMON))
 $(call slice_stamp,scan,$(SLICE_BUILD)/pdn.stamp flow/ddu_slice/scan.tcl flow/common/scan.tcl $(SLICE_COMMON))
 $(call slice_stamp,gpl,$(SLICE_BUILD)/scan.stamp flow/ddu_slice/global_place.tcl flow/common/scan.tcl $(SLICE_COMMON),$(SLICE_DENSITY) $(SLICE_DONT_USE))
@@ -95,7 +95,7 @@ slice-route: $(SLICE_BUILD)/route.odb
 slice-eco:   $(SLICE_BUILD)/eco.odb
 slice-gds:   $(SLICE_BUILD)/final.gds
 
-$(call slice_stamp,cts,$(SLICE_BUILD)/place.stamp flow/ddu_slice/cts.tcl $(SLICE_COMMON))
+$(call slice_stamp,cts,$(SLICE_BUILD)/place.stamp flow/ddu_slice/cts.tcl flow/common/clock_balance.tcl $(SLICE_COMMON))
 $(call slice_stamp,grt,$(SLICE_BUILD)/cts.stamp flow/ddu_slice/global_route.tcl $(SLICE_COMMON))
 $(call slice_stamp,route,$(SLICE_BUILD)/grt.stamp flow/ddu_slice/route.tcl $(SLICE_COMMON))
 $(call slice_stamp,eco,$(SLICE_BUILD)/route.stamp flow/ddu_slice/eco.tcl $(SLICE_COMMON))

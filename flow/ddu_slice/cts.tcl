@@ -4,6 +4,7 @@
 
 source flow/common/views.tcl
 source flow/common/checks.tcl
+source flow/common/clock_balance.tcl
 
 set build $::env(SLICE_BUILD)
 
@@ -87,6 +88,27 @@ foreach {pin root} $banks {
 }
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The 36 clock gates spread the core clock's arrivals over 81 ps at SS,
+# which cost 2,658 hold buffers. Branches are balanced to a skew target of
+# 40 ps over the registers and banks.
+set skew_target 40.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set register_pins [all_registers -clock core_clk -edge_triggered -clock_pins]
+lassign [arrival_spread $register_pins] early late spread
+puts [format "cts: core_clk at %d pins from %.1f to %.1f ps, spread %.1f ps before balancing" \
+  [llength $register_pins] $early $late $spread]
+set branches [clock_branches $register_pins gate]
+set stages [balance_branches $branches [branch_quantile $branches 0.9] $skew_target]
+lassign [arrival_spread $register_pins] early late spread
+puts [format "cts: %d balance stages, core_clk from %.1f to %.1f ps, spread %.1f ps (target %.1f ps)" \
+  $stages $early $late $spread $skew_target]
+
+# ----------------------------------------------------------------------------
 # Timing repair on the built tree
 # ----------------------------------------------------------------------------
 
@@ -97,7 +119,6 @@ read_sdc constraints/ddu_slice.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_skew -scenes SS
 report_worst_slack -max
 report_worst_slack -min
 
@@ -105,7 +126,9 @@ repair_timing -setup -skip_last_gasp -max_utilization 70
 
 # Hold at every corner, with margin for the top's flat timing. The fast
 # corner binds, and the bank inputs need about 50 ps at each corner.
+set before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 10 -max_utilization 70 -max_buffer_percent 30
+puts "cts: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] hold buffers at a skew target of $skew_target ps"
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -17,11 +17,17 @@ read_constraints constraints/ddu_slice.func.sdc
 # Outline
 # ----------------------------------------------------------------------------
 
-# The side is a whole number of M7 strap pitches, so every placement of the
-# slice meets the top's straps alike
+# The side is a whole number of rows and sites. It need not be a multiple
+# of the M7 strap pitch: the top steps the slices' x origins by whole
+# pitches, and the M6 supply pattern is symmetric about the slice's middle.
 set strap_pitch 11.52
-set side        [expr {$::env(SLICE_PITCHES) * $strap_pitch}]
+set side        $::env(SLICE_SIDE)
 set margin      0.54
+foreach {grid name} {0.27 row 0.054 site} {
+  if {abs($side / $grid - round($side / $grid)) > 1e-6} {
+    error "floorplan: side $side um is not a whole number of ${name}s ($grid um)"
+  }
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $side $side] \
@@ -41,10 +47,10 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # Two back-to-back pairs on the south edge, away from the spine. In each
 # pair the west bank is R0 with its pins facing west and the east bank is MY
-# with its pins facing east, so every bank's pins face a logic channel. Each
-# pair is centred in its half of the slice, which makes the middle channel,
-# serving two banks, twice as wide as the outer ones, and puts the pairs
-# exactly S/2 apart, so both meet the M5 straps alike.
+# with its pins facing east, so every bank's pins face a logic channel. The
+# pairs lie a whole number of M5 strap pitches (P7/2) apart, the nearest to
+# S/2, so both meet the M5 straps alike, and are centred on the slice's
+# middle. The middle channel serves two banks and is the wider one.
 set banks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} { lappend banks [$inst getName] }
@@ -57,11 +63,13 @@ set site       0.054
 set pin_pitch  0.048
 
 # On the site grid in x; in y on the M4 track pitch, so the pins are on track
-set west_pair [expr {round(($side / 2 - 2 * $bank_width) / 2 / $site) * $site}]
+set pair_step [expr {round($side / $strap_pitch) * $strap_pitch / 2}]
+set west_pair [expr {round(($side / 2 - $pair_step / 2 - $bank_width) / $site) * $site}]
 set bank_y    [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
+puts [format "floorplan: side %.3f um, bank pairs %.3f um apart from x = %.3f um" $side $pair_step $west_pair]
 
 foreach bank $banks \
-        x      [list $west_pair [expr {$west_pair + $bank_width}] [expr {$west_pair + $side / 2}] [expr {$west_pair + $side / 2 + $bank_width}]] \
+        x      [list $west_pair [expr {$west_pair + $bank_width}] [expr {$west_pair + $pair_step}] [expr {$west_pair + $pair_step + $bank_width}]] \
         orient {R0 MY R0 MY} {
   place_macro -macro_name $bank -location [list $x $bank_y] -orientation $orient
 }

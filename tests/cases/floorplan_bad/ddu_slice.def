@@ -24,4 +24,11 @@ NETS 2 ;
     - core_clk ( PIN core_clk ) ;
     - in_valid ( PIN in_valid ) ;
 END NETS
+SPECIALNETS 2 ;
+- VDD ( * VDD ) + USE POWER
+  + ROUTED M6 288 + SHAPE STRIPE ( 540 2880 ) ( 137700 * )
+    NEW M6 288 + SHAPE STRIPE ( 540 8640 ) ( 137700 * ) ;
+- VSS ( * VSS ) + USE GROUND
+  + ROUTED M6 288 + SHAPE STRIPE ( 540 69120 ) ( 137700 * ) ;
+END SPECIALNETS
 END DESIGN
