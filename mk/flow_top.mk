@@ -148,7 +148,7 @@ CHECK_BAD        := tests/cases/floorplan_bad
 CHECK_BAD_FAULTS := 'u_slice_4 is R0, planned MX' 'u_slice_3 at x 490.600' 'u_slice_2 to u_slice_3: 12.520' \
                     'cell u_monitor_buffer lies in the keep-out' 'no hard placement blockage' \
                     's_axis_tvalid at (99.98, 0.00), not on the west edge' \
-                    "orientations {'R0': 4}" 'in_valid at y' 'utilization 29.4%, outside the band 48.2 to 56.2%' 'settings.mk:3 routes up to M8, above M6' \
+                    "orientations {'R0': 4}" 'in_valid at y' 'VDD M6 straps do not map onto themselves under MX' 'utilization 29.4%, outside the band 50.2 to 54.2%' 'settings.mk:3 routes up to M8, above M6' \
                     'settings.mk:3 routes up to M8, above M7'
 
 check-floorplan-bad:
@@ -182,7 +182,7 @@ top-gds:   $(TOP_BUILD)/final.gds
 
 TOP_ROUTE_COMMON := flow/ddu_top/route_layers.tcl $(TOP_COMMON)
 
-$(call top_stamp,cts,$(TOP_BUILD)/place.stamp flow/ddu_top/cts.tcl $(TOP_ROUTE_COMMON))
+$(call top_stamp,cts,$(TOP_BUILD)/place.stamp flow/ddu_top/cts.tcl flow/common/clock_balance.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,trunk,$(TOP_BUILD)/cts.stamp flow/ddu_top/trunk.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,hold,$(TOP_BUILD)/trunk.stamp flow/ddu_top/hold.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,grt,$(TOP_BUILD)/hold.stamp flow/ddu_top/global_route.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
