@@ -651,6 +651,15 @@ samples the pin high (three in the synchronizer and two in the distribution),
 so ``s_axis_tready`` rises about 265 core cycles after the pin, or one cycle
 later when the first stage resolves late. The ring keeps its configuration.
 
+The top's busy status bit is a ``core_clk`` register that is set on the edge
+at which the top's logic enters reset (E4 in section 6.2). It falls on the
+261st core edge after the slices' ``core_rst_n`` ports rise, one cycle after
+the timer ends and on the first edge at which ``s_axis_tready`` can rise. It
+is registered so that the status synchronizer of the ring segment never
+samples a glitch of the timer's compare. A capture that reads the top's busy
+= 0 after a core reset therefore follows the opening of the input, unless the
+ring has disabled the input.
+
 A ring reset alone loads the defaults into every segment's configuration
 and shift registers and returns the handshake to idle. It does not disturb
 the core, which keeps the configuration it last took, so the segment and the
@@ -745,6 +754,26 @@ timing across the hierarchy is checked by the project's own script.
 ``cfg_clk`` has its own small tree from the south edge, serving the ring
 segments and the synchronizers' ring-side flops.
 
+Each level's ``core_clk`` tree is built for a skew target at SS, given in the
+following table. The tree builder hangs each clock gate on the tree like a
+register, so a gated branch arrives one gate and one subtree late. After the
+tree is built, early branches get delay stages at their input and late gates
+move up the tree, until each branch's mean arrival lies within half the
+target of the arrival below which 90% of the registers lie.
+
+=====  ====================================================  ==========
+Level  Clock pins                                             Skew at SS
+=====  ====================================================  ==========
+Slice  registers and SRAM clock pins                          40 ps
+Top    top registers and the slices' internal leaves          40 ps
+=====  ====================================================  ==========
+
+At the top the branches are the gates' subtrees first and then each leaf
+net, and every register at a stream port is then balanced to the mean
+arrival of the top's registers, from which the port budgets count. The
+slices' branch is delayed at the root until the slices' mean leaf arrival
+meets the top registers' mean.
+
 9 Floorplan
 ===========
 
@@ -754,11 +783,13 @@ segments and the synchronizers' ring-side flops.
 The outline is built on the pitch P7 of the M7 power straps, 11.52 um. The
 track pitches in the ASAP7 technology LEF read for this design are 36 nm on M3,
 48 nm on M5 and 64 nm on M7, and P7 is 320, 240 and 180 of them. The lowest
-common multiple of the three is 576 nm, and P7 is 20 times that. P7 is also a
-multiple of the M1, M2, M4, M6, M8 and M9 pitches. Slice side, gaps and offsets
-are multiples of P7 or of P7/2, and every slice x offset differs from the
-others by a multiple of P7, so every slice meets the straps in the same
-places.
+common multiple of the three is 576 nm, and P7 is 20 times that. P7/2 is also
+a multiple of the M1, M2, M4, M6, M8 and M9 pitches. The M7 straps run
+vertically, so only the slices' x origins are tied to P7: every slice x origin
+lies at P7/2 plus a whole number of P7, and every slice meets the straps in
+the same places. The slice side itself is a whole number of rows and sites,
+and the slice's M6 supply pattern is symmetric about its middle, so a slice
+mirrored about x connects like one in R0.
 
 9.2 Outline
 -----------
@@ -768,22 +799,27 @@ horizontal spine between the rows that holds the top logic. Keys enter the
 spine at its west end and results leave at its east end. The sizes are
 derived in the following table, where S is the slice side.
 
-===================  ==========================  ===========
-Item                 In P7                       um
-===================  ==========================  ===========
-Slice side S         12 (section 9.3)            138.24
-Plain gap            1                           11.52
-Keep-out gap         8                           92.16
-Edge margin          1/2                         5.76
-Spine                4.5                         51.84
-Die width            4S + 2 + 8 + 1 = 4S + 11    679.68
-Die height           2S + 4.5 + 1 = 2S + 5.5     339.84
-===================  ==========================  ===========
+=====================  ==========================================  ===========
+Item                   Rule                                        um
+=====================  ==========================================  ===========
+Slice side S           484 rows (section 9.3)                      130.68
+Edge margin            P7/2, west, south and north                 5.76
+Spine                  4.5 P7                                      51.84
+Die height H           2S + 4.5 P7 + P7                            324.72
+Die width              2H                                          649.44
+Column step            fewest whole P7 that clear S: 12 P7         138.24
+Plain gap              column step less S                          7.56
+Wide step              most whole P7 that leave the east margin    230.40
+                       at least P7/2: 20 P7
+Wide gap               wide step less S                            99.72
+East margin            die width less the fourth column's edge     6.12
+=====================  ==========================================  ===========
 
-The width is twice the height for any S, so the die stays at exactly 2:1. At
-S = 12 P7 the die is 679.68 x 339.84 um, an area of 230,982 um\ :sup:`2`.
-The plan's spine of 2.5 P7 and keep-out gap of 4 P7 gave a die of
-633.6 x 316.8 um, on which the top did not route (section 9.6).
+The die is 649.44 x 324.72 um, an area of 210,886 um\ :sup:`2`, within the
+220,000 um\ :sup:`2` of the outline goal. The earlier side of 12 P7
+(138.24 um) gave a die of 679.68 x 339.84 um and a routed slice at 48.68%
+(slice run 012). The plan's spine of 2.5 P7 and keep-out gap of 4 P7 did not
+route at the top (section 9.6).
 
 South-row slices are placed R0 with their pins on the north edge, and
 north-row slices are mirrored about the x axis (MX), so every slice faces the
@@ -794,71 +830,66 @@ each slice's outline.
 Instance     Place     x (um)        y (um)        Orientation
 ===========  ========  ============  ============  ===========
 u_slice_0    S0        5.76          5.76          R0
-u_slice_1    S1        155.52        5.76          R0
-u_slice_2    S2        385.92        5.76          R0
-u_slice_3    S3        535.68        5.76          R0
-u_slice_4    N0        5.76          195.84        MX
-u_slice_5    N1        155.52        195.84        MX
-u_slice_6    N2        385.92        195.84        MX
-u_slice_7    N3        535.68        195.84        MX
+u_slice_1    S1        144.00        5.76          R0
+u_slice_2    S2        374.40        5.76          R0
+u_slice_3    S3        512.64        5.76          R0
+u_slice_4    N0        5.76          188.28        MX
+u_slice_5    N1        144.00        188.28        MX
+u_slice_6    N2        374.40        188.28        MX
+u_slice_7    N3        512.64        188.28        MX
 ===========  ========  ============  ============  ===========
 
-The spine lies between y = 144.00 and y = 195.84 um.
+The spine lies between y = 136.44 and y = 188.28 um.
 
 9.3 Slice side
 --------------
 
-The slice side was planned so that the routed slice, with the scan flops and
-the buffers that placement, the clock tree and hold repair add, is at 54%
-utilization, counting the SRAMs. The plan's estimate is set against the
-measured figures in the following table.
+The slice side is set so that the routed slice, with the scan flops and the
+buffers that placement, the clock tree and hold repair add, is at 54%
+utilization within one point, counting the SRAMs and tap cells over the core
+(the outline less 0.54 um on each side). The measured figures behind it are
+given in the following table.
 
-=====================================  =================  =================================
-Item                                   Plan estimate      Measured
-=====================================  =================  =================================
-Four SRAMs                             5,618 um2          5,618 um2 (4 x 16.72 x 84 um)
-Cells after synthesis                  24,000             19,171, of which 4,007 flops
-                                                          (slice run 007)
-Logic after synthesis                  3,430 um2          not recorded separately
-Growth in placement, tree and repair   8% to 24%          placement only so far
-Utilization at 12 P7                   51% to 54% routed  46.9% placed (run 007),
-                                                          48% to 51% routed estimate
-Utilization at 11 P7                   61% to 65% routed  56.0% placed (run 003),
-                                                          57.7% to 60.7% routed estimate
-=====================================  =================  =================================
+=====================================  ==================================================
+Item                                   Figure
+=====================================  ==================================================
+Four SRAMs                             5,618 um2 (4 x 16.72 x 84 um)
+Cells after synthesis                  19,340, of which 4,007 flops (slice run 012)
+Routed cell area with the SRAMs        9,159 um2 at a side of 12 P7 (slice runs 011, 012)
+Utilization at 12 P7 (138.24 um)       48.68% routed of 18,813 um2
+Utilization at 130.68 um               54.5% of 16,796 um2 for the same cell area (estimate)
+=====================================  ==================================================
 
-The side is 12 P7 = 138.24 um, that is 512 rows of 0.27 um and 2,560 sites
-of 0.054 um. The slice came out smaller than the estimate, because
-``FT_ENTRIES`` was set from trial synthesis (section 11), so neither side on
-the P7 grid reaches 54%. At 11 P7 the routed estimate lies above 54% and the
-channels would grow, so the side stays 12 P7. The slice's utilization is a
-miss against the 54% target, and it is listed as open. A side other than
-12 P7 changes the die by 4 P7 in width and 2 P7 in height.
+The side is 130.68 um, that is 484 rows of 0.27 um and 2,420 sites of
+0.054 um, with a core of 129.6 um square. A side that is also a multiple of
+P7/2 must be a multiple of 17.28 um, and the nearest two, 120.96 and
+138.24 um, give 63.7% and 48.7% for the same cell area. Between 484 and 486
+rows (131.22 um, 54.1%) the smaller side was taken, because the clock tree's
+balance (section 8) takes hold buffers out of the routed slice, and 55% is
+reached only with 79 um\ :sup:`2` more cell area. The routed figure of each
+slice run is recorded in its run record.
 
 9.4 Keep-out, channels and pins
 -------------------------------
 
 The 40 x 40 um keep-out for the process and thermal monitor lies in the
-92.16 um gap between N1 and N2, from x = 323.84 to 363.84 um and from
-y = 244.96 to 284.96 um. It is centred on the north row and placed 4 um east
-of the gap's centre, which leaves 30.08 um to N1 and 22.08 um to N2. The
-gap's centre lies midway between two bump columns whose pads reach 3 um into
-a centred keep-out, so the shift keeps the west one (section 10.1). The gap
-is 8 P7 wide because the die must stay 2:1 with the taller spine (section
-9.6). Keeping the gap at 4 P7 and widening the edge margins instead would put
-an omitted bump's pad over N1, where the loss of a bump hurts a slice's
-drop most. It allows no cells and no routing on M1 to M3.
-The south row keeps the same column positions, and its gap between S1 and S2
-holds top logic. The channel widths are given in the following table.
+middle of the 99.72 um gap between N1 and N2, from x = 304.54 to 344.54 um
+and from y = 233.62 to 273.62 um, which leaves 29.86 um to each slice. Bump
+column 7 runs through the gap's centre, so the keep-out omits exactly one
+bump (section 10.1), and no shift can save it because two columns are 50 um
+apart and their pads leave 34 um between them. It allows no cells and no
+routing on M1 to M3. The south row keeps the same column positions, and its
+gap between S1 and S2 holds top logic. The channel widths are given in the
+following table.
 
 =============================  ========  ===================================
 Channel                        Width     Rule
 =============================  ========  ===================================
-S0-S1, S2-S3, N0-N1, N2-N3     11.52 um  plain channel, at most 12 um
-N1-N2                          92.16 um  keep-out gap, excepted
-S1-S2                          92.16 um  top logic, excepted
+S0-S1, S2-S3, N0-N1, N2-N3     7.56 um   plain channel, at most 12 um
+N1-N2                          99.72 um  keep-out gap, excepted
+S1-S2                          99.72 um  top logic, excepted
 Spine                          51.84 um  top logic, excepted
-Edge margins                   5.76 um   die edge
+Edge margins                   5.76 um   die edge (6.12 um on the east)
 =============================  ========  ===================================
 
 The input stream pins, ``core_clk`` and ``core_rst_n`` are placed on the west
@@ -878,9 +909,11 @@ bus. Each bus lies in one run of pins in bit order.
 The four SRAMs (16.72 x 84 um, pins on one long edge on M4) stand on the
 slice's south edge, away from the spine, in two back-to-back pairs. In each
 pair the west bank is placed R0 with its pins facing west and the east bank MY
-with its pins facing east. Each pair is centred in its half of the slice, so
-the pairs lie exactly S/2 apart, the two outer channels are 17.84 um wide and
-the middle channel 35.68 um. Rows stop 1.08 um from the banks, which leaves
+with its pins facing east. The pairs lie 63.36 um (11 P7/2) apart, the
+multiple of the slice's M5 strap pitch nearest to S/2, so both pairs meet the
+M5 straps alike, and together they are centred on the slice. The west pair
+starts at x = 16.956 um, the two outer channels are about 16.4 um wide and
+the middle channel 29.92 um. Rows stop 1.08 um from the banks, which leaves
 room for the router at the M4 pins and keeps hold buffers close to them.
 
 The slice reads all four banks through one shared read mux that feeds one
@@ -897,19 +930,19 @@ The top's own logic synthesizes to 87,643 cells and 12,600 um\ :sup:`2`
 (section 11), against the plan's 16,000 cells. On the plan's spine of
 2.5 P7 (28.8 um) and keep-out gap of 4 P7 the placed top held about
 11,500 um\ :sup:`2` of cells in about 24,000 um\ :sup:`2` of rows, and the
-global route estimate overflowed by 77,695 (run top-7). Because the slices
+global route estimate overflowed by 77,695 (top run 7). Because the slices
 take M1 to M6, the top's east-west wires can run only in the spine and the
 gaps, and the placer spread queue logic into the S1-S2 gap, whose wires then
 crossed the S2 outline on layers that the slice blocks. Opening M6 over the
 slices for the top's wires did not help (81,268 to 82,027 on the same
 placement), because the overflow is local to the crowded spine.
 
-The spine is therefore 4.5 P7 (51.84 um) tall. The spine alone grows from
-17,916 to 34,637 um\ :sup:`2` (668.16 um long), and the spine with the S1-S2
-gap from 24,286 to 47,377 um\ :sup:`2`. The keep-out gap grows from
-4 P7 to 8 P7, twice the added height, so the die stays at exactly 2:1 and
-every slice stays on the P7 grid. The die grows by 15% to
-230,982 um\ :sup:`2`.
+The spine is therefore 4.5 P7 (51.84 um) tall. With the slice side of 12 P7
+this grew the spine between the edge margins from 17,916 to
+34,637 um\ :sup:`2`, and the keep-out gap grew from 4 P7 to 8 P7 to keep the
+die at 2:1. With the side of 130.68 um the spine between the margins is
+637.56 um long and 33,051 um\ :sup:`2`, 15.7% of the die, and the wide gap of
+99.72 um follows from the 2:1 rule (section 9.2).
 
 10 Power
 ========
@@ -918,14 +951,14 @@ every slice stays on the P7 grid. The die grows by 15% to
 ----------
 
 Supply enters only at bumps on a 50 um checkerboard of alternating VDD and
-VSS over the whole die. The array has 14 columns and 7 rows, centred on the
-die, with the first bump at x = 14.84 um and y = 19.92 um. The pad is 16 um
+VSS over the whole die. The array has 13 columns and 7 rows, centred on the
+die, with the first bump at x = 24.72 um and y = 12.36 um. The pad is 16 um
 square. A bump is named by its row letter (A to G from the south) and column
-number (1 to 14 from the west). The bump in column c and row r, both counted
+number (1 to 13 from the west). The bump in column c and row r, both counted
 from 0 at the south-west, is VDD when c + r is even and VSS when it is odd. A
-bump is omitted when its pad overlaps the keep-out, which omits only F8, a
-VDD bump at (364.84, 269.92). The map holds 97 bumps, 48 VDD and 49 VSS. It is the
-committed file ``flow/ddu_top/bumps.csv``, written by
+bump is omitted when its pad overlaps the keep-out, which omits only F7, a
+VSS bump at (324.72, 262.36). The map holds 90 bumps, 46 VDD and 44 VSS. It
+is the committed file ``flow/ddu_top/bumps.csv``, written by
 ``flow/ddu_top/bumps.py`` from the slice side.
 
 10.2 Grid
@@ -939,14 +972,14 @@ Layer  Direction   Width     Pitch and position                                 
 =====  ==========  ========  =================================================  ======================================
 M9     vertical    1.6 um    six straps (VDD, VSS, VDD, VSS, VDD, VSS) at        power only, under each bump column
                              2.8 um pitch per bump column, groups 50 um apart,
-                             first strap at x = 7.84 um
+                             first strap at x = 17.72 um
 M8     horizontal  1.6 um    six straps as on M9 per bump row, groups 50 um     power only, under each bump row
-                             apart, first strap at y = 12.92 um
+                             apart, first strap at y = 5.36 um
 M7     vertical    0.544 um  VDD at x = 8.64 + 11.52k um, VSS at                top, over slices and channels, shared
                              x = 14.40 + 11.52k um                              with the top's signals
 M6     horizontal  0.288 um  top: a VDD and VSS pair every 4.32 um;             top logic areas; in the slice the
-                             slice: VDD at (2k+1) P7/4, VSS at k P7/2,          supply pins, full slice width
-                             full width
+                             slice: VSS at S/2 + k P7/2, VDD at                 supply pins, full slice width
+                             S/2 + (2k+1) P7/4, full width
 M5     vertical    0.12 um   top: a pair every 2.88 um; slice: a pair every     also over the SRAMs, taking their M4
                              P7/2 = 5.76 um, offset 2.16 um from a bank pair    supply pins
 M1/M2  rails       0.018 um  0.54 um, following the 0.27 um rows                standard-cell rails
@@ -954,10 +987,12 @@ M1/M2  rails       0.018 um  0.54 um, following the 0.27 um rows                
 
 The M8 and M9 groups sit inside the 16 um pads, the first strap 7 um before
 the bump centre, and each bump connects to the straps of its own net under
-its pad. Slice origins lie at 5.76 um plus a multiple of P7, so every slice,
+its pad. Slice x origins lie at 5.76 um plus a multiple of P7, so every slice,
 R0 or MX, sees VDD at 2.88 um and VSS at 8.64 um from its west edge. The slice
 M6 pattern maps onto itself when the slice is mirrored about x, so every
-placement connects alike and gets the same count of M7 to M6 vias. The flow
+placement connects alike and gets the same count of M7 to M6 vias. Anchored
+at the middle of a 130.68 um side, the slice's M6 straps lie off the M6
+routing tracks, which the router treats as blockages like any other. The flow
 widens the via cut pitch on V6 and V7 to 0.078 um and on V8 to 0.114 um,
 because the default arrays break the deck's cut spacing.
 
@@ -1088,11 +1123,11 @@ Ring and scan ports                    45% of their clock's period
 Electrical                             driver BUFx4f, 5 fF load on every output
 =====================================  ===============================================
 
-The top's placed timing (top run 4) was -16.4 ps setup WNS at the slow corner,
-within the 5% of the period allowed at placement, with the slices' pins
-untimed for want of the slice's Liberty. A global route estimate on the same
-database (top run 5) gave 71,441 overflows and -307.9 ps, so the top is not
-routable as placed. Both are open.
+The timing reached by each top run, with the floorplan and RTL that it used,
+is recorded in its run record. The plan's floorplan (2.5 P7 spine) with
+8-entry queues placed at -16.4 ps (top run 4) but did not route (71,441
+overflows in the global route estimate of top run 5), which led to the
+spine of section 9.6.
 
 13 Verification
 ===============

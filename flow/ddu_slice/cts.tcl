@@ -113,11 +113,11 @@ puts [format "cts: %d balance stages, core_clk from %.1f to %.1f ps, spread %.1f
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival at the registers, so the
-# SDC is read again once the tree exists
+# SDC is read again once the tree exists, and after its wires are estimated
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/ddu_slice.func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min

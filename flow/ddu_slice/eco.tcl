@@ -9,14 +9,17 @@ set build $::env(SLICE_BUILD)
 
 read_db $build/route.odb
 read_timing_views {SS FF}
+set_cell_choice
+
+# ASAP7 has one set of extraction rules, so both corners read the same file.
+# The SDC takes the port budgets' reference register at the mean clock
+# arrival when it is read, so the parasitics are read
+# before it and again after it, as sign-off does
+foreach corner {SS FF} { read_spef -corner $corner $build/route.spef }
 set ::clock_tree_built 1
 read_sdc constraints/ddu_slice.func.sdc
 set_propagated_clock [all_clocks]
-set_cell_choice
-
-# ASAP7 has one set of extraction rules, so both corners read the same file
-read_spef -corner SS $build/route.spef
-read_spef -corner FF $build/route.spef
+foreach corner {SS FF} { read_spef -corner $corner $build/route.spef }
 
 report_worst_slack -max
 report_worst_slack -min
@@ -100,11 +103,35 @@ puts "eco: wires of $touched nets destroyed"
 global_route -end_incremental
 global_connect
 
+# With 63 hold buffers the incremental route stopped at the SE pin of a
+# register that the ECO did not touch (DRT-1231), whose access a new
+# neighbour had taken. Every signal net is therefore routed again from its
+# guides, with pin access found anew, as in the top's ECO. The wires go
+# after the incremental global route, which would otherwise route every net
+# again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: wires of $rerouted more nets destroyed; every signal net is routed again"
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
 detailed_route -verbose 1 -output_drc $build/reports/eco.drc.rpt
+
+# The router ends without an error whatever markers it leaves
+set report [open $build/reports/eco.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "eco: $markers markers after the detailed route"
+if {$markers > 0} {
+  write_db $build/eco_markers.odb
+  error "eco: the detailed route leaves $markers markers (reports/eco.drc.rpt)"
+}
 check_antennas -report_file $build/reports/eco.antenna.rpt
 check_placement -verbose
 

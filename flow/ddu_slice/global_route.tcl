@@ -27,6 +27,12 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/grt.congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The SDC takes the port budgets' reference register at the mean clock
+# arrival when it is read, so the wires are estimated or read first, as
+# sign-off does
+read_sdc constraints/ddu_slice.func.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

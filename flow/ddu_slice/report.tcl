@@ -11,8 +11,6 @@ set prefix $build/reports/$stage
 
 read_db $build/$stage.odb
 read_timing_views $corner
-if {$stage ne "place"} { set ::clock_tree_built 1 }
-read_sdc constraints/ddu_slice.func.sdc
 set_wire_estimates
 
 # ----------------------------------------------------------------------------
@@ -20,13 +18,23 @@ set_wire_estimates
 # ----------------------------------------------------------------------------
 
 # Placement estimates with ideal clocks before the tree, the stored global
-# routes after it, and extraction once routed
-if {$stage ne "place"} { set_propagated_clock [all_clocks] }
-switch $stage {
-  place - cts { estimate_parasitics -placement }
-  grt         { estimate_parasitics -global_routing }
-  default     { read_spef $build/$stage.spef }
+# routes after it, and extraction once routed. The SDC takes the port
+# budgets' reference register at the mean clock arrival when it is read,
+# so the wires are estimated or read first, and extraction again after it,
+# as sign-off does.
+proc stage_parasitics {stage} {
+  global build
+  switch $stage {
+    place - cts { estimate_parasitics -placement }
+    grt         { estimate_parasitics -global_routing }
+    default     { read_spef $build/$stage.spef }
+  }
 }
+stage_parasitics $stage
+if {$stage ne "place"} { set ::clock_tree_built 1 }
+read_sdc constraints/ddu_slice.func.sdc
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+if {$stage ni {place cts grt}} { stage_parasitics $stage }
 
 # ----------------------------------------------------------------------------
 # Hold at the fast corner

@@ -15,22 +15,24 @@ read_db $build/$stage.odb
 # corner's clock-to-output at every corner
 read_timing_views $corner
 
-# The SDC leaves out the port drivers for the views
-set ::timing_view 1
-if {$stage ne "place"} { set ::clock_tree_built 1 }
-read_sdc constraints/ddu_slice.func.sdc
-set_wire_estimates
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+# Read ahead of the SDC, whose port budgets take their reference register
+# at the mean clock arrival when it is read
+set_wire_estimates
 if {$stage in {route eco final}} {
   read_spef $build/$stage.spef
 } else {
   estimate_parasitics -placement
 }
+
+# The SDC leaves out the port drivers for the views
+set ::timing_view 1
+if {$stage ne "place"} { set ::clock_tree_built 1 }
+read_sdc constraints/ddu_slice.func.sdc
+if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 
 # ----------------------------------------------------------------------------
 # Views
