@@ -54,6 +54,7 @@ module ddu_top
   logic [SLICES-1:0]                        slice_cfg_rst_n;
   logic [SWEEP_TIMER_WIDTH-1:0]             sweep_timer;
   logic                                     sweep_done;
+  logic                                     busy;
 
   // Configuration
   logic [TOP_CFG_WIDTH-1:0]                 top_config;
@@ -152,13 +153,25 @@ module ddu_top
 
   assign sweep_done = sweep_timer == SWEEP_TIMER_WIDTH'(SWEEP_WAIT);
 
+  // Busy status
+  // Registered because it crosses to cfg_clk, where a glitch of the compare
+  // could be sampled. It falls one cycle after sweep_done rises, on the edge
+  // at which s_axis_tready can first rise.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !(&slice_core_rst_n)) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= !sweep_done;
+    end
+  end
+
   // ==========================================================================
   // Configuration ring
   // ==========================================================================
 
   always_comb begin
     top_status               = '0;
-    top_status[STATUS_BUSY]  = !sweep_done;
+    top_status[STATUS_BUSY]  = busy;
   end
 
   ddu_ring_segment #(

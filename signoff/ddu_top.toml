@@ -72,18 +72,11 @@ from   = ["u_ring_segment.transfer_data"]
 to     = ["u_ring_segment.core_config"]
 reason = "the configuration word is held from before the request rises until the acknowledge returns, and is taken only after the synchronized request rises"
 
-# The busy status bit is the sweep timer's compare with its end value, into
-# the bit's synchronizer with no register between: a glitch of the compare
-# during a count step (255 to 256 can pass through 260) can be sampled as
-# one low cycle. The ring segment ORs the synchronizer's output with its
-# copy one cfg_clk cycle later, which hides a single low sample, and the
-# timer stops at its end value. Not proved by the tool; a register on busy
-# in the core domain would remove the glitch (see the README's open items).
 [[crossing]]
-scheme = "other"
-from   = ["sweep_timer"]
+scheme = "synchroniser"
+from   = ["busy"]
 to     = ["u_ring_segment.g_status_sync[*].u_status_sync.meta"]
-reason = "busy is a combinational compare of the sweep timer; a single glitch sample is hidden by the ring segment's one-cycle hold of busy, and the timer stops at its end value"
+reason = "the top's busy status is a core_clk register, sampled by the status bit's own two-flop synchronizer"
 
 # Modes
 [[mode]]
