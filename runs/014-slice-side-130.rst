@@ -75,3 +75,5 @@ test_mode high while cfg_clk runs and then applies a core reset alone. The
 chains were stitched again by location on the new floorplan, so different
 flops now lie in the shifted positions of the cfg_clk chain. The cause is
 under study (see the open items in the README).
+
+The routed slice is shown in runs/014-slice-final.png.
