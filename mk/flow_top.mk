@@ -56,9 +56,9 @@ TOP_COMMON := flow/common/views.tcl flow/common/checks.tcl flow/ddu_top/slice_vi
 
 $(call top_stamp,synth,flow/ddu_top/config.mk flow/ddu_top/synth_canonicalize.tcl $(TOP_RTL),$(TOP_DONT_USE))
 $(call top_stamp,abstract,$(TOP_SLICE_BUILD)/pdn.stamp flow/ddu_top/slice_abstract.tcl)
-$(call top_stamp,floorplan,$(TOP_BUILD)/synth.stamp flow/ddu_top/floorplan.tcl $(TOP_COMMON) $(TOP_SLICE_LEF),$(TOP_SLICE_LEF))
+$(call top_stamp,floorplan,$(TOP_BUILD)/synth.stamp flow/ddu_top/floorplan.tcl flow/ddu_top/pin_bands.tcl $(TOP_COMMON) $(TOP_SLICE_LEF),$(notdir $(TOP_SLICE_LEF)))
 $(call top_stamp,pdn,$(TOP_BUILD)/floorplan.stamp flow/ddu_top/pdn.tcl $(TOP_COMMON))
-$(call top_stamp,place,$(TOP_BUILD)/pdn.stamp flow/ddu_top/place.tcl flow/ddu_top/route_layers.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_DENSITY) $(TOP_DONT_USE))
+$(call top_stamp,place,$(TOP_BUILD)/pdn.stamp flow/ddu_top/place.tcl flow/ddu_top/pin_bands.tcl flow/ddu_top/fanout_tree.tcl flow/ddu_top/route_layers.tcl flow/common/scan.tcl $(TOP_COMMON),$(TOP_DENSITY) $(TOP_DONT_USE))
 $(call top_stamp,report,$(TOP_BUILD)/place.stamp flow/ddu_top/report.tcl flow/ddu_top/picture.py $(TOP_COMMON))
 
 # ----------------------------------------------------------------------------
@@ -187,10 +187,13 @@ $(call top_stamp,trunk,$(TOP_BUILD)/cts.stamp flow/ddu_top/trunk.tcl $(TOP_ROUTE
 $(call top_stamp,hold,$(TOP_BUILD)/trunk.stamp flow/ddu_top/hold.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,grt,$(TOP_BUILD)/hold.stamp flow/ddu_top/global_route.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,route,$(TOP_BUILD)/grt.stamp flow/ddu_top/route.tcl $(TOP_ROUTE_COMMON))
+# ECO route: the changed nets and the nets that end on a router worker's
+# edge inside a pin (incremental), or every net from its guides (full)
+TOP_ECO_ROUTE   ?= incremental
 TOP_ECO_SCRIPTS := flow/ddu_top/eco.tcl flow/ddu_top/tie_split.tcl flow/ddu_top/hold_cells.tcl
-$(call top_stamp,eco,$(TOP_BUILD)/route.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON))
-$(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON))
-$(call top_stamp,eco3,$(TOP_BUILD)/eco2.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON))
+$(call top_stamp,eco,$(TOP_BUILD)/route.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
+$(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
+$(call top_stamp,eco3,$(TOP_BUILD)/eco2.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
 $(call top_stamp,final,$(TOP_BUILD)/eco3.stamp flow/ddu_top/final.tcl $(TOP_COMMON))
 $(call top_stamp,gds,$(TOP_BUILD)/final.stamp flow/ddu_top/stream.py $(TOP_SLICE_BUILD)/final.stamp)
 
@@ -209,9 +212,9 @@ $(eval $(call top_stage,route,grt,route.tcl))
 # each sees the last one's buffers and resized cells on their routed wires
 # (run top-15: functional setup -98.6 ps after the first round and -27.8 ps
 # after the second, with 3 slew misses)
-$(eval $(call top_stage,eco,route,eco.tcl,env TOP_ECO_FROM=route TOP_ECO_TO=eco))
-$(eval $(call top_stage,eco2,eco,eco.tcl,env TOP_ECO_FROM=eco TOP_ECO_TO=eco2))
-$(eval $(call top_stage,eco3,eco2,eco.tcl,env TOP_ECO_FROM=eco2 TOP_ECO_TO=eco3))
+$(eval $(call top_stage,eco,route,eco.tcl,env TOP_ECO_FROM=route TOP_ECO_TO=eco TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
+$(eval $(call top_stage,eco2,eco,eco.tcl,env TOP_ECO_FROM=eco TOP_ECO_TO=eco2 TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
+$(eval $(call top_stage,eco3,eco2,eco.tcl,env TOP_ECO_FROM=eco2 TOP_ECO_TO=eco3 TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
 $(eval $(call top_stage,final,eco3,final.tcl))
 
 # Stream-out by KLayout, with the slice's GDS in each of its eight places

@@ -12,20 +12,29 @@ set build $::env(TOP_BUILD)
 # parasitics (route, then the first round) and writes its own
 set from  $::env(TOP_ECO_FROM)
 set to    $::env(TOP_ECO_TO)
+# full: every signal net is routed again from its guides (the fallback);
+# incremental: only the nets that the round changes, see the route below
+set route_mode [expr {[info exists ::env(TOP_ECO_ROUTE)] ? $::env(TOP_ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} { error "eco: TOP_ECO_ROUTE is $route_mode, not full or incremental" }
 
 read_db $build/$from.odb
 read_top_timing {SS FF}
-set ::clock_tree_built 1
-read_sdc constraints/ddu_top.func.sdc
-set_propagated_clock [all_clocks]
 # Wire resistance for the buffers that repair inserts (RSZ-0089 without it);
 # the routed nets keep their extracted parasitics
 set_wire_estimates
 set_cell_choice
 
-# ASAP7 has one set of extraction rules, so both corners read the same file
-read_spef -corner SS $build/$from.spef
-read_spef -corner FF $build/$from.spef
+# The SDC takes the port budgets' reference register from the clock
+# arrivals as they stand when it is read, so the extracted wires are read
+# before it and again after it, as in sign-off. Read only after the SDC,
+# they gave round 3's final top a reference 21.8 ps early, and the
+# m_axis_tready paths read that much better than in sign-off. ASAP7 has
+# one set of extraction rules, so both corners read the same file.
+foreach corner {SS FF} { read_spef -corner $corner $build/$from.spef }
+set ::clock_tree_built 1
+read_sdc constraints/ddu_top.func.sdc
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} { read_spef -corner $corner $build/$from.spef }
 
 report_worst_slack -max
 report_worst_slack -min
@@ -44,11 +53,29 @@ proc net_pins {} {
 }
 
 # A resized cell keeps its place and pin names but not its pin shapes, so
-# its master counts with its place
+# its footprint counts with its place. LVT and SLVT twins differ only in
+# their implant layers, so a Vt swap keeps its wires.
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {![info exists footprints($name)]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach term [$master getMTerms] {
+      foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend shapes [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set footprints($name) $shapes
+  }
+  return $footprints($name)
+}
+
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [footprint [$inst getMaster]]]
   }
   return $places
 }
@@ -119,7 +146,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $places_before $name] 1] eq [[$inst getMaster] getName]} {
+      [lindex [dict get $places_before $name] 2] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -150,21 +177,61 @@ puts "eco: wires of $touched nets destroyed"
 global_route -end_incremental
 global_connect
 
-# Run top-15's ECO route stopped at pins of registers that the ECO did not
-# touch (DRT-1231), one pin an attempt, also with the nets of every cell
-# within 1 um of a new or moved one routed again; with a retry for each
-# such pin, its fourth ECO route ended with 9,490 markers that no later
-# iteration changed. Every signal net is therefore routed again from its
-# guides, as in the route stage (39 minutes at 13 threads in run top-15).
-# The wires go after the incremental global route, which would otherwise
-# route every net again.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+if {$route_mode eq "full"} {
+  # Run top-15's ECO route stopped at pins of registers that the ECO did not
+  # touch (DRT-1231), one pin an attempt, also with the nets of every cell
+  # within 1 um of a new or moved one routed again. With a retry for each
+  # such pin, its fourth ECO route ended with 9,490 markers that no later
+  # iteration changed. Every signal net is therefore routed again from its
+  # guides, as in the route stage (39 minutes at 13 threads in run top-15).
+  # The wires go after the incremental global route, which would otherwise
+  # route every net again.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "eco: wires of $rerouted more nets destroyed; every signal net is routed again"
+} else {
+  # A net that keeps its wires enters a router worker wherever a wire point
+  # lies on one of its pins, and gets only the pin's access points inside
+  # that worker. A wire cut at a worker edge across a wide pin (SE, SI, D)
+  # therefore stops the route with DRT-1231 in the worker beside the access
+  # points. The three pins at which run top-15's incremental routes stopped
+  # all lay on such cuts. Worker edges follow the global-route grid, so every
+  # net with a wire point on that grid inside one of its pins is routed again.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set grid_y [[$block getGCellGrid] getGridY]
+  set origin_x [lindex $grid_x 0]
+  set origin_y [lindex $grid_y 0]
+  set gcell_x [expr {[lindex $grid_x 1] - $origin_x}]
+  set gcell_y [expr {[lindex $grid_y 1] - $origin_y}]
+  set decoder [odb::dbWireDecoder]
+  set cut_at_pins 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    set points {}
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$step != $odb::dbWireDecoder_POINT && $step != $odb::dbWireDecoder_POINT_EXT} { continue }
+      lassign [$decoder getPoint] x y
+      if {($x - $origin_x) % $gcell_x == 0 || ($y - $origin_y) % $gcell_y == 0} { lappend points $x $y }
+    }
+    set cut 0
+    foreach pin [$net getITerms] {
+      set box [$pin getBBox]
+      foreach {x y} $points {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set cut 1 }
+      }
+    }
+    if {$cut} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut_at_pins
+    }
+  }
+  puts "eco: wires of $cut_at_pins more nets destroyed, each cut on the worker grid inside a pin"
 }
-puts "eco: wires of $rerouted more nets destroyed; every signal net is routed again"
 
 # ----------------------------------------------------------------------------
 # Route

@@ -41,9 +41,18 @@ if {$stage eq "place"} {
   # routes at global route, and extraction once routed
   set corner $::env(TOP_REPORT_CORNER)
   read_top_timing $corner
+  set_wire_estimates
+
+  # Port budgets count from the register that the SDC finds nearest the
+  # mean clock arrival as it is read, so extracted wires are read before the
+  # SDC and again after it, as in sign-off. Read only after the SDC, they
+  # left round 3's final top with a reference 21.8 ps early and its
+  # m_axis_tready paths 21.7 ps better than in sign-off. Wire estimates need
+  # the clocks, so the estimate stages still take the reference without wires.
+  set extracted [expr {$stage ni {cts trunk hold grt}}]
+  if {$extracted} { read_spef $build/$stage.spef }
   set ::clock_tree_built 1
   read_sdc constraints/ddu_top.func.sdc
-  set_wire_estimates
   set_propagated_clock [all_clocks]
   switch $stage {
     cts     -
@@ -109,6 +118,14 @@ if {$stage eq "place"} {
   set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
   set slice_arrivals [lsort -real [lmap pin [get_pins u_slice_*/core_clk] {get_property $pin arrival_max_rise}]]
 
+  # Port budget reference against the mean, both midway between early and
+  # late arrival as the SDC's helper takes them
+  set references [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $references] != 1} { error "report: [llength $references] port budget references of core_clk recorded, expected 1" }
+  set reference_pin $::clock_arrival::chosen([lindex $references 0])
+  set reference_mid [expr {([get_property $reference_pin arrival_max_rise] + [get_property $reference_pin arrival_min_rise]) / 2.0}]
+  set middle_mean   [mean_clock_arrival core_clk]
+
   report_clock_skew -setup -digits 1 > $prefix.clock.rpt
   report_clock_latency -include_internal_latency -digits 1 >> $prefix.clock.rpt
   set file [open $prefix.clock.rpt a]
@@ -116,6 +133,8 @@ if {$stage eq "place"} {
     [lindex $register_arrivals 0] [lindex $register_arrivals end] $register_mean]
   puts $file [format "slice core_clk pins, arrival %.1f to %.1f ps" [lindex $slice_arrivals 0] [lindex $slice_arrivals end]]
   puts $file [format "largest clock-pin slew %.1f ps at %s" $slew_max $slew_pin]
+  puts $file [format "port budget reference %s, mid arrival %.1f ps, mean of mid arrivals %.1f ps" \
+    [get_full_name $reference_pin] $reference_mid $middle_mean]
   close $file
 
   set stage_figures [list \
@@ -125,7 +144,8 @@ if {$stage eq "place"} {
     clock_mean_ps    [format %.1f $register_mean] \
     clock_max_ps     [format %.1f [lindex $register_arrivals end]] \
     slice_clock_ps   [format "%.1f to %.1f" [lindex $slice_arrivals 0] [lindex $slice_arrivals end]] \
-    clock_slew_ps    [format %.1f $slew_max]]
+    clock_slew_ps    [format %.1f $slew_max] \
+    reference_offset_ps [format %+.1f [expr {round(10.0 * ($reference_mid - $middle_mean)) / 10.0}]]]
 
   # Router figures from the stage's own log and marker file
   if {$stage eq "grt" && [file exists $build/logs/grt.log]} {
