@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 
@@ -11,13 +12,11 @@ import sys
 # Floorplan and bump constants (um)
 # ----------------------------------------------------------------------------
 P7          = 11.52
+MARGIN      = P7 / 2
 SPINE       = 4.5 * P7
-KEEPOUT_GAP = 8 * P7
 BUMP_PITCH  = 50.0
 PAD_SIZE    = 16.0
 KEEPOUT     = 40.0
-# east of the gap's centre, as in the floorplan, so that one bump is lost
-KEEPOUT_SHIFT = 4.0
 
 
 def slice_side_from_lef(path):
@@ -33,13 +32,16 @@ def slice_side_from_lef(path):
 
 
 def floorplan(side):
-    width  = 4 * side + 3 * P7 + KEEPOUT_GAP
-    height = 2 * side + P7 + SPINE
+    """Die and keep-out as the floorplan derives them from the slice side."""
+    height = 2 * MARGIN + 2 * side + SPINE
+    width  = 2 * height
+    column_step = math.ceil(side / P7 - 1e-9) * P7
+    wide_step   = math.floor((width - 2 * MARGIN - 2 * column_step - side) / P7 + 1e-9) * P7
 
     # keep-out centred in the north row's wide gap
-    gap_west = P7 / 2 + 2 * side + P7
-    centre_x = gap_west + KEEPOUT_GAP / 2 + KEEPOUT_SHIFT
-    centre_y = P7 / 2 + side + SPINE + side / 2
+    gap_west = MARGIN + column_step + side
+    centre_x = gap_west + (wide_step - side) / 2
+    centre_y = MARGIN + side + SPINE + side / 2
     keepout = (centre_x - KEEPOUT / 2, centre_y - KEEPOUT / 2,
                centre_x + KEEPOUT / 2, centre_y + KEEPOUT / 2)
     return width, height, keepout

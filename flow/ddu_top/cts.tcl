@@ -4,6 +4,7 @@
 
 source flow/common/views.tcl
 source flow/common/checks.tcl
+source flow/common/clock_balance.tcl
 source flow/ddu_top/slice_views.tcl
 
 set build $::env(TOP_BUILD)
@@ -144,38 +145,16 @@ set cfg_head [slice_branch cfg_clk $cfg_net $cfg_x [expr {$spine_y - 2.0}]]
 add_buffer BUFx12f_ASAP7_75t_L $cfg_net [list [$cfg_head getName]/A] $cfg_x [expr {$spine_y / 2}] clock_slice_feed
 
 # ----------------------------------------------------------------------------
-# Gated branches
+# Gated branches, leaf nets and port registers
 # ----------------------------------------------------------------------------
 
-# Each clock gate hangs on the tree like a register, so its own tree below
-# it comes on top. A branch is the registers behind one gate, or the free
-# registers on one leaf net. The target is the arrival below which 90% of
-# the top's registers lie, weighted by branch. Every branch whose mean
-# arrival lies more than half a stage before it gets BUFx4 stages at its
-# input, and a gate whose branch lies a stage or more after it moves up one
-# level of the tree for each stage. This runs in three rounds, the later
-# ones with the stage delay measured before.
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc clock_branch {pin} {
-  set net [get_nets -of_objects $pin]
-  set leaf [get_full_name $net]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} { break }
-    set cell [get_cells -of_objects $driver]
-    if {[string match ICG* [get_property $cell ref_name]]} { return [list gate [get_full_name $cell]/CLK] }
-    set input [get_pins -quiet [get_full_name $cell]/A]
-    if {$input eq ""} { break }
-    set net [get_nets -of_objects $input]
-  }
-  return [list leaf $leaf]
-}
-
+# The skew target is 40 ps at SS over the top's registers and the slices'
+# internal leaves. Gate branches are balanced first, to the arrival below
+# which 90% of the registers lie, then each leaf net to the same quantile of
+# the leaf nets, which takes out the spread inside large gated subtrees.
+# The registers at the stream ports are then each balanced to the mean
+# arrival, which their port budgets count from.
+set skew_target 40.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -183,83 +162,42 @@ set register_pins {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
   if {![regexp {^u_slice_\d+/} [get_full_name $pin]]} { lappend register_pins $pin }
 }
-set branches {}
-foreach pin $register_pins { dict lappend branches [clock_branch $pin] $pin }
 
-set rows {}
-dict for {key pins} $branches { lappend rows [list [mean_arrival $pins] [llength $pins]] }
-set count 0
-foreach row [lsort -real -index 0 $rows] {
-  lassign $row target size
-  incr count $size
-  if {$count >= 0.9 * [llength $register_pins]} { break }
+proc report_group {name pins} {
+  lassign [arrival_spread $pins] early late spread
+  puts [format "cts: %-16s %5d pins, mean %.1f ps, from %.1f to %.1f ps, spread %.1f ps" \
+    $name [llength $pins] [mean_arrival $pins] $early $late $spread]
 }
-puts [format "cts: %d registers in %d branches, mean arrival %.1f ps, target %.1f ps" \
-  [llength $register_pins] [dict size $branches] [mean_arrival $register_pins] $target]
 
-set stage_delay 20.0
-set added {}
-set late {}
-for {set round 0} {$round < 3} {incr round} {
-  set inserted 0
-    dict for {key pins} $branches {
-    set before [mean_arrival $pins]
-    set stages [expr {int(round(($target - $before) / $stage_delay))}]
-    lassign $key kind name
-    if {$stages <= -1 && $kind eq "gate"} { lappend late $name [expr {-$stages}] }
-    if {$stages < 1} { continue }
-
-    # A gate's branch is its clock pin alone, and a stage on one pin needs
-    # no net
-    if {$kind eq "gate"} {
-      set loads [list $name]
-      set options {}
-    } else {
-      set loads [lmap pin $pins {get_full_name $pin}]
-      set options [list -net $name]
-    }
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L {*}$options -load_pins $loads \
-        -buffer_name clock_balance]
-      set loads [list [get_full_name $buffer]/A]
-      set options {}
-      incr inserted
-    }
-    dict set added $key [list $stages $before]
-  }
-
-  # A late gate's clock pin moves up the tree by one level for each stage
-  # that it is late, to the input net of the buffer that drives it, but not
-  # above the tree builder's own root
-  set raised 0
-  foreach {name levels} $late {
-    set pin [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] findITerm CLK]
-    for {set level 0} {$level < $levels} {incr level} {
-      set driver [[$pin getNet] getFirstOutput]
-      if {$driver eq "NULL"} { break }
-      set inst [$driver getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} { break }
-      set above [[$inst findITerm A] getNet]
-      $pin disconnect
-      $pin connect $above
-      incr raised
-    }
-  }
-  set late {}
-  estimate_parasitics -placement
-  set measured 0.0
-  set count 0
-  dict for {key entry} $added {
-    lassign $entry stages before
-    set measured [expr {$measured + ([mean_arrival [dict get $branches $key]] - $before) / $stages}]
-    incr count
-  }
-  if {$count} { set stage_delay [expr {$measured / $count}] }
-  set added {}
-  puts [format "cts: balance round %d, %d stages, %d levels raised, %.1f ps a stage, mean arrival %.1f ps" \
-    $round $inserted $raised $stage_delay [mean_arrival $register_pins]]
+# Registers whose data comes from a stream input or whose output reaches a
+# stream output, directly or through logic
+set stream_inputs  [get_ports {s_axis_* m_axis_tready}]
+set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast}]
+set port_cells {}
+foreach pin [all_fanout -from $stream_inputs -endpoints_only -only_cells] { lappend port_cells [get_full_name $pin] }
+foreach pin [all_fanin -to $stream_outputs -startpoints_only -only_cells] { lappend port_cells [get_full_name $pin] }
+set port_pins {}
+foreach pin $register_pins {
+  if {[get_full_name [get_cells -of_objects $pin]] in $port_cells} { lappend port_pins $pin }
 }
-set target [mean_arrival $register_pins]
+set inner_pins [lmap pin $register_pins {expr {$pin in $port_pins ? [continue] : $pin}}]
+
+report_group "top registers" $register_pins
+report_group "port registers" $port_pins
+
+set branches [clock_branches $register_pins gate]
+set stages [balance_branches $branches [branch_quantile $branches 0.9] $skew_target 3]
+report_group "after gates" $register_pins
+
+set branches [clock_branches $inner_pins leaf]
+incr stages [balance_branches $branches [branch_quantile $branches 0.9] $skew_target 3]
+report_group "after leaves" $register_pins
+
+set branches [clock_branches $port_pins pin]
+incr stages [balance_branches $branches [mean_arrival $register_pins] $skew_target 3 clock_port_balance]
+report_group "top registers" $register_pins
+report_group "port registers" $port_pins
+puts "cts: $stages balance stages"
 
 # ----------------------------------------------------------------------------
 # Balance against the slices' own trees
@@ -322,19 +260,32 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "cts: $slices_delay delay stages on the slice branch, $registers_delay on the register branch"
 
+# Insertion and skew per group at SS, the slices' leaves from their clock
+# pins and the Liberty's shortest and longest tree paths
+set tree_min [liberty_tree_path $::env(SLICE_LIB_SS) core_clk min]
+set tree_max [liberty_tree_path $::env(SLICE_LIB_SS) core_clk max]
+lassign [arrival_spread $slice_clock_pins] slice_early slice_late
+lassign [arrival_spread $register_pins] top_early top_late
+report_group "top registers" $register_pins
+report_group "port registers" $port_pins
+report_group "slice pins" $slice_clock_pins
+puts [format "cts: slice leaves     from %.1f to %.1f ps (tree paths %.1f to %.1f ps)" \
+  [expr {$slice_early + $tree_min}] [expr {$slice_late + $tree_max}] $tree_min $tree_max]
+puts [format "cts: skew over the top's registers and the slices' leaves %.1f ps (target %.1f ps)" \
+  [expr {max($top_late, $slice_late + $tree_max) - min($top_early, $slice_early + $tree_min)}] $skew_target]
+
 report_clock_latency -include_internal_latency -digits 1 -scenes SS
-report_clock_skew -digits 1 -scenes SS
 
 # ----------------------------------------------------------------------------
 # Timing repair on the built tree
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival at the registers, so the
-# SDC is read again once the tree exists
+# SDC is read again once the tree exists, and after its wires are estimated
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/ddu_top.func.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
@@ -371,9 +322,10 @@ estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_utilization 80
 unset_case_analysis $test_controls
 
-# Hold at both corners, with margin for the flat timing of the two levels.
-# The fast corner binds.
-repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 30
+# Hold is left to the hold stage, whose delay chains sit at the endpoints
+# that need them. repair_timing here put 15,960 buffers in run top-16, some
+# of them on shared input trunks such as m_axis_tready, where they delayed
+# every load.
 
 # ----------------------------------------------------------------------------
 # Legal placement

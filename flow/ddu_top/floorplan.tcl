@@ -5,6 +5,7 @@
 source flow/common/views.tcl
 source flow/common/checks.tcl
 source flow/ddu_top/slice_views.tcl
+source flow/ddu_top/pin_bands.tcl
 
 set build $::env(TOP_BUILD)
 
@@ -25,8 +26,11 @@ proc dbu {microns} {
 # ----------------------------------------------------------------------------
 # Outline from the slice side
 # ----------------------------------------------------------------------------
-# Every size is a multiple of the M7 strap pitch, so each slice meets the
-# straps in the same places. The slice side comes from its own LEF.
+# The slice side comes from its own LEF. Slice x origins step by whole M7
+# strap pitches (P7), so each slice meets the straps in the same places: a
+# column step of the fewest pitches that clear the side, and across the
+# wide gap the most pitches that leave the east margin at least the west
+# one on a die of exactly 2:1.
 set pitch_p7    11.52
 set slice_cell  [[ord::get_db] findMaster ddu_slice]
 set side        [ord::dbu_to_microns [$slice_cell getWidth]]
@@ -35,22 +39,20 @@ set side_height [ord::dbu_to_microns [$slice_cell getHeight]]
 if {$side != $side_height} {
   error "floorplan: ddu_slice is $side x $side_height um, not square"
 }
-set side_in_p7 [expr {$side / $pitch_p7}]
-if {abs($side_in_p7 - round($side_in_p7)) > 1e-6} {
-  error "floorplan: slice side $side um is not a multiple of P7 ($pitch_p7 um)"
-}
 
 # The spine holds the top's own logic, about five times the planned cell
-# count, so it is 4.5 P7 tall. The keep-out gap grows by twice the added
-# height, which keeps the die at exactly 2:1.
+# count, so it is 4.5 P7 tall
 set margin      [expr {$pitch_p7 / 2}]
-set plain_gap   $pitch_p7
-set keepout_gap [expr {8 * $pitch_p7}]
 set spine       [expr {4.5 * $pitch_p7}]
+set die_height  [expr {2 * $margin + 2 * $side + $spine}]
+set die_width   [expr {2 * $die_height}]
 
-set die_width  [expr {2 * $margin + 4 * $side + 2 * $plain_gap + $keepout_gap}]
-set die_height [expr {2 * $margin + 2 * $side + $spine}]
-puts [format "floorplan: slice %.3f um, die %.3f x %.3f um" $side $die_width $die_height]
+set column_step [expr {ceil($side / $pitch_p7 - 1e-9) * $pitch_p7}]
+set wide_step   [expr {floor(($die_width - 2 * $margin - 2 * $column_step - $side) / $pitch_p7 + 1e-9) * $pitch_p7}]
+set plain_gap   [expr {$column_step - $side}]
+set keepout_gap [expr {$wide_step - $side}]
+puts [format "floorplan: slice %.3f um, die %.3f x %.3f um, plain gap %.3f um, wide gap %.3f um" \
+  $side $die_width $die_height $plain_gap $keepout_gap]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -63,9 +65,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # u_slice_0..3 form the south row (R0) and u_slice_4..7 the north row (MX),
 # each west to east, so every slice has its pin edge on the spine.
 set column_x [list $margin]
-lappend column_x [expr {[lindex $column_x 0] + $side + $plain_gap}]
-lappend column_x [expr {[lindex $column_x 1] + $side + $keepout_gap}]
-lappend column_x [expr {[lindex $column_x 2] + $side + $plain_gap}]
+lappend column_x [expr {[lindex $column_x 0] + $column_step}]
+lappend column_x [expr {[lindex $column_x 1] + $wide_step}]
+lappend column_x [expr {[lindex $column_x 2] + $column_step}]
 
 set south_y $margin
 set north_y [expr {$margin + $side + $spine}]
@@ -87,15 +89,13 @@ for {set index 0} {$index < 8} {incr index} {
 # ----------------------------------------------------------------------------
 # Monitor keep-out
 # ----------------------------------------------------------------------------
-# 40 x 40 um in the north row's wide gap between u_slice_5 and u_slice_6:
-# no cells, and no wires on M1 to M3. The gap's centre falls midway between
-# two bump columns, whose pads would both touch a centred keep-out, so it
-# sits 4 um east of the centre and only the east bump is lost.
+# 40 x 40 um in the middle of the north row's wide gap between u_slice_5
+# and u_slice_6: no cells, and no wires on M1 to M3. One bump column runs
+# through the gap's centre, so only the bump over it is lost.
 set keepout_size  40.0
-set keepout_shift 4.0
 set gap_west   [expr {[lindex $column_x 1] + $side}]
 set gap_east   [lindex $column_x 2]
-set keepout_cx [expr {($gap_west + $gap_east) / 2 + $keepout_shift}]
+set keepout_cx [expr {($gap_west + $gap_east) / 2}]
 set keepout_cy [expr {$north_y + $side / 2}]
 set keepout [list \
   [dbu [expr {$keepout_cx - $keepout_size / 2}]] [dbu [expr {$keepout_cy - $keepout_size / 2}]] \
@@ -154,29 +154,19 @@ tapcell -distance 25 \
 set spine_low  [expr {$south_top + $row_halo}]
 set spine_high [expr {$north_y - $row_halo}]
 
+# core_clk enters at the spine's middle height, the shortest way to the
+# root at the die's centre
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set_io_pin_constraint -region left:[expr {$spine_middle - 1.0}]-[expr {$spine_middle + 1.0}] \
+  -pin_names [get_ports core_clk]
 set_io_pin_constraint -region left:${spine_low}-${spine_high} \
-  -pin_names [get_ports {core_clk core_rst_n s_axis_*}]
+  -pin_names [get_ports {core_rst_n s_axis_*}]
 set_io_pin_constraint -region right:${spine_low}-${spine_high} \
   -pin_names [get_ports {m_axis_*}]
 set_io_pin_constraint -region bottom:[expr {$gap_west + $row_halo}]-[expr {$gap_east - $row_halo}] \
   -pin_names [get_ports {cfg_* scan_* test_mode}]
 
-# The top grid's M6 straps (pdn.tcl) reach the west and east edges: pairs
-# of 0.288 um, 0.096 um apart, every 4.32 um with the first pair's VSS
-# centred at 1.08 um. A pin on M6 within spacing of a pair breaks M6
-# spacing or shorts to it, so pins keep 0.15 um clear of each pair's band
-# on both edges (M4 pins in the band are given up with them).
-set strap_pitch  4.32
-set strap_low    [expr {1.08 - 0.144 - 0.15}]
-set strap_high   [expr {1.08 - 0.144 + 0.672 + 0.15}]
-set strap_bands  {}
-for {set base 0.0} {$base < $spine_high} {set base [expr {$base + $strap_pitch}]} {
-  set low  [expr {$base + $strap_low}]
-  set high [expr {$base + $strap_high}]
-  if {$high < $spine_low || $low > $spine_high} { continue }
-  lappend strap_bands -exclude left:[format %.3f $low]-[format %.3f $high]
-  lappend strap_bands -exclude right:[format %.3f $low]-[format %.3f $high]
-}
+set strap_bands [strap_band_excludes $spine_low $spine_high]
 puts "floorplan: [expr {[llength $strap_bands] / 4}] M6 strap bands kept free of pins on each side"
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks {*}$strap_bands

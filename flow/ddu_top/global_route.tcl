@@ -28,6 +28,13 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/grt.congestion.rpt
 
 estimate_parasitics -global_routing
+
+# The SDC takes the port budgets' reference register at the mean clock
+# arrival when it is read, so the routed wires are estimated first (sign-off reads
+# its parasitics before the SDC; read the other way, run top-16's final top
+# read 21.7 ps better at m_axis_tready than sign-off)
+read_sdc constraints/ddu_top.func.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -10,13 +10,18 @@ set build $::env(TOP_BUILD)
 
 read_db $build/cts.odb
 read_top_timing {SS FF}
-set ::clock_tree_built 1
-read_sdc constraints/ddu_top.func.sdc
-set_propagated_clock [all_clocks]
 set_wire_estimates
 set_cell_choice
 source flow/ddu_top/route_layers.tcl
 estimate_parasitics -placement
+
+# The SDC takes the port budgets' reference register at the mean clock
+# arrival when it is read, so the wires are estimated first (sign-off reads
+# its parasitics before the SDC; read the other way, run top-16's final top
+# read 21.7 ps better at m_axis_tready than sign-off)
+set ::clock_tree_built 1
+read_sdc constraints/ddu_top.func.sdc
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
