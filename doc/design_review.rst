@@ -14,6 +14,9 @@ five more cases, C1 to C5, and the Murphi models of the slice protocol gave
 the findings M1 to M6. The top's first placements gave P1, which changed
 the floorplan. That change was reviewed in the same way against the
 requirements and the specification alone, and its findings are P1.1 to P1.8.
+The reading of runs top-12 to top-16 and slice runs 009 to 013 gave the
+closure findings F1 to F8, and the change of the slice side that F4 asked
+for was reviewed in the same way, with findings P2.1 to P2.6.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -236,6 +239,88 @@ The findings, their fixes and their covers are listed in the following table.
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | P1.8    | Rows on the 0.27 um grid from y = 0 do not end | low         | None. Rows keep 2 um from the slice edges, so  | none needed.                         |
 |         | exactly on the spine edges.                    |             | no row is cut by them.                         |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| **Closure findings**                                                                                                                                           |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F1      | At SS the top's registers were clocked from    | high        | The top's tree is balanced to a 40 ps target   | top run 17: tree stage figures per   |
+|         | 724.5 to 890.7 ps (mean 770 ps) and the        |             | at SS: gate branches, then each leaf net, then | group; open until the top is signed  |
+|         | slices' core_clk pins at 547 to 562 ps. The    |             | each stream port register to the mean arrival  | off.                                 |
+|         | spread put two port registers 64.8 ps from the |             | (section 8). core_clk enters at the spine's    |                                      |
+|         | mean (limit 55.6 ps), clocked the output data  |             | middle height. Hold is repaired only in the    |                                      |
+|         | registers about 106 ps early, and cost 15,960  |             | hold stage, at the endpoints.                  |                                      |
+|         | hold buffers at the tree and 7,066 delay cells |             |                                                |                                      |
+|         | after it (run top-16).                         |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F2      | m_axis_tready passed three hold buffers (124   | high        | The pin sits at the median height of the       | top run 17; open until the top is    |
+|         | ps) on its shared input and then one BUFx10    |             | output registers behind it, the wide nets      | signed off.                          |
+|         | drove 103 of its about 300 loads with 206 ps   |             | behind it get buffer trees by location at      |                                      |
+|         | in the next gate, which set the top's worst    |             | placement, and hold delay goes at the          |                                      |
+|         | setup path (-38.3 ps, run top-16).             |             | endpoints only.                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F3      | The flow's timing read the m_axis_tready paths | high        | Every stage reads or estimates its wires       | Round 3's final top of run top-16:   |
+|         | 10 to 20 ps better than sign-off. The SDC      |             | before the SDC, and the routed stages read the | the fixed report reads -40.0 ps and  |
+|         | takes the port budgets' reference register at  |             | extracted wires again after it, as sign-off    | TNS -1.634 ns, sign-off -40.028 ps   |
+|         | the mean clock arrival when it is read, and    |             | does. The report names the reference register  | and 1.634 ns.                        |
+|         | the flow read it before the parasitics, so the |             | and its offset.                                |                                      |
+|         | reference was 21.8 ps early.                   |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F4      | The slice routed at 48.68% against the 54%     | medium      | Side 130.68 um (484 rows), M6 straps symmetric | slice run 014: 54.4% routed,         |
+|         | target, because its side was held to whole M7  |             | about the middle, bank pairs 11 P7/2 apart,    | floorplan check passes; the top on   |
+|         | pitches. Only the x origins need whole         |             | die 649.44 x 324.72 um (section 9). Reviewed   | this floorplan: top run 17.          |
+|         | pitches, and the M6 pattern need only map onto |             | against the requirements and the specification |                                      |
+|         | itself under MX.                               |             | alone: findings P2.1 to P2.6.                  |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F5      | The top's busy status was a combinational      | low         | Busy is a core_clk register, falling one cycle | bench 12 of 12, coverage and mutants |
+|         | compare of the sweep timer fed straight into   |             | after the timer ends (section 6.3). Its        | (29 of 30) on commit c330d69;        |
+|         | its synchronizer, listed as crossing scheme    |             | crossing is a plain synchronizer entry.        | crossings on a netlist with the      |
+|         | "other".                                       |             |                                                | register: top run 17. A bench check  |
+|         |                                                |             |                                                | of busy inside the sweep window: see |
+|         |                                                |             |                                                | the testbench.                       |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F6      | The constant output bits' single tie cell      | medium      | repair_tie_fanout gives each constant load its | top run 17; open until the top is    |
+|         | drove a net from the spine to the east edge,   |             | own tie cell at placement. The third round's   | signed off.                          |
+|         | 1.71 ns of slew at SS, and a third ECO round   |             | split stays in the ECO script for any constant |                                      |
+|         | split it.                                      |             | net that still misses slew.                    |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F7      | Each ECO round rerouted all 120,593 signal     | medium      | The incremental ECO route reroutes the changed | trial round on a copy of run         |
+|         | nets, about 50 minutes, because the            |             | nets and the nets with a wire point on the     | top-16's round 3: 414 nets, no       |
+|         | incremental route stopped at DRT-1231 on pins  |             | worker grid inside a pin. Vt swaps keep their  | DRT-1231, 0 markers, 22.5 min; the   |
+|         | that the round had not touched. A wire cut at  |             | wires. The full reroute stays as the fallback. | stage itself in top run 17.          |
+|         | a router worker's edge across a wide pin ends  |             |                                                |                                      |
+|         | on the pin in a worker that holds none of its  |             |                                                |                                      |
+|         | access points.                                 |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F8      | Inside the slice the tree's arrivals spread    | medium      | Gate branches are balanced to a 40 ps target   | slice run 014: 49.2 to 38.2 ps at    |
+|         | with the 36 clock gates, and hold repair       |             | at SS (section 8).                             | the tree stage, 54.8 ps routed at SS |
+|         | placed 2,658 buffers at the tree (run 009).    |             |                                                | (run 012: 45.3 ps), 2,483 hold       |
+|         |                                                |             |                                                | buffers against 2,808. The routed    |
+|         |                                                |             |                                                | target is missed and open.           |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| **Review of the 130.68 um floorplan**                                                                                                                          |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| P2.1    | The specification rejected 11.5 P7 because it  | low         | Section 9.3 gives the real reason: a side on   | none needed.                         |
+|         | puts the cells at 53.0%, but 132.48 um is not  |             | both grids is a multiple of 17.28 um, and the  |                                      |
+|         | a whole number of rows or sites.               |             | nearest two give 63.7% and 48.7%.              |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| P2.2    | The 54.5% for the new side was listed as       | low         | Marked as an estimate, with the margin and the | slice run 014: 54.4% routed.         |
+|         | measured, and 55% lies only 79 um2 of cell     |             | choice between 484 and 486 rows written out.   |                                      |
+|         | area above it.                                 |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| P2.3    | The spine areas were given on two bases, with  | low         | All three figures now exclude the margins      | none needed.                         |
+|         | and without the edge margins.                  |             | (33,051 um2, 15.7% of the die).                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| P2.4    | Section 10.2 said that slice origins lie at    | low         | Written as x origins.                          | none needed.                         |
+|         | 5.76 um plus a multiple of P7, which holds for |             |                                                |                                      |
+|         | x only.                                        |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| P2.5    | Anchored at the middle of a 130.68 um side,    | low         | Stated in section 10.2. The router takes them  | slice run 014: routed with 0         |
+|         | the slice's M6 straps lie off the M6 routing   |             | as blockages.                                  | markers.                             |
+|         | tracks.                                        |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| P2.6    | The timing paragraph of section 12 gave the    | low         | The paragraph names the floorplan those runs   | none needed.                         |
+|         | placed timing and route overflow of top runs 4 |             | used and refers to the run records for the     |                                      |
+|         | and 5 as the present state, although both used |             | present state.                                 |                                      |
+|         | the plan's floorplan.                          |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Model-checking findings**                                                                                                                                    |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
