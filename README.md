@@ -7,130 +7,97 @@ hash range. Each of the eight slices answers repeats of hot keys from a 32-entry
 fully associative front table and keeps every other key in four 256 x 128 bank
 SRAMs. Keys never seen before leave on the 256-bit output, flagged new or, when
 their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
-0.63 V, 100 C, as a top level (`ddu_top`, 679.68 x 339.84 um) holding eight
-copies of one hardened slice (`ddu_slice`, 138.24 um square), 32 SRAMs in all.
+0.63 V, 100 C, as a top level (`ddu_top`, 649.44 x 324.72 um) holding eight
+copies of one hardened slice (`ddu_slice`, 130.68 um square), 32 SRAMs in all.
 
-![Final top: eight slices, the monitor keep-out and the spine](runs/top-16-final.png)
+![Routed slice at 130.68 um: four bank SRAMs on the south edge, logic towards the pins](runs/014-slice-final.png)
 
-The picture is the top's final database of run top-16 (after its second
-ECO round, 0 router markers): slices in blue, the monitor keep-out in
-red, top cells in orange, clock cells in teal, pins in green.
+The picture is the slice's final database of run 014 (54.4% routed, 0
+router markers). The last routed top, on the earlier floorplan, is in
+`runs/top-16-final.png`.
 
-**State: not signed off.** The slice is routed to GDS and its whole
-sign-off run passes all 27 checks (SIGNOFF PASS, figures in
-`runs/signoff.csv`; run again on the rebuilt slice of run top-15 with the
-same figures). The top no longer fits the plan's floorplan: its own logic
-is 87,643 cells against the planned 16,000, so the spine was raised to 4.5
-P7 and the die grew to 679.68 x 339.84 um (specification, section 9.6;
-review rows P1 to P1.8). Run top-15 took the top from synthesis to a
-detailed route with no marker; run top-16 took that routed top through
-two ECO rounds (each a repair on the extracted wires and a full reroute
-from the guides, 0 markers), the final stage and stream-out to GDS, and
-through the top's first whole sign-off run (commit 94e12a9, about 1.5 h at
-13 cores): **SIGNOFF FAIL**, 21 checks pass, among them drc, lvs, bench,
-gatesim (with the memory BIST test on the final netlist), mutants,
-equiv, rtl, crossings, structure, grid, placement, macros, corners,
-parasitics, sdc, constrained and exceptions. The misses:
+**State: not signed off.** The slice side became 130.68 um (484 rows), so
+that the routed slice meets the 54% utilization target (54.4%, run 014);
+its x origins still step by whole M7 pitches and its M6 supply pattern is
+symmetric about its middle (specification, section 9; review rows F4 and
+P2.1 to P2.6). The die shrank to 649.44 x 324.72 um (210,886 um2). The
+slice's whole sign-off run on commit 0c27c3c gives **SIGNOFF FAIL** on one
+check of 27: gatesim's bist run on the final netlist ends with a batch not
+closed after the bench's scan shift check, from all four starts (it passes
+on the synthesized netlist); every other check passes, slack (+63.8 ps
+setup, +3.5 ps hold), clocks, electrical, drc, lvs and ir among them.
 
-- slack: functional setup at SS -38.3 ps (128 of 40,980 endpoints, TNS
-  -1.49 ns), from `m_axis_tready` to output data registers; hold +3.9 ps;
-- electrical: 3 pins over the 320 ps slew limit, worst 1.715 ns on the
-  tie net of the 32 zero output lane bits;
-- clocks: 2 of 472 port registers' clock arrival 64.8 ps from the mean
-  (limit 55.6 ps);
-- size: 79,843 cells with buffers and ties aside, against 48,000;
-- power and IR did not run: the configuration named the bank SRAM, which
-  lies inside the slices, as a macro of the top (fixed by commit 80a5b2e;
-  run alone on the same top after the fix, both pass: 190.9 mW at TT
-  and a drop of 1.440% VDD and 1.515% VSS against 1.9%, estimates on
-  the typical-only SRAM view);
-- routing, levels and record passed their items but failed on open-item
-  rows that this run had made stale (removed since).
+The top is being rebuilt from synthesis on the new floorplan (run top-17)
+with the fixes of the closure findings F1 to F7 (design review): the
+busy status bit as a core_clk register (RTL change of commit c330d69),
+every stage reading its wires before the SDC takes its port-budget
+reference (the cause of the 21.8 ps by which the flow read the
+`m_axis_tready` paths better than sign-off), a clock tree balanced to a
+40 ps target with the stream port registers at the mean arrival, the
+ready input's wide nets given buffer trees at the output register bank,
+one tie cell for each constant load, and an incremental ECO route. Its
+placement met timing (+0.8 ps setup, +0.9 ps hold). The last complete top,
+run top-16 on the earlier floorplan and RTL, gave SIGNOFF FAIL: setup
+-38.3 ps at func/SS on `m_axis_tready`, 3 slew pins, 2 port registers
+64.8 ps from the mean arrival; its size row is closed by the corrected
+ceiling of 176,000 cells.
 
-The project's own checks on the same final top: SLVT share, scan shift
-(27 of 27 chains) and static IR at 1.25 times the workload (1.700% VDD,
-1.743% VSS against 2.375%, estimate) pass; flat timing across the
-levels misses functional setup at SS by 43.7 ps on the same
-`m_axis_tready` paths. A third ECO round (one tie cell for each load of
-a constant net that misses slew, commit e7ec6fe) is the flow's last ECO
-stage now. It routed with 0 markers and went through the final stage and
-stream-out; its report reads -18.3 ps functional setup, +4.4 ps hold and
-no slew miss, and a timing-only sign-off run on it passes electrical
-in every mode and corner and reads -40.0 ps setup at func/SS (148
-endpoints; stopped in its clocks check). Every whole-run figure here is the second round's
-(run top-16); the build folder now holds the third round's final top.
-
-**RTL freeze.** The RTL is frozen at its state of commit 5a80cfa, unchanged
-since. A later RTL change needs a reason from a report, a review or a failing
-test. Coverage is in CI from this freeze on.
+**RTL.** The RTL changed after its freeze at commit 5a80cfa only for
+finding F5 (commit c330d69, the busy register), with the bench (12 of 12),
+coverage (100% of lines and branches) and mutants (29 of 30) run again.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Bench figures come from commit 5a80cfa (16-entry ingress
-queues; the RTL is unchanged since). Layout figures name their run in
-`runs/`, whose records give the state they were made from. The slice's
-sign-off figures come from its whole run recorded in `runs/signoff.csv`
-(commit 33d4b03), which runs top-14 and top-15 repeated on the rebuilt
-slice with the same figures. The top's routed figures come from run
-top-15 (flow of commit 2935b56 to hold, global route and route of commit
-69a47b8); its final figures come from run top-16: ECO round 1 by the
-script of commit 847059f, round 2 by that of commit 74855c4, the final
-stage and stream-out of the same commit, the whole sign-off run at
-commit 94e12a9 (recorded in `runs/signoff.csv`) and the own checks at
-commits cf73ddb and 5efd924. A full CI run of commit edbf2e6 in a clean
-worktree with an empty HOME passed in 645 s; later commits change only
-documents, records and open items.
+measurement. Bench figures come from commit c330d69. Layout figures name
+their run in `runs/`, whose records give the state they were made from.
+The slice's sign-off figures come from its whole run of run 014 at
+commit 0c27c3c, recorded in `runs/signoff.csv`. The top's figures come
+from run top-16 (earlier floorplan, whole sign-off run at commit 94e12a9)
+until run top-17 reaches them; the README's text is that of commit
+88fd227 and later.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, commit 5a80cfa | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, commit 5a80cfa | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, commit 5a80cfa | met |
-| Slice setup at SS | slack >= 0, routed | +33.3 ps (sign-off: +34.6 ps) | run 012 | met |
-| Slice hold at FF | slack >= 0, routed | +5.0 ps | run 012 | met |
-| Top setup at SS, placed | WNS no worse than -56 ps | -2.7 ps (route estimate -5.2 ps) | run top-8 | met |
-| Top global route | no overflow | 0 (twice: after repair the route runs again in full, holding back 5% on M4 to M7); functional setup -75.7 ps, hold -10.8 ps on 5 endpoints | run top-15 | met (overflow); timing open |
-| Top after clock tree | slack >= 0 | setup -21.3 ps (func, SS), hold -84.1 ps on 2,393 endpoints (FF); after the hold stage +9.6 ps hold | runs top-10, top-12, top-15 | open |
-| Top detailed route | no marker | 0 markers (39 min at 13 threads); both ECO rounds' full reroutes 0 markers | runs top-15, top-16 | met |
-| Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints, TNS -1.49 ns), hold +3.9 ps; stage report -27.8 ps setup, +3.9 ps hold | whole run of run top-16 | open |
-| Top slew and clock arrival | within Liberty's limits; port registers within 5% of the period of the mean | 3 pins over 320 ps (1.715 ns on the tie net of the zero lane bits); 2 of 472 port registers 64.8 ps from the mean (limit 55.6 ps) | whole run of run top-16 | open |
-| Timing closed, both modes, both corners | slack >= 0 after routing | slice: met in its whole sign-off run; top: shift mode and hold met, functional setup at SS open | slice run 012, whole run of run top-16 | open |
-| SLVT share | at most 25% | slice 8.63%, top 4.72%, whole design 7.08% (final databases) | `make slvt-share`, run top-16 | met |
-| Slice utilization | 54% routed | 48.68% routed | run 012 | open |
-| Plain channels | at most 12 um | 11.52 um | floorplan check, run top-8 | met |
-| Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (synthesis) | slice run 012 | met |
-| Top size | about 16,000 cells, ceiling 32,000 | 87,643 cells (synthesis, 16-entry ingress queues; 79,843 with buffers and ties aside, sign-off's count against 48,000); 120,019 in the final database | synthesis of runs top-8 to top-15; whole run of run top-16 | open |
-| Static IR drop, slice | 0.5% at the workload's power | 0.22% VDD, 0.23% VSS (estimate: typical-only SRAM view) | slice run 012 | met |
-| Static IR drop, slice, 1.25 x power | 0.625% (3% shared) | 0.300% VDD, 0.316% VSS (estimate) | `make ir-own`, slice run 012 | met |
-| Static IR drop, top | 1.9% at the workload's power; 3% at 1.25 times with the slice | own check: 1.700% VDD, 1.743% VSS at 1.25 times against 2.375%; 2.000% and 2.059% with the slice's own drop (estimate); sign-off's ir (at the workload's power, bumps as sources): 1.440% VDD, 1.515% VSS against 1.9% (estimate) | `make ir-own` and `signoff run --only power,ir`, run top-16 | met |
-| Top power | recorded | sign-off's power check passes (4 of 4), each slice at its own run's 19.19 mW: 190.9 mW at TT on the workload, 153.5 mW of it in the slices (estimate: typical-only SRAM view) | `signoff run --only power,ir`, run top-16 | recorded |
-| Slice power | | 19.1 mW at TT, 12.7 mW of it in the SRAMs (estimate) | slice run 012 | recorded |
-| Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit 80e3637 | met |
-| Mutants (slice) | 85% of all, 70% in control | 28 of 30 caught (93.3%), 17 of 20 in control (85%) | `signoff --only mutants`, commit 5f268b3 | met |
-| Coverage | 90% of lines and branches | 100% lines and branches at both levels | `signoff --only coverage`, commit 80e3637 | met |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL, on the slice's final netlist and on the top's final netlist (gatesim, four starts) | bench `bist`; slice run 012, whole run of run top-16 | met |
-| Scan chains | every chain shifts | 3 slice chains and 27 top chains pass on the final netlists | `make scan-shift`, run top-16 | met |
-| Flat timing across levels | slack >= 0 | functional setup at SS -43.7 ps (TNS -3.87 ns); hold +3.3 ps; shift met | `make flat-timing`, run top-16 | open |
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, commit c330d69 | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, commit c330d69 | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, commit c330d69 | met |
+| Slice setup at SS | slack >= 0, routed | +37.4 ps (sign-off: +63.8 ps) | run 014 | met |
+| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 | met |
+| Slice utilization | 54% routed, within a point | 54.4% | run 014 | met |
+| Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014 | open |
+| Plain channels | at most 12 um | 7.56 um | floorplan check, run top-17 | met |
+| Die area | at most 220,000 um2 | 210,886 um2 | floorplan of run top-17 | met |
+| Top setup at SS, placed | WNS no worse than -56 ps | +0.8 ps | run top-17 | met |
+| Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints), hold +3.9 ps | whole run of run top-16 (earlier floorplan) | open |
+| Top slew and clock arrival | within Liberty's limits; port registers within 5% of the period of the mean | 3 pins over 320 ps; 2 of 472 port registers 64.8 ps from the mean (limit 55.6 ps) | whole run of run top-16 | open |
+| SLVT share | at most 25% | slice 5.41% (run 014); top 4.72%, whole design 7.08% (run top-16) | `make slvt-share`, stage reports | met |
+| Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (synthesis) | run 014 | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,832 cells (synthesis of run top-17) | run top-17 | met |
+| Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 014 | met |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | 2.000% VDD, 2.059% VSS on the earlier floorplan (estimate) | `make ir-own`, run top-16 | open on the new floorplan |
+| Slice power | recorded | 19.43 mW at TT (estimate: typical-only SRAM view) | run 014 | recorded |
+| Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit c330d69 | met |
+| Mutants (slice) | 85% of all, 70% in control | 2 of 2 items pass | whole run of run 014 | met |
+| Coverage | 90% of lines and branches | 100% lines and branches at both levels | `signoff --only coverage`, commit c330d69; run 014 | met |
+| Memory BIST | passes in simulation on the final netlist | RTL passes; slice final netlist fails after the bench's scan shift check | whole run of run 014 | open |
+| Flat timing across levels | slack >= 0 | -43.7 ps functional setup at SS on the earlier floorplan | `make flat-timing`, run top-16 | open |
 
 Open items with their figures are listed in `signoff/pending`.
 
 Weaknesses found by reasoning or by the runs, not yet mended:
 
-- The busy status bit that the configuration ring reads is a
-  combinational compare of the sweep timer, sampled by a two-flop
-  synchronizer in the cfg_clk domain. A count step can glitch through the
-  end value (255 to 256 through 260), and the ring segment's one-cycle
-  hold of busy hides a single low sample; sign-off lists the crossing
-  with scheme "other" and does not prove it. A register on busy in the
-  core domain would remove the glitch; it is an RTL change, left for the
-  next change that reruns the top from synthesis.
-- The `m_axis_tready` paths: about 124 ps of hold buffers on the input,
-  a buffer with 103 loads and capture registers clocked about 106 ps
-  before the mean arrival. The ECO's own timing reads them about 10 ps
-  better than sign-off and flat timing do; the cause is not found.
-- Two of the top's port registers are clocked 64.8 ps from the mean
-  arrival (limit 55.6 ps); not yet diagnosed.
+- The busy status bit is now a core_clk register (finding F5). The bench
+  reads the status while the ring segment still shows busy for its own
+  resend, so a busy stuck at 0 would likely pass the bench; a check
+  inside the sweep window is being written.
+- The slice's gate-level bist run hangs after the scan shift check (open
+  item `ddu_slice:gatesim`).
+- The slice's routed clock spread (54.8 ps at SS) misses its 40 ps target:
+  the balance stages are sized on the tree stage's estimates.
+- The flow's estimate stages (tree, trunk, hold, global route) take the
+  port budgets' reference from estimated wires, which may differ from
+  the routed reference by a few ps.
 
 ## Building and testing
 
