@@ -174,8 +174,8 @@ proc report_group {name pins} {
 set stream_inputs  [get_ports {s_axis_* m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast}]
 set port_cells {}
-foreach pin [all_fanout -from $stream_inputs -endpoints_only -only_cells] { lappend port_cells [get_full_name $pin] }
-foreach pin [all_fanin -to $stream_outputs -startpoints_only -only_cells] { lappend port_cells [get_full_name $pin] }
+foreach pin [get_fanout -from $stream_inputs -flat -endpoints_only -only_cells] { lappend port_cells [get_full_name $pin] }
+foreach pin [get_fanin -to $stream_outputs -flat -startpoints_only -only_cells] { lappend port_cells [get_full_name $pin] }
 set port_pins {}
 foreach pin $register_pins {
   if {[get_full_name [get_cells -of_objects $pin]] in $port_cells} { lappend port_pins $pin }
