@@ -1,0 +1,72 @@
+=============================================
+top-17 Top on the 130.68 um slice with the closure fixes
+=============================================
+
+The top ran again from synthesis on the floorplan of the 130.68 um slice
+(run 014) with the fixes of the closure findings F1 to F7 (design review):
+the busy status register (commit c330d69), the port-budget reference taken
+after the wires in every stage, a clock tree balanced to a 40 ps target,
+the ready input's pin and buffer trees, one tie cell for each constant
+load, hold repaired only at the endpoints, and the incremental ECO route.
+It ran with ``TOP_THREADS=8`` in its own build folder, the slice's whole
+sign-off run and other work beside it.
+
+Synthesis to the clock tree
+===========================
+
+========================  =========  ====================================================
+Stage                     time (s)   result
+========================  =========  ====================================================
+synthesis                 158        86,832 cells, 12,458 um2 (busy register added)
+floorplan, grid           12, 185    die 649.44 x 324.72 um, 90 bumps, core_clk at the
+                                     spine's middle height
+placement                 857        setup +0.8 ps, hold +0.9 ps (ideal clocks); 26
+                                     buffers in the trees of 7 wide nets behind
+                                     m_axis_tready, its pin at y = 160.54 um
+clock tree                3,020      6,234 balance stages, 171 gate enable stages;
+                                     functional setup -22.9 ps (TNS -0.27 ns)
+trunk                     350        22 repeaters, slices' leaves 6.5 ps from the
+                                     registers' mean
+hold                      958        16,383 endpoints below 10 ps (worst -185.3 ps):
+                                     18,118 HB4xp67 at their pins, then 33 buffers;
+                                     hold +9.2 ps, 158 endpoints held back by setup
+========================  =========  ====================================================
+
+The balance worked in three passes on the tree stage's placement
+estimates (SS), as the log gives them:
+
+.. code-block:: text
+
+   cts: top registers    19841 pins, mean 660.3 ps, from 522.1 to 821.5 ps, spread 299.4 ps
+   cts: after gates      19841 pins, mean 706.1 ps, from 676.1 to 767.3 ps, spread 91.2 ps
+   cts: after leaves     19841 pins, mean 742.6 ps, from 688.1 to 768.6 ps, spread 80.6 ps
+   cts: top registers    19841 pins, mean 742.2 ps, from 715.2 to 771.3 ps, spread 56.1 ps
+   cts: port registers     468 pins, mean 755.5 ps, from 744.5 to 771.3 ps, spread 26.8 ps
+   cts: slice leaves     from 719.7 to 779.3 ps (tree paths 183.7 to 241.6 ps)
+   cts: skew over the top's registers and the slices' leaves 64.2 ps (target 40.0 ps)
+
+The tree stage then gives the clock gates whose enables still miss setup
+delay stages at their clock pins (171 stages), which moves their registers
+later on purpose. At the end of the stage 16,779 of the 19,841 registers
+(85%) are clocked between 700 and 760 ps and 1,226 between 800 and 890 ps,
+all behind such gates. The 468 stream port registers lie between 743.3 and
+771.0 ps, at most 21 ps from the registers' mean of 750.0 ps (limit
+55.6 ps). In run top-16 the same stage clocked the top's registers from
+603.3 to 798.0 ps, and the routed top had two port registers 64.8 ps
+from the mean.
+
+The skew target is met by the bulk of the registers and by the port
+registers but not over the whole set, because of the gates' enable
+stages: that tail is useful skew, and the 40 ps target over the top's
+registers and the slices' leaves stays open.
+
+Hold cells
+==========
+
+With hold repaired only in the hold stage, at the endpoints, the top
+holds 18,151 hold cells (18,118 HB4xp67 and 33 buffers) against 23,026 in
+run top-16 (15,960 buffers placed by the tree stage's repair_timing and
+7,066 HB4xp67 in the hold stage), 21% fewer, and none on a shared input
+trunk. Most of the 16,383 endpoints are scan inputs between neighbouring
+registers of a chain, which the 10 ps margin and the 8 ps hold uncertainty
+put below the target at FF.
