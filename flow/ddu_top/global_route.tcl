@@ -21,8 +21,15 @@ set_cell_choice
 # Global route
 # ----------------------------------------------------------------------------
 
-# Signals on M2 to M7 with the capacities that placement used
+# Signals on M2 to M7 with the capacities that placement used, except that
+# M4 to M7 hold back 5% instead of 15%. On the 649.44 um die, with the tree's
+# balance stages and the hold stage's delay cells in the spine, the first
+# route ran out of its 30 extra iterations with 113 overflow, 39 on M4 and
+# 72 on M6, one track over in gcells along the spine's north edge (run
+# top-17). The spine has no cell pins above M3, and the route after repair
+# converged with 5% in run top-15.
 source flow/ddu_top/route_layers.tcl
+set_global_routing_layer_adjustment M4-M7 0.05
 
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/grt.congestion.rpt
