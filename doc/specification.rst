@@ -993,8 +993,9 @@ M6 pattern maps onto itself when the slice is mirrored about x, so every
 placement connects alike and gets the same count of M7 to M6 vias. Anchored
 at the middle of a 130.68 um side, the slice's M6 straps lie off the M6
 routing tracks, which the router treats as blockages like any other. The flow
-widens the via cut pitch on V6 and V7 to 0.078 um and on V8 to 0.114 um,
-because the default arrays break the deck's cut spacing.
+sets the via cut pitch on V6 and V7 to 0.078 um and on V8 to 0.114 um,
+because the default arrays break the deck's cut spacing. On V7, 0.078 um is
+the rule's own minimum, so only V6 and V8 are wider than the default.
 
 10.3 IR budget
 --------------
@@ -1151,7 +1152,9 @@ run checks the rules of section 2.2, the stream rules of *Distinct-key
 deduplicator interface*, section 2, and that no key leaves in a batch that it
 did not arrive in. The runs are selected by ``+test=NAME``. They are listed in
 the following table with their state at the commit that added the slice
-timing comparison, seeds 1 to 4.
+timing comparison, seeds 1 to 4, except the resets run, whose state is that
+of the commit that added its check of the top's busy bit (seeds 1 to 4, and
+sign-off's bench check).
 
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State
@@ -1172,7 +1175,8 @@ batches     one-beat batches, empty beats, batch ends, random TREADY and        
             TKEEP, an overflow key across TLAST
 resets      each reset alone in mid-traffic, at minimum length, together,                               passes
             random start, every cycle of a ring-to-core transfer, reset
-            at several phases within a cycle, access after each reset
+            at several phases within a cycle, access after each reset,
+            top busy captured across the sweep's end after a core reset
 ring        configuration, clear while keys are in flight, resend after a                               passes
             core reset, one-shot commands, update while a transfer is in
             flight
@@ -1198,6 +1202,23 @@ and ``test_mode`` are both 1, which must stay at zero.
 The BIST run offers one key per slice about 140 ring cycles after the update
 edge of a BIST start and requires that key to leave no earlier than 2,560 +
 256 core cycles after that edge. It relies on the bound of section 5.3.
+
+The resets run ends with 15 core resets of minimum length, with the input
+idle and the top enabled. After each of the first 13, the first status capture
+falls on a chosen ``cfg_clk`` edge from 12 to 37 after the release, so that the
+early captures follow the resend and fall inside the sweep, and the later ones
+step across the fall of the top's busy bit. The last two resets are placed so
+that a ``cfg_clk`` edge falls 0.3 or 0.7 core cycles before ``s_axis_tready``
+rises, and the capture at the third ``cfg_clk`` edge after that rise must read
+busy = 1. A busy bit that falls one core cycle early reads 0 there.
+
+At every capture the top's busy must read 1 until ``s_axis_tready`` first rises.
+A capture that reads 0 must come at the fourth ``cfg_clk`` edge after that rise
+or later, and more than 265 core periods and three ``cfg_clk`` periods after the
+release. A capture at the fifth edge or later must read 0, and
+``s_axis_tready`` must rise on core edge 266 or 267 after the release (section
+6.3). A busy bit that falls one core cycle late is not caught, because section
+5.3 allows its capture at the fifth edge.
 
 13.3 Model checking
 -------------------

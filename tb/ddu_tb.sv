@@ -1833,6 +1833,169 @@ module ddu_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Top busy across a core reset
+  // ==========================================================================
+
+  // The top's busy falls on core edge 5 + 261 after the release, where
+  // s_axis_tready first rises. A capture loads the fall at the 4th cfg_clk
+  // edge after it, or the 5th at worst.
+  localparam int BUSY_FALL_EDGE   = 5 + 261;
+  localparam int BUSY_LOAD_EDGES  = 4;
+  localparam int BUSY_LOAD_WORST  = 5;
+  localparam int BUSY_READ_LIMIT  = 3;
+
+  bit     busy_watch          = 1'b0;
+  bit     ready_risen         = 1'b0;
+  longint ready_rise_cycle    = 0;
+  int     edges_after_ready   = 0;
+  bit     capture_ready_risen = 1'b0;
+  int     capture_ready_edges = 0;
+  real    capture_ns          = 0.0;
+  real    last_cfg_edge_ns    = 0.0;
+  real    ready_gap_ns        = 0.0;
+  real    busy_release_ns     = 0.0;
+  int     busy_before_ready   = 0;
+
+  always @(posedge s_axis_tready)
+    if (busy_watch && !ready_risen) begin
+      ready_risen      = 1'b1;
+      ready_rise_cycle = cycle;
+      ready_gap_ns     = $realtime - last_cfg_edge_ns;
+    end
+
+  always @(posedge cfg_clk) begin
+    last_cfg_edge_ns = $realtime;
+    if (ready_risen)
+      edges_after_ready++;
+    if (cfg_capture) begin
+      capture_ready_risen = ready_risen;
+      capture_ready_edges = edges_after_ready;
+      capture_ns          = $realtime;
+    end
+  end
+
+  // Judge the top's busy bit of the last capture against the input's opening
+  function automatic void check_top_busy(string what);
+    bit  busy       = status_image[128];
+    real floor_ns   = (BUSY_FALL_EDGE - 1) * period_ns + (BUSY_LOAD_EDGES - 1) * cfg_period_ns;
+    real elapsed_ns = capture_ns - busy_release_ns;
+
+    if (!busy && !capture_ready_risen)
+      fail($sformatf("%s: top busy reads 0 before s_axis_tready rose", what));
+    else if (!busy && capture_ready_edges < BUSY_LOAD_EDGES)
+      fail($sformatf("%s: top busy reads 0 at cfg_clk edge %0d after s_axis_tready rose, expected from edge %0d",
+                     what, capture_ready_edges, BUSY_LOAD_EDGES));
+    if (!busy && elapsed_ns < floor_ns)
+      fail($sformatf("%s: top busy reads 0 %0.1f ns after the release, before the sweep's end is loaded at %0.1f ns",
+                     what, elapsed_ns, floor_ns));
+    if (busy && capture_ready_risen && capture_ready_edges >= BUSY_LOAD_WORST)
+      fail($sformatf("%s: top busy still reads 1 at cfg_clk edge %0d after s_axis_tready rose", what,
+                     capture_ready_edges));
+  endfunction
+
+  // Called at the release of a core reset
+  function automatic void watch_busy(string what);
+    busy_release_ns   = $realtime;
+    ready_risen       = 1'b0;
+    edges_after_ready = 0;
+    busy_watch        = 1'b1;
+    if (s_axis_tready)
+      fail($sformatf("%s: s_axis_tready high at the release", what));
+  endfunction
+
+  // Read the status until the top's busy falls, judging every capture
+  task automatic read_until_idle(string what);
+    int reads;
+    bit first_busy;
+    int first_edges;
+
+    for (reads = 0; reads < BUSY_READ_LIMIT; reads++) begin
+      ring_read_status();
+      check_top_busy(what);
+      if (reads == 0) begin
+        first_busy  = status_image[128];
+        first_edges = capture_ready_risen ? capture_ready_edges : -1;
+      end
+      if (status_image[128] && !capture_ready_risen)
+        busy_before_ready++;
+      if (!status_image[128])
+        break;
+    end
+    busy_watch = 1'b0;
+
+    if (!ready_risen)
+      fail($sformatf("%s: s_axis_tready never rose", what));
+    else if (ready_rise_cycle - core_release_cycle < BUSY_FALL_EDGE ||
+             ready_rise_cycle - core_release_cycle > BUSY_FALL_EDGE + 1)
+      fail($sformatf("%s: s_axis_tready rose at core edge %0d after the release, expected %0d or %0d", what,
+                     ready_rise_cycle - core_release_cycle, BUSY_FALL_EDGE, BUSY_FALL_EDGE + 1));
+    if (status_image[128])
+      fail($sformatf("%s: top busy still 1 after %0d reads", what, BUSY_READ_LIMIT));
+    else
+      $display("%s: s_axis_tready at core edge %0d, first read busy %0d at cfg_clk edge %0d after it, busy 0 at read %0d",
+               what, ready_rise_cycle - core_release_cycle, first_busy, first_edges, reads + 1);
+  endtask
+
+  // Start a minimum core reset so that the last cfg_clk edge before
+  // s_axis_tready rises falls the given fraction of a core cycle before it
+  task automatic core_reset_placed(real fraction);
+    real cfg_edge_ns;
+    real rise_ns;
+    real gap_ns;
+    int  waited = 0;
+
+    @(posedge cfg_clk);
+    cfg_edge_ns = $realtime;
+    do begin
+      @(posedge core_clk);
+      rise_ns = $realtime + (1 + CORE_RESET_MIN_CYCLES + BUSY_FALL_EDGE) * period_ns;
+      gap_ns  = rise_ns - cfg_edge_ns;
+      gap_ns  = gap_ns - $floor(gap_ns / cfg_period_ns) * cfg_period_ns;
+      if (++waited > 2000)
+        timed_out($sformatf("no core edge places a cfg_clk edge %0.1f core cycles before s_axis_tready", fraction));
+    end while (gap_ns < (fraction - 0.1) * period_ns || gap_ns > (fraction + 0.1) * period_ns);
+    core_reset(CORE_RESET_MIN_CYCLES, 0.5);
+  endtask
+
+  task automatic busy_after_reset();
+    int    capture_edges [13] = '{12, 16, 20, 24, 28, 30, 31, 32, 33, 34, 35, 36, 37};
+    real   fractions [2]      = '{0.3, 0.7};
+    string what;
+
+    top_enable = 1'b1;
+    configure(0, DEFAULT_AGING, 1'b0);
+    busy_before_ready = 0;
+
+    // One core reset per capture edge. The early captures follow the resend
+    // and fall inside the sweep, the later ones step across the fall.
+    foreach (capture_edges[i]) begin
+      what = $sformatf("top busy, capture at cfg_clk edge %0d after a core reset", capture_edges[i]);
+      core_reset(CORE_RESET_MIN_CYCLES, 0.1 + 0.2 * (i % 5));
+      watch_busy(what);
+      repeat (capture_edges[i] - 1) @(posedge cfg_clk);
+      read_until_idle(what);
+    end
+
+    // Without a capture inside the sweep the checks above prove nothing
+    if (busy_before_ready == 0)
+      fail("top busy: no capture fell between a core reset and the rise of s_axis_tready");
+
+    // A busy that falls one core cycle early is seen only when a cfg_clk edge
+    // falls in that cycle. The reset is placed so that one does, and the
+    // capture at the 3rd edge after s_axis_tready rises must then read 1.
+    foreach (fractions[i]) begin
+      what = $sformatf("top busy, cfg_clk edge %0.1f core cycles before s_axis_tready", fractions[i]);
+      core_reset_placed(fractions[i]);
+      watch_busy(what);
+      wait (ready_risen);
+      if (ready_gap_ns <= 0.0 || ready_gap_ns >= period_ns)
+        fail($sformatf("%s: placement missed, last cfg_clk edge %0.3f ns before s_axis_tready", what, ready_gap_ns));
+      repeat (BUSY_LOAD_EDGES - 2) @(posedge cfg_clk);
+      read_until_idle(what);
+    end
+  endtask
+
   task automatic test_resets();
     real phases [5] = '{0.05, 0.3, 0.5, 0.7, 0.95};
     int  kind;
@@ -1934,6 +2097,7 @@ module ddu_tb;
     end
 
     resets_in_transfers();
+    busy_after_reset();
   endtask
 
   // ==========================================================================
