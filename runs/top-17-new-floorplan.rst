@@ -70,3 +70,42 @@ run top-16 (15,960 buffers placed by the tree stage's repair_timing and
 trunk. Most of the 16,383 endpoints are scan inputs between neighbouring
 registers of a chain, which the 10 ps margin and the 8 ps hold uncertainty
 put below the target at FF.
+
+Global route
+============
+
+The stage's first route, with the 15% of M4 to M7 held back that
+placement used, ran out of its 30 extra iterations:
+
+.. code-block:: text
+
+   M4             2222858        581178           26.15%             2 /  0 / 39
+   M6             1345645        284721           21.16%             2 /  0 / 72
+   Total         11003374       1765314           16.04%             6 /  0 / 113
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names gcells one track over along the spine's
+north edge near x = 464 um, among the output queues' gated clocks and the
+merger's fetched data. The spine is about 5% shorter than on the earlier
+die and holds the tree's balance stages and the hold stage's delay cells,
+and it has no cell pins above M3, so the first route now also holds back
+5% on M4 to M7, as the route after repair already did (commit 6ef59b5).
+Both routes then converged with no overflow (14.39% used), and the stage
+took 1,117 s. Its report, with the global routes' parasitics:
+
+====================================  ==============  ==============
+Figure                                top-15 grt      top-17 grt
+====================================  ==============  ==============
+Functional setup WNS at SS (ps)       -75.7           -15.6
+Functional setup TNS at SS (ns)       not recorded    -0.076
+Hold WNS at FF (ps)                   -10.8           +3.2
+Register clock arrival at SS (ps)     not recorded    720.1 to 906.6, mean 764.2
+Slices' core_clk pins at SS (ps)      not recorded    521.6 to 536.6
+Port-budget reference offset (ps)     not recorded    +11.5
+Cells                                 not recorded    115,199
+====================================  ==============  ==============
+
+The reference offset is the distance of the SDC's reference register from
+the registers' mean arrival when the stage reads its SDC, on the stage's
+own estimates. The routed stages read the extracted wires first and take
+the reference at the mean.
