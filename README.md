@@ -36,7 +36,10 @@ reference (the cause of the 21.8 ps by which the flow read the
 40 ps target with the stream port registers at the mean arrival, the
 ready input's wide nets given buffer trees at the output register bank,
 one tie cell for each constant load, and an incremental ECO route. Its
-placement met timing (+0.8 ps setup, +0.9 ps hold). The last complete top,
+placement met timing (+0.8 ps setup, +0.9 ps hold), its tree put the 468
+stream port registers within 21 ps of the registers' mean arrival, and its
+global route converged with no overflow at -15.6 ps functional setup and
++3.2 ps hold (run top-15 on the earlier floorplan: -75.7 and -10.8 ps). The last complete top,
 run top-16 on the earlier floorplan and RTL, gave SIGNOFF FAIL: setup
 -38.3 ps at func/SS on `m_axis_tready`, 3 slew pins, 2 port registers
 64.8 ps from the mean arrival; its size row is closed by the corrected
@@ -69,6 +72,8 @@ until run top-17 reaches them; the README's text is that of commit
 | Plain channels | at most 12 um | 7.56 um | floorplan check, run top-17 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 | floorplan of run top-17 | met |
 | Top setup at SS, placed | WNS no worse than -56 ps | +0.8 ps | run top-17 | met |
+| Top global route | no overflow, timing near closure | 0 overflow; functional setup -15.6 ps (TNS -0.08 ns), hold +3.2 ps | run top-17 | met (overflow); timing open |
+| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target); port registers within 5% of the period of the mean | 64.2 ps after balancing, then 171 gate enable stages put 6% of the registers 50 to 150 ps later; port registers within 21 ps of the mean | run top-17, tree stage estimates | open (skew); met (port registers, estimate) |
 | Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints), hold +3.9 ps | whole run of run top-16 (earlier floorplan) | open |
 | Top slew and clock arrival | within Liberty's limits; port registers within 5% of the period of the mean | 3 pins over 320 ps; 2 of 472 port registers 64.8 ps from the mean (limit 55.6 ps) | whole run of run top-16 | open |
 | SLVT share | at most 25% | slice 5.41% (run 014); top 4.72%, whole design 7.08% (run top-16) | `make slvt-share`, stage reports | met |
@@ -87,10 +92,11 @@ Open items with their figures are listed in `signoff/pending`.
 
 Weaknesses found by reasoning or by the runs, not yet mended:
 
-- The busy status bit is now a core_clk register (finding F5). The bench
-  reads the status while the ring segment still shows busy for its own
-  resend, so a busy stuck at 0 would likely pass the bench; a check
-  inside the sweep window is being written.
+- The busy status bit is now a core_clk register (finding F5), and the
+  bench's resets run checks it across 15 core resets (commit 7906787; it
+  fails on a busy stuck at 0 and on the old one-cycle-early compare). A
+  busy that falls one core cycle late is not caught, because the ring's
+  capture rules allow its fall to show one cfg_clk edge later.
 - The slice's gate-level bist run hangs after the scan shift check (open
   item `ddu_slice:gatesim`).
 - The slice's routed clock spread (54.8 ps at SS) misses its 40 ps target:
