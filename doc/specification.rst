@@ -736,10 +736,17 @@ test enable on ``scan_en``, so every gated clock runs in shift. While
 low, so shifting never writes a bank.
 
 In shift mode the stream and ring ports follow the chains' contents and carry
-no handshake, and the reset is bypassed. A core reset in func mode must follow
-a shift before traffic starts again. The bench judges the stream ports only in
-func mode, from the first edge of that reset on; the gate-level runs of the
-final netlists, where the chains shift, showed that it must.
+no handshake, and the resets are bypassed. The ``cfg_clk`` chains shift as
+well, so a shift leaves every ring segment's shift, configuration and transfer
+registers and its handshake with chain data. A core reset alone does not
+repair this, because its resend carries the segment's configuration register,
+and the handshake can be left in a state that only a ring reset ends. After a
+shift and before traffic starts again, a ring reset and then a core reset must
+be applied in func mode, each at least its minimum length (section 6.2), and
+the host must write its configuration again, since the ring then holds its
+defaults. The ring reset comes first so that the resend after the core reset
+carries the defaults. The testbench judges the stream ports only in func mode,
+from the first edge of the core reset on.
 
 8 Clocking
 ==========

@@ -2431,8 +2431,15 @@ module ddu_tb;
 
   // No bank is enabled in shift mode, also while the clear sweep of a core
   // reset released during the shift runs. That sweep leaves the banks as
-  // they were, so a core reset in functional mode follows.
+  // they were, and the cfg_clk chains shift too and leave every ring segment
+  // scrambled, so a ring reset, a core reset and a configuration write follow
+  // in functional mode.
   task automatic shift_check();
+    int       threshold = slice_threshold;
+    int       aging     = slice_aging;
+    bit [7:0] enables   = slice_enable;
+    bit       top_input = top_enable;
+
     wait_drain(4000);
     ready_hold_low = 1'b1;
     @(negedge core_clk);
@@ -2454,10 +2461,19 @@ module ddu_tb;
     $display("shift mode: %0d bank accesses", ddu_tb_ram_watch::shift_accesses);
     if (ddu_tb_ram_watch::shift_accesses != 0)
       fail($sformatf("%0d bank accesses with scan_en and test_mode high", ddu_tb_ram_watch::shift_accesses));
+
+    // Ring first, so the resend after the core reset carries the defaults
+    cfg_reset(CFG_RESET_MIN_CYCLES, 0.5);
+    ring_after_cfg_reset();
     core_reset(CORE_RESET_MIN_CYCLES, 0.5);
     ready_hold_low = 1'b0;
     expect_back("core reset after scan shift");
     ring_wait_idle(4, "core reset after scan shift");
+
+    // Restore the configuration
+    slice_enable = enables;
+    top_enable   = top_input;
+    configure(threshold, aging, 1'b0);
   endtask
 
   // ==========================================================================
