@@ -324,8 +324,11 @@ n = s + 1 for slice s. Every slice chain is stitched, with 1,971 flops on each
 only an inverted output, so every stage inverts. The top's own chains 0 and 1
 hold 9,920 flops each and chain 2 holds 25. While ``scan_en`` and
 ``test_mode`` are both 1, the SRAM enables are held low. The stream and ring
-ports then follow the chains' contents and carry no handshake, so a core reset
-in func mode must follow a shift before traffic.
+ports then follow the chains' contents and carry no handshake. The
+``cfg_clk`` chains shift too and leave every ring segment's configuration and
+handshake with chain data, so after a shift and before traffic a ring reset
+and then a core reset must be applied in func mode, each at least its minimum
+length, and the configuration must be written again.
 
 9 Hand-off views
 ================

@@ -73,7 +73,17 @@ The bist run passes on the synthesized netlist and failed on the final
 netlist only after the bench's scan shift check, which holds scan_en and
 test_mode high while cfg_clk runs and then applies a core reset alone. The
 chains were stitched again by location on the new floorplan, so different
-flops now lie in the shifted positions of the cfg_clk chain. The cause is
-under study (see the open items in the README).
+flops now lie in the shifted positions of the cfg_clk chain. A dump of the
+ring segment in the final netlist showed the cause: cfg_clk keeps running
+during the shift, the cfg_clk chain moves about 15 places, and the slice's
+enable bit, now flop 7 of that chain (flop 18 on the 12 P7 slice, outside
+the shifted span), ends at 0. The core reset's resend then carries the
+scrambled configuration, every slice stays disabled and the batch never
+closes. Neither the RTL nor the synthesized netlist has chains, so both
+passed. This is a gap in the specification and the testbench, not in the
+design: after a shift, the ring is now reset before the core and the
+configuration written again (specification section 7, commit ef93ee9).
+With that shift check, the bist run passes on this final netlist from all
+four starts and on RTL. A second whole sign-off run follows.
 
 The routed slice is shown in runs/014-slice-final.png.
