@@ -1189,7 +1189,8 @@ ring        configuration, clear while keys are in flight, resend after a       
             flight
 bist        BIST started through the ring with status read back, with                                   passes
             faults forced into chosen banks, BIST while keys are in flight,
-            and no SRAM access in shift mode across a core reset
+            no SRAM access in shift mode across a core reset, then a
+            ring reset, a core reset and the configuration written again
 ==========  ================================================================  ========================  ==================
 
 A key's place in the front table is seen at the ports through a third key
