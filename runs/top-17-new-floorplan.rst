@@ -109,3 +109,38 @@ The reference offset is the distance of the SDC's reference register from
 the registers' mean arrival when the stage reads its SDC, on the stage's
 own estimates. The routed stages read the extracted wires first and take
 the reference at the mean.
+
+Detailed route
+==============
+
+The route stage took 2,236 s at 13 threads and ended with no marker, its
+passes leaving 49,001, 12,621, 10,529, 692, 50, 14, 9, 9 and 0. Its report
+reads the extracted wires before the SDC and again after it, as sign-off
+does (reference offset +0.0 ps):
+
+====================================  ==============  ==============
+Figure                                top-15 route    top-17 route
+====================================  ==============  ==============
+Functional setup WNS at SS (ps)       -59.1           -92.6
+Functional setup TNS at SS (ns)       -2.65           -13.06
+Hold WNS at FF (ps)                   -27.7           -1.2 (1 endpoint)
+Register clock arrival at SS (ps)     not recorded    730.2 to 906.8, mean 780.2
+Slices' core_clk pins at SS (ps)      not recorded    542.9 to 561.7
+Router markers                        0               0
+====================================  ==============  ==============
+
+Run top-15's figures were read with the SDC before the wires, which made
+its input-port paths look about 20 ps better than sign-off does (finding
+F3), so the two setup figures do not compare directly. The worst path runs
+from u_slice_7's in_ready (449.3 ps clock-to-output in the slice's model)
+through the crossbar's queue 7 to an entry register's data, where one
+BUFx10 drives 57 loads and the wire to the far load adds about 230 ps:
+
+.. code-block:: text
+
+      57   60.5   27.3   43.0 1556.5 v place15863/Y (BUFx10_ASAP7_75t_L)
+       1    3.6   39.1  230.1 1786.7 v _108375_/Y (OA222x2_ASAP7_75t_L)
+                            1813.2   data arrival time
+                             -92.6   slack (VIOLATED)
+
+The ECO rounds repair on these extracted wires.
