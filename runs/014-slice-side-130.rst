@@ -84,6 +84,14 @@ passed. This is a gap in the specification and the testbench, not in the
 design: after a shift, the ring is now reset before the core and the
 configuration written again (specification section 7, commit ef93ee9).
 With that shift check, the bist run passes on this final netlist from all
-four starts and on RTL. A second whole sign-off run follows.
+four starts and on RTL.
+
+A second whole run at commit c593d42, with the corrected shift check and
+the gatesim open item removed, gave **SIGNOFF PASS** (27 passed; frozen,
+antenna, rebuilt, levels, goals, faults and record not applicable), with
+the figures recorded in ``runs/signoff.csv``: setup slack +63.8 ps, hold
++3.5 ps, 19.43 mW at TT (estimate, typical-only SRAM view), 19,336
+synthesized cells. A first attempt of that run failed only on the stale
+open-item row, which nothing failed under any more.
 
 The routed slice is shown in runs/014-slice-final.png.

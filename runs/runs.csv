@@ -31,3 +31,4 @@ top-14-rebuild-and-route,2026-12-25,0176db7,ddu_top,route,-85.6,-6547.2,-20.8,0,
 top-15-pin-fix-rebuild,2026-12-26,69a47b8,ddu_top,route,-59.1,-2646.6,-27.7,0,0,17454,119677,whole flow again on a new machine with the pin fix; second global route after repair 347 overflow at 15% held back on M4-M7 and 0 at 5%; detailed route 0 markers in 39 min; routed figures extracted and before the ECO; ECO runs 1 and 2 (commits 2935b56 and fce5853) stopped at DRT-1231 at untouched SE pins; run 3 (402ef3f: nets beside changed cells rerouted and a retry) passed its first route iteration with 28034 markers and was stopped unfinished
 top-16-eco-rounds,2026-12-26,94e12a9,ddu_top,signoff (whole run),-38.3,-1493,3.9,,0,17491.5,120019,"two ECO rounds on run top-15's routed top, each a repair on the extracted wires and a full reroute (0 markers); round 1 final -98.6 ps (slew buffers behind weaker cells, 186 slew misses), round 2 final -27.8 ps in its report; whole sign-off run SIGNOFF FAIL: 21 pass incl. drc and lvs; setup -38.3 ps at m_axis_tready, 3 slew pins, 2 port registers' skew, size; power and ir not run (SRAM named as a top macro, fixed); third round with tie split started beside it"
 014-slice-side-130,2026-12-26,0c27c3c,ddu_slice,signoff (whole run),37.4,0.0,3.5,0,0,9142,25359,"side 130.68 um (484 rows) with M6 straps symmetric about the middle: 54.4% routed; gate-branch balance to 40 ps (38.2 ps at CTS estimates, 54.8 ps routed at SS, 2483 hold buffers against 2808); whole sign-off SIGNOFF FAIL on gatesim alone (bist run after the scan shift check, final netlist); sign-off setup +63.8 ps, hold +3.5 ps"
+015-slice-signoff-pass,2026-12-26,c593d42,ddu_slice,signoff (whole run),37.4,0.0,3.5,0,0,9142,25359,"whole sign-off run of the slice of run 014 with the scan shift check that resets the ring and writes the configuration again: SIGNOFF PASS, 27 checks; sign-off setup +63.8 ps, hold +3.5 ps, 19.43 mW at TT (estimate)"

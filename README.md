@@ -21,11 +21,12 @@ that the routed slice meets the 54% utilization target (54.4%, run 014);
 its x origins still step by whole M7 pitches and its M6 supply pattern is
 symmetric about its middle (specification, section 9; review rows F4 and
 P2.1 to P2.6). The die shrank to 649.44 x 324.72 um (210,886 um2). The
-slice's whole sign-off run on commit 0c27c3c gives **SIGNOFF FAIL** on one
-check of 27: gatesim's bist run on the final netlist ends with a batch not
-closed after the bench's scan shift check, from all four starts (it passes
-on the synthesized netlist); every other check passes, slack (+63.8 ps
-setup, +3.5 ps hold), clocks, electrical, drc, lvs and ir among them.
+slice's whole sign-off run at commit c593d42 gives **SIGNOFF PASS** (27
+checks; setup +63.8 ps, hold +3.5 ps, figures in `runs/signoff.csv`). Its
+first run on the new slice had failed gatesim's bist run on the final
+netlist: the scan shift also moves the cfg_clk chain, which cleared the
+enable bit, so a ring reset, a core reset and a configuration write now
+follow a shift (specification section 7, run 014).
 
 The top is being rebuilt from synthesis on the new floorplan (run top-17)
 with the fixes of the closure findings F1 to F7 (design review): the
@@ -54,8 +55,8 @@ coverage (100% of lines and branches) and mutants (29 of 30) run again.
 The table gives each target of the specification against the latest
 measurement. Bench figures come from commit c330d69. Layout figures name
 their run in `runs/`, whose records give the state they were made from.
-The slice's sign-off figures come from its whole run of run 014 at
-commit 0c27c3c, recorded in `runs/signoff.csv`. The top's figures come
+The slice's sign-off figures come from its whole run at commit c593d42
+(SIGNOFF PASS), recorded in `runs/signoff.csv`. The top's figures come
 from run top-16 (earlier floorplan, whole sign-off run at commit 94e12a9)
 until run top-17 reaches them; the README's text is that of commit
 88fd227 and later.
@@ -85,7 +86,7 @@ until run top-17 reaches them; the README's text is that of commit
 | Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit c330d69 | met |
 | Mutants (slice) | 85% of all, 70% in control | 2 of 2 items pass | whole run of run 014 | met |
 | Coverage | 90% of lines and branches | 100% lines and branches at both levels | `signoff --only coverage`, commit c330d69; run 014 | met |
-| Memory BIST | passes in simulation on the final netlist | RTL passes; slice final netlist fails after the bench's scan shift check | whole run of run 014 | open |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and on the slice's final netlist (gatesim, four starts); the top's final netlist is not yet built | second whole run of the slice, run 014 | met at the slice |
 | Flat timing across levels | slack >= 0 | -43.7 ps functional setup at SS on the earlier floorplan | `make flat-timing`, run top-16 | open |
 
 Open items with their figures are listed in `signoff/pending`.
@@ -97,8 +98,6 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   fails on a busy stuck at 0 and on the old one-cycle-early compare). A
   busy that falls one core cycle late is not caught, because the ring's
   capture rules allow its fall to show one cfg_clk edge later.
-- The slice's gate-level bist run hangs after the scan shift check (open
-  item `ddu_slice:gatesim`).
 - The slice's routed clock spread (54.8 ps at SS) misses its 40 ps target:
   the balance stages are sized on the tree stage's estimates.
 - The flow's estimate stages (tree, trunk, hold, global route) take the
