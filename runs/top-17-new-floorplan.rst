@@ -144,3 +144,43 @@ BUFx10 drives 57 loads and the wire to the far load adds about 230 ps:
                              -92.6   slack (VIOLATED)
 
 The ECO rounds repair on these extracted wires.
+
+First ECO round
+===============
+
+The first ECO round ran with the incremental route (``TOP_ECO_ROUTE``
+``incremental``, the flow's default now). It read the extracted wires before
+and after the SDC, mended 118 slew pins with repair_design (29 left on the
+new, unextracted nets), repaired setup from -42.4 ps to +12.7 ps on those
+estimates and added 12 delay cells for hold. It then rerouted 246 changed
+nets and 399 nets cut on the router's worker grid inside a pin, with no
+DRT-1231 stop, and the route ended with no marker. Its stage report, on the
+new extraction:
+
+====================================  ==============  ==============
+Figure                                top-17 route    top-17 eco
+====================================  ==============  ==============
+Functional setup WNS at SS (ps)       -92.6           -30.2
+Functional setup TNS at SS (ns)       -13.06          -0.93
+Hold WNS at FF (ps)                   -1.2            +5.0
+Router markers                        0               0
+====================================  ==============  ==============
+
+The 43 ps between the round's own estimate and its extracted result is the
+optimism of the new nets, which the round times on placement estimates
+(EST-0027). The worst path now runs from u_slice_3's in_ready (424.0 ps
+clock-to-output in the slice's model) through two long-wire buffers (80.8
+and 118.7 ps) and the crossbar's fill logic to queue 3's fill counter,
+whose capture clock arrives early:
+
+.. code-block:: text
+
+      1   16.0   84.9  424.0  966.5 v u_slice_3/in_ready (ddu_slice)
+      1   40.2   23.5   80.8 1047.3 v place20436/Y (BUFx16f_ASAP7_75t_SL)
+      2   13.5   26.0  118.7 1166.0 v place20435/Y (BUFx12f_ASAP7_75t_SL)
+                             -30.2   slack (VIOLATED)
+
+The second round was started and stopped unfinished at the end of the
+session; the flow's rounds two and three, the final stage, stream-out and
+the top's whole sign-off run are still to run. Nothing of this top has
+been through sign-off.
