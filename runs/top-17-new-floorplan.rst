@@ -11,6 +11,9 @@ load, hold repaired only at the endpoints, and the incremental ECO route.
 It ran with ``TOP_THREADS=8`` in its own build folder, the slice's whole
 sign-off run and other work beside it.
 
+The placed top is shown in runs/top-17-place.png (slices in blue, the
+monitor keep-out in red, top cells in orange, pins in green).
+
 Synthesis to the clock tree
 ===========================
 
