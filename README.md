@@ -40,7 +40,13 @@ one tie cell for each constant load, and an incremental ECO route. Its
 placement met timing (+0.8 ps setup, +0.9 ps hold), its tree put the 468
 stream port registers within 21 ps of the registers' mean arrival, and its
 global route converged with no overflow at -15.6 ps functional setup and
-+3.2 ps hold (run top-15 on the earlier floorplan: -75.7 and -10.8 ps). The last complete top,
++3.2 ps hold (run top-15 on the earlier floorplan: -75.7 and -10.8 ps). It
+routed with no marker (-92.6 ps functional setup on the extracted wires,
+read as sign-off reads them), and its first ECO round, with the incremental
+route (645 nets rerouted, no marker), left -30.2 ps functional setup (TNS
+-0.93 ns) and +5.0 ps hold. Its second and third ECO rounds, final stage,
+stream-out and whole sign-off run are still to come, so the top is not
+signed off on the new floorplan. The last complete top,
 run top-16 on the earlier floorplan and RTL, gave SIGNOFF FAIL: setup
 -38.3 ps at func/SS on `m_axis_tready`, 3 slew pins, 2 port registers
 64.8 ps from the mean arrival; its size row is closed by the corrected
@@ -58,8 +64,10 @@ their run in `runs/`, whose records give the state they were made from.
 The slice's sign-off figures come from its whole run at commit c593d42
 (SIGNOFF PASS), recorded in `runs/signoff.csv`. The top's figures come
 from run top-16 (earlier floorplan, whole sign-off run at commit 94e12a9)
-until run top-17 reaches them; the README's text is that of commit
-88fd227 and later.
+until run top-17 reaches them (its stage figures come from the flow's
+reports at commit 6ef59b5, which read the extracted wires as sign-off
+does). A CI run of commit bb0de4b in a clean worktree with an empty HOME
+passed in 10 min 19 s.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -73,6 +81,7 @@ until run top-17 reaches them; the README's text is that of commit
 | Plain channels | at most 12 um | 7.56 um | floorplan check, run top-17 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 | floorplan of run top-17 | met |
 | Top setup at SS, placed | WNS no worse than -56 ps | +0.8 ps | run top-17 | met |
+| Top after the first ECO round | slack >= 0 | functional setup -30.2 ps (TNS -0.93 ns), hold +5.0 ps, 0 router markers | run top-17 | open |
 | Top global route | no overflow, timing near closure | 0 overflow; functional setup -15.6 ps (TNS -0.08 ns), hold +3.2 ps | run top-17 | met (overflow); timing open |
 | Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target); port registers within 5% of the period of the mean | 64.2 ps after balancing, then 171 gate enable stages put 6% of the registers 50 to 150 ps later; port registers within 21 ps of the mean | run top-17, tree stage estimates | open (skew); met (port registers, estimate) |
 | Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints), hold +3.9 ps | whole run of run top-16 (earlier floorplan) | open |
