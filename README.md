@@ -66,8 +66,9 @@ The slice's sign-off figures come from its whole run at commit c593d42
 from run top-16 (earlier floorplan, whole sign-off run at commit 94e12a9)
 until run top-17 reaches them (its stage figures come from the flow's
 reports at commit 6ef59b5, which read the extracted wires as sign-off
-does). A CI run of commit bb0de4b in a clean worktree with an empty HOME
-passed in 10 min 19 s.
+does). A CI run of commit e6a247d in a clean worktree with an empty HOME
+passed in 8 min 41 s; later commits change only records, the README and
+open-item text.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
