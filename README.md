@@ -113,6 +113,12 @@ Weaknesses found by reasoning or by the runs, not yet mended:
 - The flow's estimate stages (tree, trunk, hold, global route) take the
   port budgets' reference from estimated wires, which may differ from
   the routed reference by a few ps.
+- `flow/common/views.tcl` names the FF corner as 25 C in a comment; the
+  kit's Liberty gives 0 C. The top's SDC sets its driving cells without the
+  timing-view guard of the slice's, which the hand-off Liberty script works
+  round by filtering a copy. The hand-off LEF obstructs M4 and above over
+  the monitor keep-out, so the monitor's wiring has no path out (open item
+  in the integration notes).
 
 ## Building and testing
 
