@@ -59,7 +59,8 @@ coverage (100% of lines and branches) and mutants (29 of 30) run again.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Bench figures come from commit c330d69. Layout figures name
+measurement. Bench figures come from sign-off's bench check in the slice's
+whole run at commit c593d42 (the testbench of that commit). Layout figures name
 their run in `runs/`, whose records give the state they were made from.
 The slice's sign-off figures come from its whole run at commit c593d42
 (SIGNOFF PASS), recorded in `runs/signoff.csv`. The top's figures come
@@ -72,32 +73,32 @@ open-item text.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, commit c330d69 | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, commit c330d69 | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, commit c330d69 | met |
-| Slice setup at SS | slack >= 0, routed | +37.4 ps (sign-off: +63.8 ps) | run 014 | met |
-| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 | met |
-| Slice utilization | 54% routed, within a point | 54.4% | run 014 | met |
-| Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014 | open |
-| Plain channels | at most 12 um | 7.56 um | floorplan check, run top-17 | met |
-| Die area | at most 220,000 um2 | 210,886 um2 | floorplan of run top-17 | met |
-| Top setup at SS, placed | WNS no worse than -56 ps | +0.8 ps | run top-17 | met |
-| Top after the first ECO round | slack >= 0 | functional setup -30.2 ps (TNS -0.93 ns), hold +5.0 ps, 0 router markers | run top-17 | open |
-| Top global route | no overflow, timing near closure | 0 overflow; functional setup -15.6 ps (TNS -0.08 ns), hold +3.2 ps | run top-17 | met (overflow); timing open |
-| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target); port registers within 5% of the period of the mean | 64.2 ps after balancing, then 171 gate enable stages put 6% of the registers 50 to 150 ps later; port registers within 21 ps of the mean | run top-17, tree stage estimates | open (skew); met (port registers, estimate) |
-| Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints), hold +3.9 ps | whole run of run top-16 (earlier floorplan) | open |
-| Top slew and clock arrival | within Liberty's limits; port registers within 5% of the period of the mean | 3 pins over 320 ps; 2 of 472 port registers 64.8 ps from the mean (limit 55.6 ps) | whole run of run top-16 | open |
-| SLVT share | at most 25% | slice 5.41% (run 014); top 4.72%, whole design 7.08% (run top-16) | `make slvt-share`, stage reports | met |
-| Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (synthesis) | run 014 | met |
-| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,832 cells (synthesis of run top-17) | run top-17 | met |
-| Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 014 | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | 2.000% VDD, 2.059% VSS on the earlier floorplan (estimate) | `make ir-own`, run top-16 | open on the new floorplan |
-| Slice power | recorded | 19.43 mW at TT (estimate: typical-only SRAM view) | run 014 | recorded |
-| Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit c330d69 | met |
-| Mutants (slice) | 85% of all, 70% in control | 2 of 2 items pass | whole run of run 014 | met |
-| Coverage | 90% of lines and branches | 100% lines and branches at both levels | `signoff --only coverage`, commit c330d69; run 014 | met |
-| Memory BIST | passes in simulation on the final netlist | passes on RTL and on the slice's final netlist (gatesim, four starts); the top's final netlist is not yet built | second whole run of the slice, run 014 | met at the slice |
-| Flat timing across levels | slack >= 0 | -43.7 ps functional setup at SS on the earlier floorplan | `make flat-timing`, run top-16 | open |
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches, seeds 1 to 4) | bench `workload`, slice whole run (run 015), commit c593d42 | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, run 015, commit c593d42 | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, run 015, commit c593d42 | met |
+| Slice setup at SS | slack >= 0, routed | +37.4 ps (sign-off: +63.8 ps) | run 014 flow at commit 0c27c3c; sign-off run 015, commit c593d42 | met |
+| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 flow at commit 0c27c3c; sign-off run 015, commit c593d42 | met |
+| Slice utilization | 54% routed, within a point | 54.4% | floorplan check on run 014, commit 0c27c3c | met |
+| Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
+| Plain channels | at most 12 um | 7.56 um | floorplan check of run top-17, commit 75723a2 | met |
+| Die area | at most 220,000 um2 | 210,886 um2 | floorplan of run top-17, commit 75723a2; not yet judged by sign-off's goal | met (own measure) |
+| Top setup at SS, placed | WNS no worse than -56 ps | +0.8 ps | run top-17, commit 75723a2 | met |
+| Top after the first ECO round | slack >= 0 | functional setup -30.2 ps (TNS -0.93 ns), hold +5.0 ps, 0 router markers | run top-17 stage report, commit 6ef59b5 | open |
+| Top global route | no overflow, timing near closure | 0 overflow; functional setup -15.6 ps (TNS -0.08 ns), hold +3.2 ps | run top-17, commit 6ef59b5 | met (overflow); timing open |
+| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target); port registers within 5% of the period of the mean | 64.2 ps after balancing, then 171 gate enable stages put 6% of the registers 50 to 150 ps later; port registers within 21 ps of the mean | run top-17 tree stage estimates, commit 39d8003 | open (skew); met at the tree stage (port registers, estimate), not yet judged by sign-off |
+| Top final timing | slack >= 0 | sign-off: functional setup -38.3 ps at SS (128 of 40,980 endpoints), hold +3.9 ps | whole run of run top-16, commit 94e12a9 (earlier floorplan) | open |
+| Top slew and clock arrival | within Liberty's limits; port registers within 5% of the period of the mean | 3 pins over 320 ps; 2 of 472 port registers 64.8 ps from the mean (limit 55.6 ps) | whole run of run top-16, commit 94e12a9 | open |
+| SLVT share | at most 25% | slice 5.41% (run 014 final report, commit 0c27c3c); top 4.72%, whole design 7.08% (`make slvt-share`, run top-16, commit cf73ddb) | stage report; own check | met (new top not yet measured) |
+| Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,832 cells (synthesis of run top-17) | run top-17, commit c330d69 RTL; sign-off's size check not yet run on it | met (synthesis count) |
+| Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 015, commit c593d42 | met |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | 2.000% VDD, 2.059% VSS on the earlier floorplan (estimate) | `make ir-own`, run top-16, commit 5efd924 | open on the new floorplan (not yet run) |
+| Slice power | recorded | 19.43 mW at TT (estimate: typical-only SRAM view) | run 015, commit c593d42 | recorded |
+| Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit c330d69 (before the testbench changes of commits 7906787 and ef93ee9) | met |
+| Mutants (slice) | 85% of all, 70% in control | 28 of 30 caught (93.3%), 17 of 20 in control (85%); the survivors are listed in the run's report | run 015, commit c593d42 | met |
+| Coverage | 90% of lines and branches | 100% lines and branches at both levels (slice 458 lines, 214 branches) | top: `signoff --only coverage`, commit c330d69; slice: run 015, commit c593d42 | met |
+| Memory BIST | passes in simulation on the final netlist | passes on RTL and on the slice's final netlist (gatesim, four starts); the top's final netlist is not yet built | run 015, commit c593d42 | met at the slice; open at the top |
+| Flat timing across levels | slack >= 0 | -43.7 ps functional setup at SS on the earlier floorplan | `make flat-timing`, run top-16, commit cf73ddb | open |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -113,6 +114,12 @@ Weaknesses found by reasoning or by the runs, not yet mended:
 - The flow's estimate stages (tree, trunk, hold, global route) take the
   port budgets' reference from estimated wires, which may differ from
   the routed reference by a few ps.
+- Surviving mutants, with no better test written yet. Slice (run 015): an
+  adder input bit of the bank read check (`ddu_pkg.sv` line 154), a
+  constant bit of the front table's reset value (`ddu_front_table.sv` line
+  105), and in control the ring segment's acknowledge and resend request
+  (`ddu_ring_segment.sv` lines 124 and 196, `ddu_sync.sv` line 13 in the
+  resend synchronizer). Top (commit c330d69): `ddu_tracker.sv` line 52.
 - `flow/common/views.tcl` names the FF corner as 25 C in a comment; the
   kit's Liberty gives 0 C. The top's SDC sets its driving cells without the
   timing-view guard of the slice's, which the hand-off Liberty script works
