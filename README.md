@@ -95,7 +95,7 @@ open-item text.
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | 2.000% VDD, 2.059% VSS on the earlier floorplan (estimate) | `make ir-own`, run top-16, commit 5efd924 | open on the new floorplan (not yet run) |
 | Slice power | recorded | 19.43 mW at TT (estimate: typical-only SRAM view) | run 015, commit c593d42 | recorded |
 | Mutants (top) | 85% of all, 70% in control | 29 of 30 caught, 20 of 20 in control | `signoff --only mutants`, commit c330d69 (before the testbench changes of commits 7906787 and ef93ee9) | met |
-| Mutants (slice) | 85% of all, 70% in control | 28 of 30 caught (93.3%), 17 of 20 in control (85%); the survivors are listed in the run's report | run 015, commit c593d42 | met |
+| Mutants (slice) | 85% of all, 70% in control | 28 of 30 caught (93.3%), 17 of 20 in control (85%); survivors listed under the weaknesses | run 015, commit c593d42 | met |
 | Coverage | 90% of lines and branches | 100% lines and branches at both levels (slice 458 lines, 214 branches) | top: `signoff --only coverage`, commit c330d69; slice: run 015, commit c593d42 | met |
 | Memory BIST | passes in simulation on the final netlist | passes on RTL and on the slice's final netlist (gatesim, four starts); the top's final netlist is not yet built | run 015, commit c593d42 | met at the slice; open at the top |
 | Flat timing across levels | slack >= 0 | -43.7 ps functional setup at SS on the earlier floorplan | `make flat-timing`, run top-16, commit cf73ddb | open |
