@@ -19,10 +19,15 @@ if {$route_mode ni {full incremental}} { error "eco: TOP_ECO_ROUTE is $route_mod
 
 read_db $build/$from.odb
 read_top_timing {SS FF}
-# Wire resistance for the buffers that repair inserts (RSZ-0089 without it);
-# the routed nets keep their extracted parasitics
-set_wire_estimates
 set_cell_choice
+
+# Placement estimates first, then the extracted wires over them. A routed
+# net keeps its extracted parasitics until the repair changes it, and the
+# nets that the repair changes or creates get estimates again. Without the
+# estimates they counted with no wire at all (EST-0027): run top-17's first
+# round read +12.7 ps on its own terms and -30.2 ps once routed.
+set_wire_estimates
+estimate_parasitics -placement
 
 # The SDC takes the port budgets' reference register from the clock
 # arrivals as they stand when it is read, so the extracted wires are read
@@ -107,22 +112,24 @@ puts "eco: [slew_misses] pins miss slew on the extracted wires"
 source flow/ddu_top/tie_split.tcl
 puts "eco: [split_tie_nets] tie cells placed, one for each load of a constant net that misses slew"
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
-puts "eco: [slew_misses] pins miss slew after repair_design, new nets unextracted"
+puts "eco: [slew_misses] pins miss slew after repair_design"
+source flow/ddu_top/wire_split.tcl
+puts "eco: [split_slow_nets] buffers on routed wires that miss slew"
+puts "eco: [slew_misses] pins miss slew after the wire split, new nets on estimates"
 
 # Setup on the extracted wires, with scan_en and test_mode low as in the
 # functional mode (see the global route stage), then hold with the delay
-# cells. The nets that repair creates have no wires yet and count as zero,
-# so setup is repaired to a margin of 15 ps: run top-14's ECO reached
-# +0.3 ps on those terms, which their routed wires would have taken back
+# cells. The nets that repair creates or changes count on placement
+# estimates, which are shorter than their routed wires, so setup is
+# repaired to a margin of 15 ps
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 puts "eco: functional setup before repair [format %.1f [sta::worst_slack -max]] ps"
 repair_timing -setup -skip_last_gasp -setup_margin 15 -max_utilization 80
-puts "eco: functional setup after repair [format %.1f [sta::worst_slack -max]] ps, new nets unextracted"
+puts "eco: functional setup after repair [format %.1f [sta::worst_slack -max]] ps, new nets on estimates"
 unset_case_analysis $test_controls
 # One round of the hold stage's delay chains (hold_cells.tcl) on the
-# extracted wires: the new nets stay without wires, which counts their
-# delay short, on the safe side for hold
+# extracted wires, with the new nets on estimates
 allow_delay_cells
 set chained 0
 foreach pin [hold_endpoints] {
@@ -278,6 +285,21 @@ if {$markers > 0} {
 }
 check_antennas -report_file $build/reports/$to.antenna.rpt
 check_placement -verbose
+
+# The fanout trees of the ready input name each net after the buffer that
+# drives it. In SPEF an instance and a net share one name map, so the
+# timer could not place the coupling capacitance of those nets (STA-1652,
+# 7,270 entries of about 0.08 pF in all in run top-17). They are renamed
+# ahead of the extraction.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL" && [$block findNet ${name}_net] eq "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their driving instances"
 
 write_db $build/$to.odb
 
