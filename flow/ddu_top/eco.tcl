@@ -21,6 +21,13 @@ read_db $build/$from.odb
 read_top_timing {SS FF}
 set_cell_choice
 
+# The incremental global route starts ahead of the estimates. Started
+# after them, it had the repair time each changed net on its global
+# route, which a routed net read from its wires does not have: run
+# top-17's second round stopped in repair_timing with GRT-0703.
+source flow/ddu_top/route_layers.tcl
+global_route -start_incremental
+
 # Placement estimates first, then the extracted wires over them. A routed
 # net keeps its extracted parasitics until the repair changes it, and the
 # nets that the repair changes or creates get estimates again. Without the
@@ -91,9 +98,6 @@ set places_before [cell_places]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-source flow/ddu_top/route_layers.tcl
-global_route -start_incremental
 
 # Slew. Run top-15's first ECO round put a BUFx4f behind the driver of
 # each net that missed on the extracted wires, which left the long wire

@@ -7,7 +7,10 @@ source flow/common/checks.tcl
 
 set build $::env(TOP_BUILD)
 
-read_db $build/eco3.odb
+# The last ECO round, whose router markers the final report counts
+set from $::env(TOP_FINAL_FROM)
+read_db $build/$from.odb
+file copy -force $build/reports/$from.drc.rpt $build/reports/final.drc.rpt
 
 set block [ord::get_db_block]
 

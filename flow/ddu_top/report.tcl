@@ -155,8 +155,7 @@ if {$stage eq "place"} {
     lappend stage_figures overflow $overflow
   }
   if {$stage in {route eco eco2 eco3 final}} {
-    set markers [dict get {route route eco eco eco2 eco2 eco3 eco3 final eco3} $stage]
-    set file [open $build/reports/$markers.drc.rpt]
+    set file [open $build/reports/$stage.drc.rpt]
     lappend stage_figures router_markers [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
     close $file
   }
