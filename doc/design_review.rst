@@ -16,7 +16,8 @@ the floorplan. That change was reviewed in the same way against the
 requirements and the specification alone, and its findings are P1.1 to P1.8.
 The reading of runs top-12 to top-16 and slice runs 009 to 013 gave the
 closure findings F1 to F8, and the change of the slice side that F4 asked
-for was reviewed in the same way, with findings P2.1 to P2.6.
+for was reviewed in the same way, with findings P2.1 to P2.6. The reading
+of run top-17's ECO rounds gave F9 to F12.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -232,10 +233,11 @@ The findings, their fixes and their covers are listed in the following table.
 |         | keep-out, and the exception to the 12 um       |             | the die 2:1, and wider edge margins instead    |                                      |
 |         | channel rule is not argued.                    |             | would put an omitted bump over N1.             |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| P1.7    | Queues placed away from their slices would     | medium      | None needed so far. The placer puts each       | top run 8: worst placed path +1.9 ps |
-|         | make each long hop between a queue and its     |             | ingress queue beside its slice, and no         | (u_slice_3 to ingress queue 3).      |
-|         | slice or the merger longer than a cycle, and   |             | register stage was added.                      | Routed timing: planned.              |
-|         | the miss latency has one spare cycle.          |             |                                                |                                      |
+| P1.7    | Queues placed away from their slices would     | medium      | None yet. The placer put each ingress queue    | top run 8: worst placed path +1.9 ps |
+|         | make each long hop between a queue and its     |             | beside its slice in top run 8 but not in top   | (u_slice_3 to ingress queue 3). Top  |
+|         | slice or the merger longer than a cycle, and   |             | run 17. Placement regions that keep each queue | run 17: queue 3's fill logic at x =  |
+|         | the miss latency has one spare cycle.          |             | beside its slice are proposed with F9.         | 282 um, about 230 um of wire from    |
+|         |                                                |             |                                                | slice 3's in_ready (F9).             |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | P1.8    | Rows on the 0.27 um grid from y = 0 do not end | low         | None. Rows keep 2 um from the slice edges, so  | none needed.                         |
 |         | exactly on the spine edges.                    |             | no row is cut by them.                         |                                      |
@@ -295,6 +297,39 @@ The findings, their fixes and their covers are listed in the following table.
 |         | placed 2,658 buffers at the tree (run 009).    |             |                                                | (run 012: 45.3 ps), 2,483 hold       |
 |         |                                                |             |                                                | buffers against 2,808. The routed    |
 |         |                                                |             |                                                | target is missed and open.           |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F9      | The tail merge of section 3.2 leaves out a     | high        | Proposed, not made: merge only into a youngest | open. ECO repair on run top-17's     |
+|         | youngest entry that its slice reads in the     |             | entry that is not at the queue head, so that   | first round moved these paths from   |
+|         | same cycle, so the slice's in_ready reaches    |             | in_ready reaches only the fill count and the   | -30.2 to -26.6 ps on its own         |
+|         | the merge decision, the lane ranks and every   |             | head pointer. This changes section 3.2, the    | estimates.                           |
+|         | entry's write select in the top's ingress      |             | RTL, the model and the testbench, and needs a  |                                      |
+|         | queue. Behind the slice's 424 to 449 ps clock- |             | new top from synthesis.                        |                                      |
+|         | to-output that is about 140 ps of wire and 610 |             |                                                |                                      |
+|         | ps of logic, against the top's 555 ps share of |             |                                                |                                      |
+|         | the period (run top-17, first ECO round, -27.8 |             |                                                |                                      |
+|         | ps).                                           |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F10     | The ECO rounds timed every net that the repair | high        | Placement estimates under the extracted wires, | run top-17, rounds of commit         |
+|         | changed or created with no wire at all         |             | so that only the changed nets fall back to     | c1da0a2: see its record.             |
+|         | (EST-0027), so a round read its result 36 to   |             | estimates, with the incremental global route   |                                      |
+|         | 43 ps better than its routed result (run       |             | started ahead of them (GRT-0703 in             |                                      |
+|         | top-17: +12.7 against -30.2 ps in round 1,     |             | repair_timing otherwise).                      |                                      |
+|         | +7.2 against -29.1 ps in round 2).             |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F11     | repair_design left 39 to 42 pins over the 320  | medium      | Each such net gets a buffer at the middle of   | run top-17: 13 buffers, no slew miss |
+|         | ps slew limit on long routed wires that its    |             | its far loads and repeaters every 80 um on the | on estimates; the routed figure is   |
+|         | own Steiner estimate passes: two-pin nets of   |             | way (wire_split.tcl), after repair_design in   | in its record.                       |
+|         | 210 to 240 um into the slices, one of them on  |             | every ECO round.                               |                                      |
+|         | M2 throughout, and the merger's select nets    |             |                                                |                                      |
+|         | with up to 190 um of wire.                     |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F12     | The ready input's fanout trees name each net   | low         | Each ECO round renames them too, ahead of its  | run top-17, second round: no         |
+|         | after its buffer. The SPEF of the route stage  |             | extraction.                                    | STA-1652.                            |
+|         | and of each ECO round shares one name map for  |             |                                                |                                      |
+|         | both, so the timer dropped those nets'         |             |                                                |                                      |
+|         | coupling capacitance (7,270 entries, about     |             |                                                |                                      |
+|         | 0.08 pF in all, STA-1652). The final stage     |             |                                                |                                      |
+|         | already renamed such nets.                     |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
