@@ -1159,9 +1159,9 @@ run checks the rules of section 2.2, the stream rules of *Distinct-key
 deduplicator interface*, section 2, and that no key leaves in a batch that it
 did not arrive in. The runs are selected by ``+test=NAME``. They are listed in
 the following table with their state at the commit that added the slice
-timing comparison, seeds 1 to 4, except the resets run, whose state is that
-of the commit that added its check of the top's busy bit (seeds 1 to 4, and
-sign-off's bench check).
+timing comparison, seeds 1 to 4, except the promotion, resets, ring and bist
+runs, whose state is that of the commit that last extended them (seeds 1 to
+4, and sign-off's bench check).
 
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State
@@ -1177,20 +1177,24 @@ promotion   directed promotion and demotion cases, full front table,            
             sequence sent to each slice in turn whose output beats must
             match slice 0 in offset and content, and front-table contents
             read through a bucket mate's latency (full table, eviction on
-            a tie, promotion again after demotion, back-to-back installs)
+            a tie, promotion again after demotion, back-to-back installs,
+            install order after a clear, copies merged to T and T - 1, a
+            copy of a demoted key in its own and in a later batch)
 batches     one-beat batches, empty beats, batch ends, random TREADY and                                passes
             TKEEP, an overflow key across TLAST
 resets      each reset alone in mid-traffic, at minimum length, together,                               passes
             random start, every cycle of a ring-to-core transfer, reset
             at several phases within a cycle, access after each reset,
-            top busy captured across the sweep's end after a core reset
+            top busy captured across the sweep's end after a core reset,
+            also with a cfg_clk edge just before and just after its fall
 ring        configuration, clear while keys are in flight, resend after a                               passes
-            core reset, one-shot commands, update while a transfer is in
-            flight
+            core reset (top and slice enables), one-shot commands, update
+            while a transfer is in flight
 bist        BIST started through the ring with status read back, with                                   passes
             faults forced into chosen banks, BIST while keys are in flight,
-            no SRAM access in shift mode across a core reset, then a
-            ring reset, a core reset and the configuration written again
+            a core reset alone after BIST, no SRAM access in shift mode
+            across a core reset, then a ring reset, a core reset and the
+            configuration written again
 ==========  ================================================================  ========================  ==================
 
 A key's place in the front table is seen at the ports through a third key
@@ -1200,6 +1204,18 @@ latency behind the probed key is 14 cycles when the key is held in the table
 and 16 or 17 when the key reads its bank, against 13 alone. A probe of the
 threshold after a core reset alone read 15 cycles in one build and passed in
 another, so it is not part of the bench until that latency is explained.
+
+The promotion run uses this probe in three more cases. After a clear, 32 keys
+fill the table at one hit count and 31 hotter keys evict on ties. Free
+entries tie, so the installs take the entries in index order, and the
+evictions must remove the fill keys in the order in which they were
+installed (section 3.7). One copy of a key, a key of another bank and one
+queue entry of 39 or 38 tail-merged copies of the key must bring it to
+T = 40 and promote it, or to 39 and leave it in the bank. A copy of a demoted
+key follows the install that evicted it after a gap of 0 to 9 cycles, once in
+the demotion's batch and once in a later batch, and for every gap both must
+leave the key in the same place, because a copy joins a demotion of its key
+whatever its batch (section 3.5).
 
 The bench's SRAM model returns the old word inverted as read data after a
 write and on a disabled cycle, so the design must never use read data in
@@ -1211,22 +1227,27 @@ The BIST run offers one key per slice about 140 ring cycles after the update
 edge of a BIST start and requires that key to leave no earlier than 2,560 +
 256 core cycles after that edge. It relies on the bound of section 5.3.
 
-The resets run ends with 15 core resets of minimum length, with the input
+The resets run ends with 17 core resets of minimum length, with the input
 idle and the top enabled. After each of the first 13, the first status capture
 falls on a chosen ``cfg_clk`` edge from 12 to 37 after the release, so that the
 early captures follow the resend and fall inside the sweep, and the later ones
-step across the fall of the top's busy bit. The last two resets are placed so
+step across the fall of the top's busy bit. The next two resets are placed so
 that a ``cfg_clk`` edge falls 0.3 or 0.7 core cycles before ``s_axis_tready``
 rises, and the capture at the third ``cfg_clk`` edge after that rise must read
-busy = 1. A busy bit that falls one core cycle early reads 0 there.
+busy = 1. A busy bit that falls one core cycle early reads 0 there. The last
+two are placed so that the first ``cfg_clk`` edge after the rise falls 0.3 or
+0.7 core cycles after it, and the capture at the fourth edge after the rise
+must read busy = 0. A busy bit that falls one core cycle late reads 1 there.
 
 At every capture the top's busy must read 1 until ``s_axis_tready`` first rises.
 A capture that reads 0 must come at the fourth ``cfg_clk`` edge after that rise
 or later, and more than 265 core periods and three ``cfg_clk`` periods after the
 release. A capture at the fifth edge or later must read 0, and
 ``s_axis_tready`` must rise on core edge 266 or 267 after the release (section
-6.3). A busy bit that falls one core cycle late is not caught, because section
-5.3 allows its capture at the fifth edge.
+6.3). Section 5.3 allows the fall to be loaded at the fifth edge only when the
+first stage of its synchronizer resolves late. A simulation without delays
+never resolves late, and the last two resets keep the first edge 0.3 core
+cycles or more from the fall, so the fourth edge is required there.
 
 13.3 Model checking
 -------------------

@@ -996,6 +996,9 @@ module ddu_tb;
     protocol_cases();
     slice_timing();
     front_table_cases(6);
+    front_table_order(7);
+    merge_count_cases();
+    demotion_merge_cases();
   endtask
 
   // A clear empties the front table and every pending promotion, so keys
@@ -1630,6 +1633,151 @@ module ddu_tb;
     expect_front(twice, 1'b0, "key inserted with two copies at T = 3");
   endtask
 
+  // T = 3 after a clear. Every entry is free with the same value, so the
+  // installs take the entries in index order. Thirty-two keys at hit count 3
+  // fill the table, and thirty-one keys at hit count 4 then evict on ties,
+  // lowest index first, so only the last fill key may stay.
+  task automatic front_table_order(int slice_index);
+    bit [55:0] fill [$];
+    bit [55:0] later;
+
+    wait_drain(20000);
+    u_scoreboard.clear_state();
+    configure(3, 15, 1'b1);
+    for (int i = 0; i < 8192; i++)
+      probe_bucket_used[i] = 1'b0;
+
+    for (int i = 0; i < FRONT_ENTRIES; i++) begin
+      fill.push_back(probe_fresh_key(slice_index, -1, -1));
+      push_copies(fill[i], 3, 1'b1);
+      wait_drain(4000);
+    end
+    for (int i = 0; i < FRONT_ENTRIES - 1; i++) begin
+      later = probe_fresh_key(slice_index, -1, -1);
+      push_copies(later, 4, 1'b1);
+      wait_drain(4000);
+    end
+
+    probe_prepare(fill);
+    foreach (fill[i])
+      expect_front(fill[i], i == FRONT_ENTRIES - 1, $sformatf("install order, fill key %0d after %0d ties", i,
+                                                               FRONT_ENTRIES - 1));
+  endtask
+
+  // T = 40 after a clear, with slices 1 and 2 disabled while their queues
+  // fill. Each gets one copy of its key, a key of another bank, and then one
+  // queue entry of 39 or 38 tail-merged copies of the key. The copies add up
+  // wherever the entries meet, so the key of slice 1 reaches 40 and must be
+  // promoted, and that of slice 2 reaches 39 and must stay in the bank.
+  task automatic merge_count_cases();
+    bit [55:0] keys [$];
+    int        copies [2] = '{39, 38};
+    int        slices [2] = '{1, 2};
+
+    wait_drain(20000);
+    u_scoreboard.clear_state();
+    configure(40, 15, 1'b1);
+    slice_enable = 8'hFF & ~8'h06;
+    configure(40, 15, 1'b0);
+    for (int i = 0; i < 8192; i++)
+      probe_bucket_used[i] = 1'b0;
+
+    foreach (slices[i]) begin
+      keys.push_back(probe_fresh_key(slices[i], 0, -1));
+      push_one(keys[i], 1'b0);
+      push_one(probe_fresh_key(slices[i], 1, -1), 1'b0);
+      for (int left = copies[i]; left > 0; left -= 4)
+        push_copies(keys[i], (left < 4) ? left : 4, 1'b0);
+    end
+    push_end();
+    wait_sent(400);
+    cycles(20);
+    slice_enable = 8'hFF;
+    configure(40, 15, 1'b0);
+    wait_drain(4000);
+
+    probe_prepare(keys);
+    expect_front(keys[0], 1'b1, "copies merged to 40 of T = 40");
+    expect_front(keys[1], 1'b0, "copies merged to 39 of T = 40");
+  endtask
+
+  function automatic string place_name(bit held);
+    if (held)
+      return "in the front table";
+    return "in the bank";
+  endfunction
+
+  // T = 2, with 31 hot entries and one cold one in every front table. Four
+  // slices run side by side, one lane each. In each trial V is installed by
+  // two copies, and K, also by two copies, evicts it. Key X of another bank
+  // and then a copy of V follow K after a gap, so that for some gaps the copy
+  // meets V's demotion in the tracker and joins it, and for longer ones reads
+  // the bank after the demotion's write and promotes V again. A copy joins a
+  // demotion of its key whatever its batch, so every gap must give the same
+  // outcome with X ending the batch, which puts the copy in a later batch
+  // than the demotion, as without.
+  task automatic demotion_merge_cases();
+    bit [55:0] victims [$];
+    bit [55:0] promoted [4], spacers [4];
+    bit [12:0] bucket, spacer_bucket;
+    int        alone, behind;
+    bit        held [2][4];
+    int        outcomes [2] = '{0, 0};
+    int        filled [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+    valid_percent = 100;
+    ready_percent = 100;
+    wait_drain(20000);
+    u_scoreboard.clear_state();
+    configure(2, 15, 1'b1);
+    fill_front_tables(filled);
+
+    for (int group = 0; group < 2; group++) begin
+      for (int gap = 0; gap < 10; gap++) begin
+        for (int later = 0; later < 2; later++) begin
+          victims = {};
+          for (int lane = 0; lane < 4; lane++) begin
+            bucket         = free_bucket(4 * group + lane);
+            victims.push_back(key_in(bucket));
+            promoted[lane] = key_in(free_bucket(4 * group + lane));
+            do spacer_bucket = free_bucket(4 * group + lane); while (spacer_bucket[4:3] == bucket[4:3]);
+            spacers[lane]  = key_in(spacer_bucket);
+          end
+          push_beat(victims[0], victims[1], victims[2], victims[3], 4'b1111, 1'b0);
+          push_beat(victims[0], victims[1], victims[2], victims[3], 4'b1111, 1'b1);
+          wait_drain(4000);
+          push_beat(promoted[0], promoted[1], promoted[2], promoted[3], 4'b1111, 1'b0);
+          push_beat(promoted[0], promoted[1], promoted[2], promoted[3], 4'b1111, 1'b0);
+          push_idle(gap);
+          push_beat(spacers[0], spacers[1], spacers[2], spacers[3], 4'b1111, 1'(later));
+          push_beat(victims[0], victims[1], victims[2], victims[3], 4'b1111, 1'b1);
+          wait_drain(4000);
+
+          probe_prepare(victims);
+          foreach (victims[lane]) begin
+            probe_latency('0, probe_spill[victims[lane]], alone);
+            probe_latency(victims[lane], probe_spill[victims[lane]], behind);
+            if (alone < 0 || behind < 0)
+              fail($sformatf("demotion merge, gap %0d: overflow key %014h gave no result", gap,
+                             probe_spill[victims[lane]]));
+            held[later][lane] = behind <= alone + 1;
+            outcomes[held[later][lane]]++;
+          end
+        end
+
+        for (int lane = 0; lane < 4; lane++) begin
+          $display("demotion merge, slice %0d, gap %0d: victim %s with the copy in its batch, %s in a later batch",
+                   4 * group + lane, gap, place_name(held[0][lane]), place_name(held[1][lane]));
+          if (held[0][lane] != held[1][lane])
+            fail($sformatf("demotion merge, slice %0d, gap %0d: victim %s with the copy in its batch, %s with the copy in a later batch",
+                           4 * group + lane, gap, place_name(held[0][lane]), place_name(held[1][lane])));
+        end
+      end
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail("demotion merge: the gaps did not reach both a merge and a later bank read");
+  endtask
+
   // ==========================================================================
   // batches: batch ends, empty beats, TKEEP patterns, random handshakes
   // ==========================================================================
@@ -1856,6 +2004,7 @@ module ddu_tb;
   real    ready_gap_ns        = 0.0;
   real    busy_release_ns     = 0.0;
   int     busy_before_ready   = 0;
+  bit     first_busy          = 1'b0;
 
   always @(posedge s_axis_tready)
     if (busy_watch && !ready_risen) begin
@@ -1907,7 +2056,6 @@ module ddu_tb;
   // Read the status until the top's busy falls, judging every capture
   task automatic read_until_idle(string what);
     int reads;
-    bit first_busy;
     int first_edges;
 
     for (reads = 0; reads < BUSY_READ_LIMIT; reads++) begin
@@ -1993,6 +2141,24 @@ module ddu_tb;
         fail($sformatf("%s: placement missed, last cfg_clk edge %0.3f ns before s_axis_tready", what, ready_gap_ns));
       repeat (BUSY_LOAD_EDGES - 2) @(posedge cfg_clk);
       read_until_idle(what);
+    end
+
+    // A busy that falls one core cycle late is seen when the first cfg_clk
+    // edge after s_axis_tready rises falls in that cycle. The simulation has
+    // no late-resolving synchronizer stage, and the edge lies 0.3 or 0.7 core
+    // cycles after the fall, so the capture at the 4th edge must read 0.
+    foreach (fractions[i]) begin
+      what = $sformatf("top busy, cfg_clk edge %0.1f core cycles after s_axis_tready", fractions[i]);
+      core_reset_placed(cfg_period_ns / period_ns - fractions[i]);
+      watch_busy(what);
+      wait (ready_risen);
+      if (cfg_period_ns - ready_gap_ns <= 0.0 || cfg_period_ns - ready_gap_ns >= period_ns)
+        fail($sformatf("%s: placement missed, first cfg_clk edge %0.3f ns after s_axis_tready", what,
+                       cfg_period_ns - ready_gap_ns));
+      repeat (BUSY_LOAD_EDGES - 1) @(posedge cfg_clk);
+      read_until_idle(what);
+      if (first_busy)
+        fail($sformatf("%s: top busy reads 1 at cfg_clk edge %0d after s_axis_tready rose", what, BUSY_LOAD_EDGES));
     end
   endtask
 
@@ -2218,6 +2384,28 @@ module ddu_tb;
     push_end();
     wait_drain(4000);
 
+    // Slice enable across a core reset. The core's copy returns to the
+    // defaults, and the resend must disable slices 0 and 6 again before the
+    // input opens.
+    slice_enable = 8'hFF & ~8'h41;
+    configure(0, slice_aging, 1'b0);
+    core_reset(CORE_RESET_MIN_CYCLES, 0.5);
+    expect_back("core reset with slices 0 and 6 disabled");
+    keys = {};
+    for (int s = 0; s < SLICES; s++)
+      keys.push_back(key_of_slice(s));
+    push_keys(keys, 1'b0);
+    wait_sent(200);
+    cycles(200);
+    foreach (keys[i])
+      if (u_scoreboard.left_in_open_batch(keys[i]) == (i == 0 || i == 6))
+        fail($sformatf("slice %0d key %014h %s after a core reset with slices 0 and 6 disabled", i, keys[i],
+                       (i == 0 || i == 6) ? "left" : "did not leave"));
+    slice_enable = 8'hFF;
+    configure(0, slice_aging, 1'b0);
+    push_end();
+    wait_drain(4000);
+
     // Top enable: input closed until enabled, also across a core reset
     top_enable = 1'b0;
     configure(0, slice_aging, 1'b0);
@@ -2356,6 +2544,17 @@ module ddu_tb;
         fail($sformatf("slice %0d key offered during BIST left %0d cycles after the update, under the %0d of March C- and the sweep",
                        s, left - update_cycle, BIST_HOLD_CYCLES));
     end
+
+    // A core reset alone after BIST. The start bit left each segment with the
+    // acknowledge of its transfer, so the resend must not start BIST again.
+    core_reset(CORE_RESET_MIN_CYCLES, 0.5);
+    expect_back("core reset after BIST, ring not reset");
+    cycles(BIST_HOLD_CYCLES);
+    ring_wait_idle(4, "core reset after BIST, ring not reset");
+    for (int s = 0; s < SLICES; s++)
+      if (slice_done(s))
+        fail($sformatf("slice %0d shows BIST done %0d cycles after a core reset alone that followed a BIST", s,
+                       cycle - core_release_cycle));
     new_count = u_scoreboard.results_new;
     push_keys(keys, 1'b1);
     wait_drain(4000);
