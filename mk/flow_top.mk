@@ -194,8 +194,10 @@ TOP_ECO_SCRIPTS := flow/ddu_top/eco.tcl flow/ddu_top/tie_split.tcl flow/ddu_top/
 $(call top_stamp,eco,$(TOP_BUILD)/route.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
 $(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
 $(call top_stamp,eco3,$(TOP_BUILD)/eco2.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
-# The final stage takes the last ECO round, the second unless named
-TOP_ECO_LAST    ?= eco2
+# The final stage takes the last ECO round named. A second round on run
+# top-17's first stops in repair_timing's first move with GRT-0703 (no
+# route segment at a pin position), so the flow takes one round.
+TOP_ECO_LAST    ?= eco
 $(call top_stamp,final,$(TOP_BUILD)/$(TOP_ECO_LAST).stamp flow/ddu_top/final.tcl $(TOP_COMMON),$(TOP_ECO_LAST))
 $(call top_stamp,gds,$(TOP_BUILD)/final.stamp flow/ddu_top/stream.py $(TOP_SLICE_BUILD)/final.stamp)
 
@@ -211,10 +213,9 @@ $(eval $(call top_stage,hold,trunk,hold.tcl))
 $(eval $(call top_stage,grt,hold,global_route.tcl))
 $(eval $(call top_stage,route,grt,route.tcl))
 # ECO rounds, each on the extracted wires of the stage before it, so each
-# sees the last one's buffers and resized cells on their routed wires. Run
-# top-17 takes two: on its first round's database the repair moved the
-# paths behind the slices' in_ready only from -30.2 to -26.6 ps (design
-# review, F9).
+# sees the last one's buffers and resized cells on their routed wires. On
+# run top-17's first round the repair moved the paths behind the slices'
+# in_ready only from -30.2 to -26.6 ps (design review, F9).
 $(eval $(call top_stage,eco,route,eco.tcl,env TOP_ECO_FROM=route TOP_ECO_TO=eco TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
 $(eval $(call top_stage,eco2,eco,eco.tcl,env TOP_ECO_FROM=eco TOP_ECO_TO=eco2 TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
 $(eval $(call top_stage,eco3,eco2,eco.tcl,env TOP_ECO_FROM=eco2 TOP_ECO_TO=eco3 TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
