@@ -169,12 +169,12 @@ Hold WNS at FF (ps)                   -1.2            +5.0
 Router markers                        0               0
 ====================================  ==============  ==============
 
-The 43 ps between the round's own estimate and its extracted result is the
-optimism of the new nets, which the round times on placement estimates
-(EST-0027). The worst path now runs from u_slice_3's in_ready (424.0 ps
-clock-to-output in the slice's model) through two long-wire buffers (80.8
-and 118.7 ps) and the crossbar's fill logic to queue 3's fill counter,
-whose capture clock arrives early:
+The 43 ps between the round's own estimate and its extracted result came
+from the nets that the round changed or created, which it timed with no
+wire at all (EST-0027, finding F10). The worst path now runs from
+u_slice_3's in_ready (424.0 ps clock-to-output in the slice's model)
+through two long-wire buffers (80.8 and 118.7 ps) and the crossbar's fill
+logic to queue 3's fill counter:
 
 .. code-block:: text
 
@@ -183,7 +183,66 @@ whose capture clock arrives early:
       2   13.5   26.0  118.7 1166.0 v place20435/Y (BUFx12f_ASAP7_75t_SL)
                              -30.2   slack (VIOLATED)
 
-The second round was started and stopped unfinished at the end of the
-session; the flow's rounds two and three, the final stage, stream-out and
-the top's whole sign-off run are still to run. Nothing of this top has
-been through sign-off.
+ECO rounds again
+================
+
+A second round of that ECO (commit 4de126c) resized 39 cells, read +7.2 ps
+on its own terms and -29.1 ps once routed, on the same fill-counter path.
+Its repair had counted each changed net with no wire. A session on the first round's database with
+placement estimates read under the extracted wires, so that only the nets
+that the repair changes fall back to estimates, gave these paths honestly:
+repair_timing moved them from -30.2 to -26.6 ps and no further. The paths
+behind the slices' in_ready hold about 140 ps of wire and 610 ps of logic
+after the slice's 424 to 449 ps clock-to-output, because the tail merge of
+specification section 3.2 depends on whether the slice reads the tail
+entry in the same cycle. That is a design cause (finding F9), which no ECO
+round removes.
+
+The same session found 42 pins over the 320 ps slew limit that
+repair_design leaves, on long routed wires that its own estimate passes:
+two-pin nets of 210 to 240 um into the slices (``in_count[55]`` ran 230 um
+on M2) and the merger's select nets, with up to 190 um of wire on M2 to
+M4 for 25 to 41 loads (finding F11). The ready trees' nets also shared
+their names with their buffers in the rounds' SPEF, which dropped their
+coupling capacitance in the flow's timing (finding F12).
+
+The ECO now estimates placement wires under the extracted ones, buffers
+the long routed wires that still miss slew (wire_split.tcl: 12 buffers
+and repeaters on 7 nets in the first round) and renames the clashing nets
+(commits 76e6b30 and c1da0a2). Its first round, from the same routed
+database:
+
+====================================  ==============  ==============
+Figure                                first round,    first round,
+                                      commit 6ef59b5  commit c1da0a2
+====================================  ==============  ==============
+Own estimate after repair (ps)        +12.7           -17.2
+Functional setup WNS at SS (ps)       -30.2           -27.8
+Functional setup TNS at SS (ns)       -0.93           -1.12
+Hold WNS at FF (ps)                   +5.0            +4.8
+Slew misses at SS                     42              0
+Nets rerouted                         645             852
+Router markers                        0               0
+====================================  ==============  ==============
+
+The round's own estimate now lies 10.6 ps from its routed result, against
+43 ps before. Its worst path runs from u_slice_7's in_ready (449.3 ps)
+through 139 ps of wire and buffers and queue 7's merge logic, where one
+BUFx10 drives 45 loads, to an entry's key register:
+
+.. code-block:: text
+
+      1   23.4  115.2  449.3  992.4 v u_slice_7/in_ready (ddu_slice)
+      1   28.7   21.4   56.9 1049.3 v place20070/Y (BUFx12f_ASAP7_75t_SL)
+      2   22.9   26.9   82.4 1131.7 v place20069/Y (BUFx12f_ASAP7_75t_SL)
+     45   47.5   69.8   39.3 1607.9 ^ place15712/Y (BUFx10_ASAP7_75t_L)
+      1    1.3   23.4  125.0 1733.0 ^ _108408_/Y (OA222x2_ASAP7_75t_L)
+                             -27.8   slack (VIOLATED)
+
+A second round on that database stopped twice in repair_timing's first
+move with GRT-0703 (no route segment at a pin position), once with the
+incremental global route started after the estimates and once before
+them. The first round from the route stage's database never met it. The
+failing net is not named by the message and was not found, so the flow
+takes one round (TOP_ECO_LAST) and the final stage reads it.
+
