@@ -75,7 +75,7 @@ puts [format "place: %d loads behind m_axis_tready centred at y = %.2f um" [llen
 set_io_pin_constraint -region right:[expr {$ready_y - 1.0}]-[expr {$ready_y + 1.0}] \
   -pin_names [get_ports m_axis_tready]
 set_io_pin_constraint -region right:${spine_low}-${spine_high} \
-  -pin_names [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tlast}]
+  -pin_names [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast}]
 set_io_pin_constraint -region bottom:${gap_west}-${gap_east} \
   -pin_names [get_ports {cfg_* scan_* test_mode}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks \
