@@ -33,3 +33,4 @@ top-16-eco-rounds,2026-12-26,94e12a9,ddu_top,signoff (whole run),-38.3,-1493,3.9
 014-slice-side-130,2026-12-26,0c27c3c,ddu_slice,signoff (whole run),37.4,0.0,3.5,0,0,9142,25359,"side 130.68 um (484 rows) with M6 straps symmetric about the middle: 54.4% routed; gate-branch balance to 40 ps (38.2 ps at CTS estimates, 54.8 ps routed at SS, 2483 hold buffers against 2808); whole sign-off SIGNOFF FAIL on gatesim alone (bist run after the scan shift check, final netlist); sign-off setup +63.8 ps, hold +3.5 ps"
 015-slice-signoff-pass,2026-12-26,c593d42,ddu_slice,signoff (whole run),37.4,0.0,3.5,0,0,9142,25359,"whole sign-off run of the slice of run 014 with the scan shift check that resets the ring and writes the configuration again: SIGNOFF PASS, 27 checks; sign-off setup +63.8 ps, hold +3.5 ps, 19.43 mW at TT (estimate)"
 top-17-new-floorplan,2026-12-26,6ef59b5,ddu_top,eco (round 1),-30.2,-930.9,5.0,0,0,17440,115199,"top from synthesis on the 130.68 um slice with the closure fixes: placed +0.8 ps; tree 715 to 771 ps before 171 gate-enable stages, port registers within 21 ps of the mean; 18151 hold cells at endpoints; global route 0 overflow (5% held back on M4-M7) -15.6 ps; route 0 markers -92.6 ps; first incremental ECO round 0 markers -30.2 ps, hold +5.0 ps; not yet through final or sign-off (area and cells at global route)"
+top-17-eco-signoff,2026-12-26,b171075,ddu_top,signoff (whole run),-27.8,-1122.2,4.8,0,0,17459,115311,"ECO with placement estimates under the extracted wires, wire split (12 buffers) and renamed nets: own estimate -17.2 ps, routed -27.8 ps (TNS -1.12 ns), hold +4.8 ps, 0 slew misses; a second round stops with GRT-0703, so the final reads round 1; whole sign-off SIGNOFF FAIL, 25 pass; open slack -27.839 ps (in_ready into the tail merge, F9) and clock slew 63.5 ps at TT on 11 pins; failed electrical (stale row only) and ir (supply points of the earlier die, regenerated); flat timing -26.5 ps, SLVT 7.42%, 27 scan chains, floorplan check fails on m_axis_tuser pins"

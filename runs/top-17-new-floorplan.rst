@@ -246,3 +246,73 @@ them. The first round from the route stage's database never met it. The
 failing net is not named by the message and was not found, so the flow
 takes one round (TOP_ECO_LAST) and the final stage reads it.
 
+
+Final stage and whole sign-off
+==============================
+
+The final stage read the first round's database (``TOP_ECO_LAST`` ``eco``)
+and placed 913,631 fillers; stream-out merged the slice's GDS in its eight
+places. Its report read functional setup -27.8 ps (TNS -1.12 ns) and hold
++4.8 ps at SS and FF, with 115,311 cells and 5.33% SLVT. The layout is
+shown in runs/top-17-final.png (slices in blue, keep-out in red, top cells
+in orange, hold cells in teal, pins in green).
+
+The whole sign-off run of commit b171075 (``signoff run
+signoff/ddu_top.toml -j 12 --record``, 6,111 s) ended in SIGNOFF FAIL with
+25 checks passed. Size, design, structure, equiv, bench, coverage,
+crossings, rtl, gatesim (the BIST run on the top's final netlist among
+them), mutants, lvs, power (193.67 mW at TT, estimate: typical-only SRAM
+view), parasitics, corners, placement, drc, exceptions, constrained, sdc,
+grid, macros, levels and goals passed. The rest:
+
+=============  ========  =========================================================
+Check          Verdict   Cause
+=============  ========  =========================================================
+slack          open      functional setup -27.839 ps at SS, 93 of 40,982
+                         endpoints, 1.122 ns in all, behind the slices' in_ready
+                         (F9); hold +4.8 ps over both modes and all corners
+clocks         open      clock slew at TT 63.5 ps (limit 60 ps) on 11 of 19,866
+                         register clock pins, at output queue 0's entry 9; the
+                         port registers' skew, open since run top-16, passes
+electrical     fail      only its open-item row, which no longer fails; the row
+                         is removed
+ir             fail      its supply points were those of the earlier die, since
+                         regenerated (``make top-sources``, 510 VDD and 492 VSS)
+=============  ========  =========================================================
+
+The flow's final report and sign-off now give the same worst setup slack
+(-27.8 ps against -27.839 ps), which closes finding F3 on this database.
+The worst slack of each mode and corner in sign-off, with its endpoint:
+
+=====  ======  ===========  ====================================================
+Mode   Corner  Setup (ps)   Worst setup endpoint; worst hold
+=====  ======  ===========  ====================================================
+func   SS      -27.8        queue 7 entry 7 key bit 40 from u_slice_7/in_ready;
+                            hold +10.3 ps
+func   TT      +193.2       u_merger skid gate enable from m_axis_tready;
+                            hold +12.1 ps
+func   FF      +291.7       the same; hold +4.8 ps (queue 0 entry 11 scan input)
+shift  SS      +970.2       ring segment core_config from transfer_data;
+                            hold +10.3 ps
+shift  TT      +1013.3      the same; hold +12.1 ps
+shift  FF      +1035.7      the same; hold +4.8 ps
+=====  ======  ===========  ====================================================
+
+The project's own checks ran on the views of that run:
+
+==================  ====================================================
+Check               Result
+==================  ====================================================
+flat timing         FAIL: func/SS setup -26.5 ps (TNS -1.02 ns); hold
+                    +2.3 ps at FF and +9.7 ps at SS; shift met
+SLVT share          pass: top 5.33%, slice 8.75%, design 7.42%
+floorplan check     FAIL: m_axis_tuser[0..3] on the south edge, every
+                    other item passes
+scan shift          pass: 27 of 27 chains
+four-state          pass
+==================  ====================================================
+
+The four m_axis_tuser pins were left out of the placement stage's east pin
+region; flow/ddu_top/place.tcl now lists them, for the next top. The top's
+IR drop on this floorplan is measured by a run of sign-off's ir check alone
+with the regenerated supply points (next section, if it finished).
