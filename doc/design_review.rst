@@ -244,26 +244,26 @@ The findings, their fixes and their covers are listed in the following table.
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Closure findings**                                                                                                                                           |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F1      | At SS the top's registers were clocked from    | high        | The top's tree is balanced to a 40 ps target   | top run 17: tree stage figures per   |
-|         | 724.5 to 890.7 ps (mean 770 ps) and the        |             | at SS: gate branches, then each leaf net, then | group; open until the top is signed  |
-|         | slices' core_clk pins at 547 to 562 ps. The    |             | each stream port register to the mean arrival  | off.                                 |
-|         | spread put two port registers 64.8 ps from the |             | (section 8). core_clk enters at the spine's    |                                      |
-|         | mean (limit 55.6 ps), clocked the output data  |             | middle height. Hold is repaired only in the    |                                      |
-|         | registers about 106 ps early, and cost 15,960  |             | hold stage, at the endpoints.                  |                                      |
+| F1      | At SS the top's registers were clocked from    | high        | The top's tree is balanced to a 40 ps target   | top run 17, whole sign-off at commit |
+|         | 724.5 to 890.7 ps (mean 770 ps) and the        |             | at SS: gate branches, then each leaf net, then | b171075: the port registers' skew    |
+|         | slices' core_clk pins at 547 to 562 ps. The    |             | each stream port register to the mean arrival  | passes; clock slew 63.5 ps at TT on  |
+|         | spread put two port registers 64.8 ps from the |             | (section 8). core_clk enters at the spine's    | 11 pins is open; skew over registers |
+|         | mean (limit 55.6 ps), clocked the output data  |             | middle height. Hold is repaired only in the    | and slice leaves 64.2 ps at the tree |
+|         | registers about 106 ps early, and cost 15,960  |             | hold stage, at the endpoints.                  | stage (target 40 ps) open.           |
 |         | hold buffers at the tree and 7,066 delay cells |             |                                                |                                      |
 |         | after it (run top-16).                         |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F2      | m_axis_tready passed three hold buffers (124   | high        | The pin sits at the median height of the       | top run 17; open until the top is    |
-|         | ps) on its shared input and then one BUFx10    |             | output registers behind it, the wide nets      | signed off.                          |
-|         | drove 103 of its about 300 loads with 206 ps   |             | behind it get buffer trees by location at      |                                      |
+| F2      | m_axis_tready passed three hold buffers (124   | high        | The pin sits at the median height of the       | top run 17, whole sign-off at commit |
+|         | ps) on its shared input and then one BUFx10    |             | output registers behind it, the wide nets      | b171075: the paths from              |
+|         | drove 103 of its about 300 loads with 206 ps   |             | behind it get buffer trees by location at      | m_axis_tready keep +20.9 ps at SS.   |
 |         | in the next gate, which set the top's worst    |             | placement, and hold delay goes at the          |                                      |
 |         | setup path (-38.3 ps, run top-16).             |             | endpoints only.                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F3      | The flow's timing read the m_axis_tready paths | high        | Every stage reads or estimates its wires       | Round 3's final top of run top-16:   |
 |         | 10 to 20 ps better than sign-off. The SDC      |             | before the SDC, and the routed stages read the | the fixed report reads -40.0 ps and  |
 |         | takes the port budgets' reference register at  |             | extracted wires again after it, as sign-off    | TNS -1.634 ns, sign-off -40.028 ps   |
-|         | the mean clock arrival when it is read, and    |             | does. The report names the reference register  | and 1.634 ns.                        |
-|         | the flow read it before the parasitics, so the |             | and its offset.                                |                                      |
+|         | the mean clock arrival when it is read, and    |             | does. The report names the reference register  | and 1.634 ns. Top run 17's final:    |
+|         | the flow read it before the parasitics, so the |             | and its offset.                                | -27.8 ps in both.                    |
 |         | reference was 21.8 ps early.                   |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F4      | The slice routed at 48.68% against the 54%     | medium      | Side 130.68 um (484 rows), M6 straps symmetric | slice run 014: 54.4% routed,         |
@@ -274,20 +274,21 @@ The findings, their fixes and their covers are listed in the following table.
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F5      | The top's busy status was a combinational      | low         | Busy is a core_clk register, falling one cycle | bench 12 of 12, coverage and mutants |
 |         | compare of the sweep timer fed straight into   |             | after the timer ends (section 6.3). Its        | (29 of 30) on commit c330d69;        |
-|         | its synchronizer, listed as crossing scheme    |             | crossing is a plain synchronizer entry.        | crossings on a netlist with the      |
-|         | "other".                                       |             |                                                | register: top run 17. A bench check  |
-|         |                                                |             |                                                | of busy inside the sweep window: see |
-|         |                                                |             |                                                | the testbench.                       |
+|         | its synchronizer, listed as crossing scheme    |             | crossing is a plain synchronizer entry.        | crossings pass in top run 17's whole |
+|         | "other".                                       |             |                                                | sign-off (commit b171075). A bench   |
+|         |                                                |             |                                                | check of busy inside the sweep       |
+|         |                                                |             |                                                | window, and of a fall one cycle      |
+|         |                                                |             |                                                | late: see the testbench.             |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F6      | The constant output bits' single tie cell      | medium      | repair_tie_fanout gives each constant load its | top run 17; open until the top is    |
-|         | drove a net from the spine to the east edge,   |             | own tie cell at placement. The third round's   | signed off.                          |
-|         | 1.71 ns of slew at SS, and a third ECO round   |             | split stays in the ECO script for any constant |                                      |
+| F6      | The constant output bits' single tie cell      | medium      | repair_tie_fanout gives each constant load its | top run 17, whole sign-off at commit |
+|         | drove a net from the spine to the east edge,   |             | own tie cell at placement. The third round's   | b171075: electrical passes in every  |
+|         | 1.71 ns of slew at SS, and a third ECO round   |             | split stays in the ECO script for any constant | mode and corner.                     |
 |         | split it.                                      |             | net that still misses slew.                    |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F7      | Each ECO round rerouted all 120,593 signal     | medium      | The incremental ECO route reroutes the changed | trial round on a copy of run         |
-|         | nets, about 50 minutes, because the            |             | nets and the nets with a wire point on the     | top-16's round 3: 414 nets, no       |
-|         | incremental route stopped at DRT-1231 on pins  |             | worker grid inside a pin. Vt swaps keep their  | DRT-1231, 0 markers, 22.5 min; the   |
-|         | that the round had not touched. A wire cut at  |             | wires. The full reroute stays as the fallback. | stage itself in top run 17.          |
+| F7      | Each ECO round rerouted all 120,593 signal     | medium      | The incremental ECO route reroutes the changed | top run 17: the first ECO round      |
+|         | nets, about 50 minutes, because the            |             | nets and the nets with a wire point on the     | rerouted 852 nets with 0 markers in  |
+|         | incremental route stopped at DRT-1231 on pins  |             | worker grid inside a pin. Vt swaps keep their  | 34 min; a second round stops         |
+|         | that the round had not touched. A wire cut at  |             | wires. The full reroute stays as the fallback. | earlier, in repair_timing (F10).     |
 |         | a router worker's edge across a wide pin ends  |             |                                                |                                      |
 |         | on the pin in a worker that holds none of its  |             |                                                |                                      |
 |         | access points.                                 |             |                                                |                                      |
@@ -309,17 +310,17 @@ The findings, their fixes and their covers are listed in the following table.
 |         | the period (run top-17, first ECO round, -27.8 |             |                                                |                                      |
 |         | ps).                                           |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F10     | The ECO rounds timed every net that the repair | high        | Placement estimates under the extracted wires, | run top-17, rounds of commit         |
-|         | changed or created with no wire at all         |             | so that only the changed nets fall back to     | c1da0a2: see its record.             |
-|         | (EST-0027), so a round read its result 36 to   |             | estimates, with the incremental global route   |                                      |
-|         | 43 ps better than its routed result (run       |             | started ahead of them (GRT-0703 in             |                                      |
-|         | top-17: +12.7 against -30.2 ps in round 1,     |             | repair_timing otherwise).                      |                                      |
-|         | +7.2 against -29.1 ps in round 2).             |             |                                                |                                      |
+| F10     | The ECO rounds timed every net that the repair | high        | Placement estimates under the extracted wires, | top run 17, first round at commit    |
+|         | changed or created with no wire at all         |             | so that only the changed nets fall back to     | c1da0a2: its own -17.2 ps against    |
+|         | (EST-0027), so a round read its result 36 to   |             | estimates, with the incremental global route   | -27.8 ps routed (10.6 ps). A second  |
+|         | 43 ps better than its routed result (run       |             | started ahead of them (GRT-0703 in             | round stops in repair_timing's first |
+|         | top-17: +12.7 against -30.2 ps in round 1,     |             | repair_timing otherwise).                      | move with GRT-0703, cause not found, |
+|         | +7.2 against -29.1 ps in round 2).             |             |                                                | so the flow takes one round.         |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F11     | repair_design left 39 to 42 pins over the 320  | medium      | Each such net gets a buffer at the middle of   | run top-17: 13 buffers, no slew miss |
-|         | ps slew limit on long routed wires that its    |             | its far loads and repeaters every 80 um on the | on estimates; the routed figure is   |
-|         | own Steiner estimate passes: two-pin nets of   |             | way (wire_split.tcl), after repair_design in   | in its record.                       |
-|         | 210 to 240 um into the slices, one of them on  |             | every ECO round.                               |                                      |
+| F11     | repair_design left 39 to 42 pins over the 320  | medium      | Each such net gets a buffer at the middle of   | top run 17: 12 buffers on 7 nets in  |
+|         | ps slew limit on long routed wires that its    |             | its far loads and repeaters every 80 um on the | the first round, no slew miss        |
+|         | own Steiner estimate passes: two-pin nets of   |             | way (wire_split.tcl), after repair_design in   | routed, and sign-off's electrical    |
+|         | 210 to 240 um into the slices, one of them on  |             | every ECO round.                               | passes (commit b171075).             |
 |         | M2 throughout, and the merger's select nets    |             |                                                |                                      |
 |         | with up to 190 um of wire.                     |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

@@ -23,11 +23,12 @@ at commit c593d42 gives **SIGNOFF PASS** (27 checks, setup +63.8 ps, hold
 in its whole sign-off run at commit b171075, with 25 checks passed. Two
 items stay open:
 
-- Functional setup at SS misses by 27.8 ps on 93 of 40,982 endpoints. The
-  paths start at the slices' `in_ready` (424 to 449 ps clock-to-output) and
-  cross about 140 ps of wire and 610 ps of the ingress queue's tail-merge
-  logic, because the merge depends on whether the slice reads the tail
-  entry in the same cycle (design review F9). ECO repair cannot remove
+- Functional setup at SS misses by 27.8 ps on 93 of 40,982 endpoints. Of
+  these, 80 start at the `in_ready` of slices 3 and 7 (424 to 449 ps
+  clock-to-output) and cross about 140 ps of wire and 610 ps of the ingress
+  queue's tail-merge logic, because the merge depends on whether the slice
+  reads the tail entry in the same cycle (design review F9). The other 13
+  start at the crossbar's key registers and pass the tail key compare. ECO repair cannot remove
   that depth. A restructured queue in which `read` selects the next state
   at the end is proved equivalent and cuts the path from `in_ready` from
   323.6 to 215.8 ps without wires (branch `f9-read-late`, not on main, not
