@@ -14,23 +14,25 @@ The function, floorplan and clocking are given in *Distinct-key deduplicator
 specification*, and the ports and registers in *Distinct-key deduplicator
 interface*.
 
-The figures in these notes that depend on the floorplan are taken from the
-present build, which is the final top of run top-16 after its third ECO round
-(the ECO script of commit e7ec6fe) on the slice of slice run 012. The specification's revised
-floorplan (section 9) will change them, and ``make handoff`` takes every view
-from the databases, so the hand-off files always carry the current values.
-The main sizes of the present build are given in the following table.
+The figures in these notes that depend on the layout are taken from the
+present build, which is the final top of run top-17 after one ECO round (the
+flow of commit b171075) on the slice of slice run 014. Both follow the
+floorplan of the 130.68 um slice (*Distinct-key deduplicator specification*,
+section 9). The geometry is read from the two final databases, and ``make
+handoff`` takes every view from them, so the hand-off files always carry the
+current values. The main sizes of the present build are given in the
+following table.
 
 ==============================  ==============================================
-Item                            Present build (run top-16)
+Item                            Present build (run top-17)
 ==============================  ==============================================
-Die                             679.68 x 339.84 um (0 to 679.68, 0 to 339.84)
-Slice                           138.24 x 138.24 um, south row R0 at
-                                y = 5.76 um, north row MX at y = 195.84 um
-Slice x origins                 5.76, 155.52, 385.92, 535.68 um
-Spine                           y = 144.00 to 195.84 um
-S1-S2 gap (top logic)           x = 293.76 to 385.92 um
-Monitor keep-out                (323.84, 244.96) to (363.84, 284.96) um
+Die                             649.44 x 324.72 um (0 to 649.44, 0 to 324.72)
+Slice                           130.68 x 130.68 um, south row R0 at
+                                y = 5.76 um, north row MX at y = 188.28 um
+Slice x origins                 5.76, 144.00, 374.40, 512.64 um
+Spine                           y = 136.44 to 188.28 um
+S1-S2 gap (top logic)           x = 274.68 to 374.40 um
+Monitor keep-out                (304.54, 233.62) to (344.54, 273.62) um
 ==============================  ==============================================
 
 2 Pins
@@ -41,42 +43,50 @@ Monitor keep-out                (323.84, 244.96) to (363.84, 284.96) um
 
 Every signal pin lies on the die edge. The pins by interface are given in
 the following table, with the span of their centres along the edge in block
-coordinates (present build, run top-16). No pin lies on the north edge.
+coordinates, read from the final database of run top-17. No pin lies on the
+north edge.
 
 =========================================  ==========  ======  ======  ===================
 Pins                                       Direction   Edge    Layers  Span (um)
 =========================================  ==========  ======  ======  ===================
-``core_clk``                               input       west    M4      y = 193.788
-``core_rst_n``                             input       west    M4      y = 164.796
-``s_axis_tdata[255:0]``                    input       west    M4, M6  y = 146.076 to 193.692
-``s_axis_tvalid``, ``s_axis_tkeep[3:0]``,  in and out  west    M4      y = 157.308 to 157.884
+``core_clk``                               input       west    M4      y = 163.356
+``core_rst_n``                             input       west    M4      y = 141.948
+``s_axis_tdata[255:0]``                    input       west    M4, M6  y = 138.448 to 186.204
+``s_axis_tvalid``, ``s_axis_tkeep[3:0]``,  in and out  west    M4      y = 149.820 to 150.396
 ``s_axis_tlast``, ``s_axis_tready``
-``m_axis_tdata[255:0]``                    output      east    M4, M6  y = 146.076 to 188.124
-``m_axis_tvalid``, ``m_axis_tkeep[3:0]``,  in and out  east    M4      y = 146.364 to 158.364
-``m_axis_tuser[3:0]``, ``m_axis_tlast``,
-``m_axis_tready``
-``cfg_clk``, ``cfg_rst_n``, ``cfg_si``,    input       south   M5      x = 297.180 to 299.100
+``m_axis_tdata[255:0]``                    output      east    M4, M6  y = 138.492 to 185.148
+``m_axis_tvalid``, ``m_axis_tkeep[3:0]``,  in and out  east    M4, M6  y = 140.220 to 159.568
+``m_axis_tlast``, ``m_axis_tready``
+``m_axis_tuser[3:0]``                      output      south   M5      x = 368.604 to 374.940
+``cfg_clk``, ``cfg_rst_n``, ``cfg_si``,    input       south   M5      x = 278.940 to 279.516
 ``cfg_shift``, ``cfg_capture``,
 ``cfg_update``
-``cfg_so``                                 output      south   M5      x = 381.564
-``scan_en``, ``test_mode``                 input       south   M5      x = 299.004 to 299.388
-``scan_in[26:0]``                          input       south   M5      x = 296.124 to 383.868
-``scan_out[26:0]``                         output      south   M5      x = 295.836 to 382.716
+``cfg_so``                                 output      south   M5      x = 370.044
+``scan_en``, ``test_mode``                 input       south   M5      x = 279.612 to 279.996
+``scan_in[26:0]``                          input       south   M5      x = 276.732 to 372.348
+``scan_out[26:0]``                         output      south   M5      x = 276.924 to 371.196
 ``VDD``, ``VSS``                           supply      top     M9      at the bumps (section 6.1)
 =========================================  ==========  ======  ======  ===================
 
-The west and east pins lie within the spine's height and the south pins
-within the S1-S2 gap. The input stream comes from the column scan unit, which
-abuts the west edge, and the output goes to the aggregation unit across the
-die. The hand-off LEF holds every pin shape.
+The west and east pins lie within the spine's height, and the ring and scan
+pins within the S1-S2 gap. The input stream comes from the column scan unit,
+which abuts the west edge, and the output goes to the aggregation unit across
+the die. The hand-off LEF holds every pin shape.
+
+Note that in run top-17 the four ``m_axis_tuser`` pins lie on the south edge
+near the east end of the S1-S2 gap, the furthest 0.54 um beyond it, and not
+on the east edge with the rest of the output stream. The placement stage's
+east pin region left them out. The placement stage of commit 62b8819 puts
+them in that region, but no top has been placed with it yet, so the pin
+positions of the next top will differ (section 10).
 
 2.2 Slice
 ---------
 
 Every slice pin lies on the slice's north edge on M5, which faces the spine
 in R0 and, mirrored, in MX. The groups are given in the following table from
-west to east, in slice coordinates (slice run 012). The supply pins are the
-slice's M6 straps (section 6.2).
+west to east, in slice coordinates, read from the final database of slice
+run 014. The supply pins are the slice's M6 straps (section 6.2).
 
 =================================================  =========  ===================
 Pins                                               Direction  Span (um)
@@ -84,14 +94,16 @@ Pins                                               Direction  Span (um)
 ``scan_in[0]``, ``cfg_*`` (7), ``scan_en``,        mixed      x = 1.980 to 13.980
 ``test_mode``, ``scan_in[2]``, ``scan_out[2]``,
 ``core_rst_n``
-``in_bank``, ``in_count``, ``in_ends``,            mixed      x = 14.652 to 66.108
+``in_bank``, ``in_count``, ``in_ends``,            mixed      x = 14.604 to 62.364
 ``in_is_key``, ``in_key``, ``in_ready``,
 ``in_row``, ``in_valid``
-``scan_out[0]``, ``core_clk``, ``scan_in[1]``      mixed      x = 67.644 to 70.620
-``out_ends``, ``out_is_key``, ``out_key``,         mixed      x = 72.108 to 124.236
+``scan_out[0]``, ``core_clk``, ``scan_in[1]``      mixed      x = 63.852 to 66.828
+``out_ends``, ``out_is_key``, ``out_key``,         mixed      x = 68.364 to 116.700
 ``out_overflow``, ``out_release``, ``out_valid``
-``scan_out[1]``                                    output     x = 134.220
+``scan_out[1]``                                    output     x = 126.684
 =================================================  =========  ===================
+
+``core_clk`` lies at x = 65.340 um, the middle of the edge.
 
 3 Clocks and resets
 ===================
@@ -102,23 +114,25 @@ Pins                                               Direction  Span (um)
 The block has two clocks, which are asynchronous to each other. Their periods
 and mean insertion delays, from the clock pin to the registers, are given in
 the following table. The top's figures come from the whole sign-off run of run
-top-16 (second ECO round) and the slice's from slice run 012. The top's
-figures count from the top's clock pin and include the slices' trees. The
-slice's count from the slice's own clock pin.
+top-17 at commit b171075 and the slice's from the whole sign-off run of slice
+run 014 at commit c593d42. The top's figures count from the top's clock pin
+and include the slices' trees. The slice's count from the slice's own clock
+pin.
 
 ============  ============  ========  ======  ===========================  ===========================
 Clock         func          shift     Enters  Top insertion SS / TT / FF   Slice insertion SS / TT / FF
 ============  ============  ========  ======  ===========================  ===========================
-``core_clk``  1.111 ns      10 ns     west    725.0 / 555.8 / 458.6 ps     230.3 / 168.5 / 134.4 ps
-``cfg_clk``   10 ns         10 ns     south   255.9 / 215.1 / 193.7 ps     71.8 / 53.6 / 43.0 ps
+``core_clk``  1.111 ns      10 ns     west    734.3 / 558.2 / 457.8 ps     241.4 / 177.2 / 141.0 ps
+``cfg_clk``   10 ns         10 ns     south   241.8 / 202.1 / 181.0 ps     71.5 / 53.3 / 42.8 ps
 ============  ============  ========  ======  ===========================  ===========================
 
 These figures include the BUFx4 that the constraints place on each clock
-port. The hand-off timing models leave that driver out, and in the present
-build (third ECO round) give a mean ``core_clk`` arrival of 706.3, 545.1
-and 451.8 ps and a mean ``cfg_clk`` arrival of 235.5, 204.3 and 187.4 ps at
-SS, TT and FF from an ideal edge at the pin. The port budgets count from the
-mean arrivals (section 4).
+port. The hand-off timing models leave that driver out, so their arrivals
+from an ideal edge at the pin are somewhat earlier. Those models have not yet
+been written for run top-17, and their arrivals are not measured. The port
+budgets count from the mean arrivals (section 4). In the same sign-off run
+every one of the 472 port registers lies within 41.6 ps of the mean
+``core_clk`` arrival at SS, against a limit of 55.6 ps (5% of the period).
 
 In func mode ``core_clk`` must run more than three times faster than
 ``cfg_clk``, because a ring reset relies on it (*Distinct-key deduplicator
@@ -185,9 +199,10 @@ no cells and no wiring on M1 to M3, and the bump array omits every bump whose
 pad overlaps it. The flow places a hard placement blockage and a routing
 obstruction on M1, M2 and M3 over it. The hand-off LEF leaves the keep-out
 open on M1 to M3 and on the threshold-voltage implant layers, and obstructs
-every layer above it. In the present build the top's supply straps cross the
-keep-out on M5 to M9, and no signal wire crosses it. The LEF writer stops if
-any cell, wire or pin of the block lies in the keep-out on an open layer.
+every layer above it. In the final database of run top-17 the top's supply
+straps cross the keep-out on M5 to M9, and no cell and no signal wire on any
+layer lies in it. The LEF writer stops if any cell, wire or pin of the block
+lies in the keep-out on an open layer.
 
 6 Power
 =======
@@ -204,11 +219,12 @@ from the flow's bump map and held to the top's database: the die must match,
 every placed pad must cover M9 straps of its own net, and every empty site
 must overlap the keep-out.
 
-In the present build (run top-16) the array has 14 columns and 7 rows from
-(14.84, 19.92) um. F8, a VDD site at (364.84, 269.92) um, is omitted because
-its pad overlaps the keep-out, which leaves 97 bumps, 48 VDD and 49 VSS. Each
-bump lands on three M9 straps of its net, which are the top's supply pins in
-the hand-off LEF.
+In the present build the array has 13 columns and 7 rows, centred on the
+die, from (24.72, 12.36) um. F7, a VSS site at (324.72, 262.36) um, is omitted
+because its pad overlaps the keep-out, which leaves 90 bumps, 46 VDD and
+44 VSS (the flow's bump map of commit 75723a2, used by run top-17). Each bump
+lands on three M9 straps of its net, which are the top's supply pins in the
+hand-off LEF.
 
 6.2 Grid
 --------
@@ -218,29 +234,30 @@ The grid of each level is described in the hand-off files
 writes from the final databases: each layer's direction, strap width,
 pitch, first and last strap and the nets in order within one pitch, and
 each via array's cut size, cut pitch and array size. The present build's
-straps are given in the following table (run top-16 and slice run 012),
-with positions as strap centres from the level's lower-left corner.
+straps are given in the following table, read from the final databases of
+run top-17 and slice run 014, with positions as strap centres from the
+level's lower-left corner.
 
 =====  =====  ==========  ========  ========  ========================================
 Level  Layer  Direction   Width     Pitch     Position and net order
 =====  =====  ==========  ========  ========  ========================================
 top    M9     vertical    1.6 um    50 um     six straps a bump column, VDD first at
-                                              x = 7.84 um, then VSS, VDD, VSS, VDD,
+                                              x = 17.72 um, then VSS, VDD, VSS, VDD,
                                               VSS at 2.8 um steps
 top    M8     horizontal  1.6 um    50 um     the same a bump row, VDD first at
-                                              y = 12.92 um
+                                              y = 5.36 um
 top    M7     vertical    0.544 um  11.52 um  VDD at x = 8.64 um, VSS 5.76 um east,
-                                              and three edge straps (VDD at 2.768,
-                                              VSS at 3.408 and 675.024 um)
+                                              and three edge straps (VDD at 2.768
+                                              and 646.16 um, VSS at 3.408 um)
 top    M6     horizontal  0.288 um  4.32 um   VSS at y = 1.08 um, VDD 0.384 um north,
                                               in the top's own areas
 top    M5     vertical    0.12 um   2.88 um   VSS at x = 0.72 um, VDD 0.192 um east,
                                               in the top's own areas
 top    M1/M2  horizontal  0.018 um  0.54 um   rails of the top's rows, VSS first at
                                               y = 2.16 um
-slice  M6     horizontal  0.288 um  5.76 um   VDD at y = 2.88 um, VSS 2.88 um north,
+slice  M6     horizontal  0.288 um  5.76 um   VSS at y = 1.98 um, VDD 2.88 um north,
                                               full width, the slice's supply pins
-slice  M5     vertical    0.12 um   5.76 um   VSS at x = 2.7 um, VDD 0.192 um east,
+slice  M5     vertical    0.12 um   5.76 um   VSS at x = 1.836 um, VDD 0.192 um east,
                                               also over the SRAMs
 slice  M1/M2  horizontal  0.018 um  0.54 um   rails, VSS first at y = 0.54 um
 =====  =====  ==========  ========  ========  ========================================
@@ -259,32 +276,35 @@ The peak workload is uniform new keys at full rate with every bank inserting,
 with each SRAM taken at 3 mW. The static IR drop must stay within 3% per rail
 at 1.25 times that power, shared as 1.9% for the top and 0.5% for the slice
 at the workload's own power (*Distinct-key deduplicator specification*,
-section 10.3). The power at TT on the workload and the drop at 1.25 times it
-are given in the following table. Every figure rests on the typical-only SRAM
+section 10.3). The power at TT on the workload and the drop at that power are
+given in the following table. Every figure rests on the typical-only SRAM
 model and is an estimate.
 
-=====  ==============================  ====  ==========  ==========  ===============
-Level  Power at TT on the workload     Rail  Drop at     Limit at    Run
-                                             1.25 times  1.25 times
-=====  ==============================  ====  ==========  ==========  ===============
-top    190.9 mW, of which 153.5 mW in  VDD   1.700%      2.375%      run top-16
+=====  ==============================  ====  ============  ========  ===============
+Level  Power at TT on the workload     Rail  Drop at the   Limit     Run
+                                             workload's
+                                             power
+=====  ==============================  ====  ============  ========  ===============
+top    193.7 mW, of which 155.5 mW in  VDD   not measured  1.9%      run top-17
        the slices
-top                                    VSS   1.743%      2.375%      run top-16
-slice  19.19 mW, of which 12.72 mW in  VDD   0.300%      0.625%      slice run 012
+top                                    VSS   not measured  1.9%      run top-17
+slice  19.43 mW, of which 12.69 mW in  VDD   0.234%        0.5%      slice run 014
        the SRAMs
-slice                                  VSS   0.316%      0.625%      slice run 012
-sum                                    VDD   2.000%      3%          both
-sum                                    VSS   2.059%      3%          both
-=====  ==============================  ====  ==========  ==========  ===============
+slice                                  VSS   0.260%        0.5%      slice run 014
+sum                                    VDD   not measured  2.4%      both
+sum                                    VSS   not measured  2.4%      both
+=====  ==============================  ====  ============  ========  ===============
 
-The power figures come from sign-off's power check (run top-16 on the second
-ECO round's final top, each slice at its own run's power, and the whole
-sign-off run of slice run 012). The drops come from the project's own static
-IR check (``make ir-own``) on the same databases, fed at the bump pads of the
-top and at the slice's M6 to M7 vias. Sign-off's own IR check, at the
-workload's own power, read 1.440% VDD and 1.515% VSS for the top against 1.9%
-and 0.224% VDD and 0.235% VSS for the slice against 0.5%. The present build's
-third ECO round has had neither check.
+The power figures come from sign-off's power check in the whole run of run
+top-17 at commit b171075, which counts each slice at the 19.43 mW of its own
+run, and in the whole run of slice run 014 at commit c593d42. The slice's
+drops come from sign-off's IR check in that run, fed at the slice's M6 supply
+pins. The top's IR drop on the new floorplan is not yet measured. Its whole
+sign-off run gave its IR check the supply points of the earlier die, which lie
+on no M9 strap of the new grid, so the check could not run. The points have
+since been written again from the new grid (commit 1561605), and no IR check
+has yet completed with them. The project's own static IR check at 1.25 times
+the power (``make ir-own``) has run on neither present database.
 
 7 Ring programming
 ==================
@@ -319,16 +339,18 @@ The block has full scan, with ``scan_en`` and ``test_mode`` both 1 in shift
 mode and both 0 in func mode. Both are static in operation. The 27 chains run
 from ``scan_in[c]`` to ``scan_out[c]``. Chains 3n and 3n + 1 run on
 ``core_clk`` and chain 3n + 2 on ``cfg_clk``, with n = 0 for the top and
-n = s + 1 for slice s. Every slice chain is stitched, with 1,971 flops on each
-``core_clk`` chain and 65 on the ``cfg_clk`` chain. The kit's scan flop has
-only an inverted output, so every stage inverts. The top's own chains 0 and 1
-hold 9,920 flops each and chain 2 holds 25. While ``scan_en`` and
-``test_mode`` are both 1, the SRAM enables are held low. The stream and ring
-ports then follow the chains' contents and carry no handshake. The
-``cfg_clk`` chains shift too and leave every ring segment's configuration and
-handshake with chain data, so after a shift and before traffic a ring reset
-and then a core reset must be applied in func mode, each at least its minimum
-length, and the configuration must be written again.
+n = s + 1 for slice s. Every slice chain is stitched, with 1,971 flops on
+each ``core_clk`` chain and 65 on the ``cfg_clk`` chain. The kit's scan flop has
+only an inverted output, so every stage inverts. In run top-17 the top's own
+chain 0 holds 9,921 flops, chain 1 holds 9,920 and chain 2 holds 25, and the
+project's scan shift check passes all 27 chains on the final netlists of run
+top-17 and slice run 014. While ``scan_en`` and ``test_mode`` are both 1, the
+SRAM enables are held low. The stream and ring ports then follow the chains'
+contents and carry no handshake. The ``cfg_clk`` chains shift too and leave
+every ring segment's configuration and handshake with chain data, so after a
+shift and before traffic a ring reset and then a core reset must be applied in
+func mode, each at least its minimum length, and the configuration must be
+written again.
 
 9 Hand-off views
 ================
@@ -404,20 +426,38 @@ names the commit that the table belongs to.
 ==================================  ===============================================================
 Item                                State
 ==================================  ===============================================================
-Top functional setup at SS          -38.3 ps in the whole sign-off run of run top-16 (second ECO
-                                    round) and -40.0 ps in a timing-only run on the third, at the
-                                    ``m_axis_tready`` paths, and -43.7 ps in flat timing across
-                                    the levels
-Top port register clock arrival     2 of 472 port registers 64.8 ps from the mean at SS, against
-                                    55.6 ps (run top-16)
-Top size                            79,843 cells with buffers and ties aside, against 48,000
-Slice utilization                   48.68% routed (slice run 012) against 54%
-Sign-off of the present build       the third ECO round's final top has had no whole sign-off run,
-                                    so its power, IR and clock figures are those of the second round.
-                                    Its hand-off check passes lvs (7 of 7) and fails drc on one
-                                    M3.S.6 marker (corner-to-corner spacing) at (566.01, 187.71) um
-Floorplan                           the specification's revised floorplan is not yet built, and
-                                    every figure of the present build changes with it
+Top functional setup at SS          -27.8 ps, 93 of 40,982 endpoints and TNS -1.122 ns, in the
+                                    whole sign-off run of run top-17 (commit b171075, one ECO
+                                    round). Of the 93 paths, 80 start at the ``in_ready`` of
+                                    slices 3 and 7 and 13 at the crossbar's key registers. The
+                                    ``in_ready`` paths cross about 140 ps of wire and 610 ps of
+                                    the ingress queue's tail-merge logic, a design cause that no
+                                    ECO round removes, and a second round stops in repair_timing
+                                    with GRT-0703. The fix needs a new top. Worst hold over both
+                                    modes and all corners +4.8 ps
+Flat timing across the levels       -26.5 ps functional setup at SS, TNS -1.02 ns, on the same
+                                    ``in_ready`` paths, with hold +2.3 ps at FF and +9.7 ps at
+                                    SS and shift setup met (+889.2 ps), on run top-17's final
+                                    top with each slice copy's netlist and SPEF from the whole
+                                    sign-off runs
+Top clock slew at TT                11 of 19,866 register clock pins over 60 ps in both modes,
+                                    worst 63.5 ps at ``stored_data[14]`` of entry 9 in output
+                                    queue 0 (whole sign-off run of run top-17). The leaf net
+                                    behind that gated branch has not yet been examined
+Pin sides                           ``m_axis_tuser[3:0]`` lie on the south edge at x = 368.604
+                                    to 374.940 um, not on the east edge (section 2.1), so the
+                                    project's floorplan check fails on run top-17. The
+                                    placement stage of commit 62b8819 puts them in the east pin
+                                    region, and no top has yet been placed with it
+Top IR drop                         not yet measured on the new floorplan (section 6.3)
+Sign-off of the present build       the whole run at commit b171075 gives SIGNOFF FAIL with 25
+                                    checks passed, drc (3 of 3) and lvs (7 of 7) among them. It
+                                    is open on slack and clocks, and it failed ir on the earlier
+                                    die's supply points and electrical only on an open-item row
+                                    that no longer failed and has since been removed
+Hand-off views                      ``make handoff`` has not run on run top-17, so neither its
+                                    views nor its ``CHECKS`` exist, and the timing models' clock
+                                    arrivals (section 3.1) are not measured
 Top LEF and Liberty                 no sign-off check judges them
 Monitor access                      the LEF obstructs M1 to M9 all round the keep-out, so the
                                     monitor's wiring needs a route agreed with chip integration
