@@ -55,9 +55,9 @@ measurement. The top's figures come from its whole sign-off run at commit
 b171075 (run top-17, recorded in `runs/signoff.csv`) and the project's own
 checks on the views of that run, the slice's from its whole run at commit
 c593d42 (run 015). Bench and mutants figures of the top come from that
-top run, with the testbench of commit 5811604. A CI run of commit e6a247d
-in a clean worktree with an empty HOME passed in 8 min 41 s; it has not
-been run on the commits since.
+top run, with the testbench of commit 5811604. A CI run of commit d697cb1
+in a clean worktree with an empty HOME passed in 537 s; later commits
+change only documents and records.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
