@@ -49,49 +49,45 @@ module ddu_ingress_queue
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] tail_pointer;
   logic [FILL_WIDTH-1:0]    fill;
-  logic [FILL_WIDTH-1:0]    fill_next;
 
   logic                                   write;
   logic [LANES-1:0]                       write_mask;
   logic                                   write_last;
   logic                                   write_reserve;
 
-  logic                                   tail_waiting;
   logic                                   tail_is_key;
   logic [KEY_WIDTH-1:0]                   tail_key;
   logic [COUNT_WIDTH-1:0]                 tail_count;
   logic [ENDS_WIDTH-1:0]                  tail_ends;
-  logic                                   can_merge;
-  logic [LANES-1:0]                       hit;
-  logic [LANES-1:0]                       fresh;
-  logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0] hit_part;
-  logic [BEAT_COUNT_WIDTH-1:0]            hit_count;
+
+  logic [LANES-1:0]                       key_match;
   logic [BEAT_COUNT_WIDTH-1:0]            mask_count;
   logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0] mask_rank;
-  logic [LANES-1:0]                       hit_before;
-  logic [LANES-1:0]                       fresh_later;
-  logic                                   bump;
   logic [1:0]                             no_fresh;
-  logic [1:0]                             bump_case;
-  logic [1:0]                             marker_case;
-  logic [1:0][BEAT_COUNT_WIDTH-1:0]       added_case;
-  logic [1:0][FILL_WIDTH-1:0]             fill_case;
-  logic                                   marker;
   logic                                   end_early;
-  logic                                   end_delivered;
-  logic [POINTER_WIDTH-1:0]               added;
 
-  logic [INGRESS_DEPTH-1:0][LANES-1:0]       lane_write;
-  logic [INGRESS_DEPTH-1:0]                  marker_write;
-  logic [INGRESS_DEPTH-1:0]                  tail_write;
-  logic [INGRESS_DEPTH-1:0]                  key_write;
-  logic [INGRESS_DEPTH-1:0]                  flag_write;
-  logic [BANK_COUNT-1:0][KEY_WIDTH-1:0]      bank_key;
-  logic [LANES-1:0]                          last_fresh;
-  logic                                      tail_load;
-  logic [KEY_WIDTH-1:0]                      tail_key_next;
-  logic [FLAG_WIDTH-1:0]                     tail_flags_next;
-  logic [INGRESS_DEPTH-1:0][FLAG_WIDTH-1:0]  flag_next;
+  logic [INGRESS_DEPTH-1:0][LANES-1:0]    plain_at;
+  logic [INGRESS_DEPTH-1:0][LANES-1:0]    shifted_at;
+  logic [INGRESS_DEPTH-1:0]               marker_at;
+  logic [INGRESS_DEPTH-1:0]               tail_at;
+
+  typedef struct packed {
+    logic [FILL_WIDTH-1:0]                    fill;
+    logic                                     valid;
+    logic [POINTER_WIDTH-1:0]                 write_pointer;
+    logic [POINTER_WIDTH-1:0]                 tail_pointer;
+    logic                                     returned;
+    logic [INGRESS_DEPTH-1:0]                 key_write;
+    logic [INGRESS_DEPTH-1:0]                 flag_write;
+    logic [INGRESS_DEPTH-1:0][FLAG_WIDTH-1:0] flags;
+    logic [BANK_COUNT-1:0][KEY_WIDTH-1:0]     bank_key;
+    logic                                     tail_load;
+    logic [KEY_WIDTH-1:0]                     tail_key;
+    logic [FLAG_WIDTH-1:0]                    tail_flags;
+  } update_t;
+
+  update_t                                  update_case [2];
+  update_t                                  update;
 
   // ==========================================================================
   // Beat register
@@ -141,35 +137,24 @@ module ddu_ingress_queue
     if (!rst_n) begin
       returned <= 1'b0;
     end else begin
-      returned <= write && |hit;
+      returned <= update.returned;
     end
   end
 
   // ==========================================================================
-  // Tail merge and batch end
+  // Beat terms without read
   // ==========================================================================
 
-  // The youngest entry can change only while it is not being read
-  assign tail_waiting = fill >= FILL_WIDTH'(2) || (fill == FILL_WIDTH'(1) && !read);
-  assign can_merge    = tail_waiting && tail_is_key && tail_ends == '0;
-
   // Keys of one beat are distinct, so at most one lane hits the tail. Slot
-  // positions are worked out from the mask alone, for both outcomes, and
-  // the compare only picks one, which keeps it off the adders.
+  // positions are worked out from the mask alone, for both outcomes of the
+  // tail compare, which keeps the compare off the adders.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam logic [LANES-1:0] BELOW = LANES'((1 << lane) - 1);
-    localparam logic [LANES-1:0] ABOVE = ~LANES'((2 << lane) - 1);
 
-    assign hit[lane]         = write_mask[lane] && can_merge && write_key[lane] == tail_key;
-    assign fresh[lane]       = write_mask[lane] && !hit[lane];
-    assign mask_rank[lane]   = BEAT_COUNT_WIDTH'($countones(write_mask & BELOW));
-    assign hit_part[lane]    = hit[lane] ? write_count[lane] : '0;
-    assign hit_before[lane]  = |(hit & BELOW);
-    assign fresh_later[lane] = |(fresh & ABOVE);
-    assign last_fresh[lane]  = fresh[lane] && !fresh_later[lane];
+    assign key_match[lane] = write_key[lane] == tail_key;
+    assign mask_rank[lane] = BEAT_COUNT_WIDTH'($countones(write_mask & BELOW));
   end
 
-  assign hit_count   = hit_part[0] | hit_part[1] | hit_part[2] | hit_part[3];
   assign mask_count  = BEAT_COUNT_WIDTH'($countones(write_mask));
   assign no_fresh[0] = mask_count == '0;
   assign no_fresh[1] = mask_count == BEAT_COUNT_WIDTH'(1);
@@ -177,95 +162,215 @@ module ddu_ingress_queue
   // A batch end with no key for this queue rides on the last entry when that
   // entry is on offer to the slice, and counts if the slice reads it in this
   // cycle. Otherwise it goes on the waiting tail, else on a marker.
-  assign end_early     = write && write_last && mask_count == '0 && fill == FILL_WIDTH'(1)
-                         && tail_ends != ENDS_MAX;
-  assign end_delivered = end_early && read;
-
-  // Both outcomes of the tail compare are worked out ahead, and the compare
-  // selects one, so the fill and pointer adders stay off its path
-  for (genvar merged = 0; merged < 2; merged++) begin : g_case
-    assign bump_case[merged]   = write_last && no_fresh[merged] && tail_waiting && tail_ends != ENDS_MAX
-                                 && !end_delivered;
-    assign marker_case[merged] = write_last && no_fresh[merged] && !bump_case[merged] && !end_delivered;
-    assign added_case[merged]  = mask_count - BEAT_COUNT_WIDTH'(merged) + BEAT_COUNT_WIDTH'(marker_case[merged]);
-    assign fill_case[merged]   = fill - FILL_WIDTH'(read) + (write ? FILL_WIDTH'(added_case[merged]) : '0);
-  end
-
-  assign bump      = |hit ? bump_case[1] : bump_case[0];
-  assign marker    = |hit ? marker_case[1] : marker_case[0];
-  assign added     = POINTER_WIDTH'(|hit ? added_case[1] : added_case[0]);
-  assign fill_next = |hit ? fill_case[1] : fill_case[0];
-
-  // ==========================================================================
-  // Entry writes
-  // ==========================================================================
+  assign end_early = write && write_last && mask_count == '0 && fill == FILL_WIDTH'(1)
+                     && tail_ends != ENDS_MAX;
 
   for (genvar slot = 0; slot < INGRESS_DEPTH; slot++) begin : g_slot
-    logic [LANES-1:0]      lane_hit;
-    logic [FLAG_WIDTH-1:0] flags;
-
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [POINTER_WIDTH-1:0] plain_slot;
       logic [POINTER_WIDTH-1:0] shifted_slot;
 
-      assign plain_slot   = write_pointer + POINTER_WIDTH'(mask_rank[lane]);
-      assign shifted_slot = tail_pointer + POINTER_WIDTH'(mask_rank[lane]);
-      assign lane_hit[lane] = write && fresh[lane]
-                              && (hit_before[lane] ? shifted_slot == POINTER_WIDTH'(slot)
-                                                   : plain_slot == POINTER_WIDTH'(slot));
+      assign plain_slot             = write_pointer + POINTER_WIDTH'(mask_rank[lane]);
+      assign shifted_slot           = tail_pointer + POINTER_WIDTH'(mask_rank[lane]);
+      assign plain_at[slot][lane]   = plain_slot == POINTER_WIDTH'(slot);
+      assign shifted_at[slot][lane] = shifted_slot == POINTER_WIDTH'(slot);
     end
 
-    assign lane_write[slot]   = lane_hit;
-    assign marker_write[slot] = write && marker && write_pointer == POINTER_WIDTH'(slot);
-    assign tail_write[slot]   = write && (|hit || bump) && tail_pointer == POINTER_WIDTH'(slot);
-    assign key_write[slot]    = |lane_hit;
-    assign flag_write[slot]   = key_write[slot] || marker_write[slot] || tail_write[slot];
-
-    // Flags by priority: marker, tail, key
-    always_comb begin
-      flags = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_hit[lane]) begin
-          flags = {1'b1, COUNT_WIDTH'(write_count[lane]), ENDS_WIDTH'(write_last && !fresh_later[lane])};
-        end
-      end
-      if (tail_write[slot]) begin
-        flags = {tail_is_key, count_add(tail_count, COUNT_WIDTH'(hit_count)), tail_ends + ENDS_WIDTH'(bump)};
-      end
-      if (marker_write[slot]) begin
-        flags = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
-      end
-    end
-
-    assign flag_next[slot] = flags;
+    assign marker_at[slot] = write_pointer == POINTER_WIDTH'(slot);
+    assign tail_at[slot]   = tail_pointer == POINTER_WIDTH'(slot);
   end
 
-  // Slot s belongs to bank s mod BANK_COUNT. The entries of one beat take
-  // consecutive slots, so each bank takes at most one lane and a slot only
-  // needs its bank's key.
-  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_bank
-    logic [LANES-1:0]     bank_select;
-    logic [KEY_WIDTH-1:0] key;
+  // ==========================================================================
+  // Next state for each value of read
+  // ==========================================================================
+
+  // in_ready arrives late from the slice. Every next state and clock-gate
+  // enable below is built for read = 0 and for read = 1, and read only picks
+  // one of the two at the registers.
+  for (genvar read_case = 0; read_case < 2; read_case++) begin : g_read
+    logic                                     tail_waiting;
+    logic                                     can_merge;
+    logic                                     end_delivered;
+    logic [LANES-1:0]                         hit;
+    logic [LANES-1:0]                         fresh;
+    logic [LANES-1:0][BEAT_COUNT_WIDTH-1:0]   hit_part;
+    logic [BEAT_COUNT_WIDTH-1:0]              hit_count;
+    logic [LANES-1:0]                         hit_before;
+    logic [LANES-1:0]                         fresh_later;
+    logic [LANES-1:0]                         last_fresh;
+    logic [1:0]                               bump_case;
+    logic [1:0]                               marker_case;
+    logic [1:0][BEAT_COUNT_WIDTH-1:0]         added_case;
+    logic [1:0][FILL_WIDTH-1:0]               fill_case;
+    logic                                     bump;
+    logic                                     marker;
+    logic [POINTER_WIDTH-1:0]                 added;
+    logic [FILL_WIDTH-1:0]                    fill_next;
+    logic [INGRESS_DEPTH-1:0][LANES-1:0]      lane_write;
+    logic [INGRESS_DEPTH-1:0]                 marker_write;
+    logic [INGRESS_DEPTH-1:0]                 tail_write;
+    logic [INGRESS_DEPTH-1:0]                 key_write;
+    logic [INGRESS_DEPTH-1:0]                 flag_write;
+    logic [INGRESS_DEPTH-1:0][FLAG_WIDTH-1:0] flag_next;
+    logic [BANK_COUNT-1:0][KEY_WIDTH-1:0]     bank_key;
+    logic [KEY_WIDTH-1:0]                     tail_key_next;
+    logic [FLAG_WIDTH-1:0]                    tail_flags_next;
+
+    // ------------------------------------------------------------------------
+    // Tail merge and batch end
+    // ------------------------------------------------------------------------
+
+    // The youngest entry can change only while it is not being read
+    assign tail_waiting = fill >= FILL_WIDTH'(2) || (fill == FILL_WIDTH'(1) && read_case == 0);
+    assign can_merge    = tail_waiting && tail_is_key && tail_ends == '0;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-      logic [INGRESS_DEPTH/BANK_COUNT-1:0] slot_select;
+      localparam logic [LANES-1:0] BELOW = LANES'((1 << lane) - 1);
+      localparam logic [LANES-1:0] ABOVE = ~LANES'((2 << lane) - 1);
 
-      for (genvar member = 0; member < INGRESS_DEPTH / BANK_COUNT; member++) begin : g_member
-        assign slot_select[member] = lane_write[bank + member*BANK_COUNT][lane];
+      assign hit[lane]         = write_mask[lane] && can_merge && key_match[lane];
+      assign fresh[lane]       = write_mask[lane] && !hit[lane];
+      assign hit_part[lane]    = hit[lane] ? write_count[lane] : '0;
+      assign hit_before[lane]  = |(hit & BELOW);
+      assign fresh_later[lane] = |(fresh & ABOVE);
+      assign last_fresh[lane]  = fresh[lane] && !fresh_later[lane];
+    end
+
+    assign hit_count     = hit_part[0] | hit_part[1] | hit_part[2] | hit_part[3];
+    assign end_delivered = end_early && read_case == 1;
+
+    // Both outcomes of the tail compare are worked out ahead, and the compare
+    // selects one, so the fill and pointer adders stay off its path
+    for (genvar merged = 0; merged < 2; merged++) begin : g_case
+      assign bump_case[merged]   = write_last && no_fresh[merged] && tail_waiting && tail_ends != ENDS_MAX
+                                   && !end_delivered;
+      assign marker_case[merged] = write_last && no_fresh[merged] && !bump_case[merged] && !end_delivered;
+      assign added_case[merged]  = mask_count - BEAT_COUNT_WIDTH'(merged) + BEAT_COUNT_WIDTH'(marker_case[merged]);
+      assign fill_case[merged]   = fill - FILL_WIDTH'(read_case) + (write ? FILL_WIDTH'(added_case[merged]) : '0);
+    end
+
+    assign bump      = |hit ? bump_case[1] : bump_case[0];
+    assign marker    = |hit ? marker_case[1] : marker_case[0];
+    assign added     = POINTER_WIDTH'(|hit ? added_case[1] : added_case[0]);
+    assign fill_next = |hit ? fill_case[1] : fill_case[0];
+
+    // ------------------------------------------------------------------------
+    // Entry writes
+    // ------------------------------------------------------------------------
+
+    for (genvar slot = 0; slot < INGRESS_DEPTH; slot++) begin : g_slot
+      logic [LANES-1:0]      lane_hit;
+      logic [FLAG_WIDTH-1:0] flags;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign lane_hit[lane] = write && fresh[lane]
+                                && (hit_before[lane] ? shifted_at[slot][lane] : plain_at[slot][lane]);
       end
 
-      assign bank_select[lane] = |slot_select;
+      assign lane_write[slot]   = lane_hit;
+      assign marker_write[slot] = write && marker && marker_at[slot];
+      assign tail_write[slot]   = write && (|hit || bump) && tail_at[slot];
+      assign key_write[slot]    = |lane_hit;
+      assign flag_write[slot]   = key_write[slot] || marker_write[slot] || tail_write[slot];
+
+      // Flags by priority: marker, tail, key
+      always_comb begin
+        flags = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_hit[lane]) begin
+            flags = {1'b1, COUNT_WIDTH'(write_count[lane]), ENDS_WIDTH'(write_last && !fresh_later[lane])};
+          end
+        end
+        if (tail_write[slot]) begin
+          flags = {tail_is_key, count_add(tail_count, COUNT_WIDTH'(hit_count)), tail_ends + ENDS_WIDTH'(bump)};
+        end
+        if (marker_write[slot]) begin
+          flags = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
+        end
+      end
+
+      assign flag_next[slot] = flags;
     end
+
+    // Slot s belongs to bank s mod BANK_COUNT. The entries of one beat take
+    // consecutive slots, so each bank takes at most one lane and a slot only
+    // needs its bank's key.
+    for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_bank
+      logic [LANES-1:0]     bank_select;
+      logic [KEY_WIDTH-1:0] key;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic [INGRESS_DEPTH/BANK_COUNT-1:0] slot_select;
+
+        for (genvar member = 0; member < INGRESS_DEPTH / BANK_COUNT; member++) begin : g_member
+          assign slot_select[member] = lane_write[bank + member*BANK_COUNT][lane];
+        end
+
+        assign bank_select[lane] = |slot_select;
+      end
+
+      always_comb begin
+        key = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          key = key | ({KEY_WIDTH{bank_select[lane]}} & write_key[lane]);
+        end
+      end
+
+      assign bank_key[bank] = key;
+    end
+
+    // ------------------------------------------------------------------------
+    // Youngest entry
+    // ------------------------------------------------------------------------
 
     always_comb begin
-      key = '0;
+      tail_key_next   = '0;
+      tail_flags_next = {tail_is_key, tail_count, tail_ends};
       for (int lane = 0; lane < LANES; lane++) begin
-        key = key | ({KEY_WIDTH{bank_select[lane]}} & write_key[lane]);
+        tail_key_next = tail_key_next | ({KEY_WIDTH{last_fresh[lane]}} & write_key[lane]);
+        if (last_fresh[lane]) begin
+          tail_flags_next = {1'b1, COUNT_WIDTH'(write_count[lane]), ENDS_WIDTH'(write_last)};
+        end
+      end
+      if (|hit || bump) begin
+        if (!(|fresh)) begin
+          tail_flags_next = {tail_is_key, count_add(tail_count, COUNT_WIDTH'(hit_count)), tail_ends + ENDS_WIDTH'(bump)};
+        end
+      end
+      if (marker) begin
+        tail_flags_next = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
       end
     end
 
-    assign bank_key[bank] = key;
+    // ------------------------------------------------------------------------
+    // Outcome for this value
+    // ------------------------------------------------------------------------
+
+    assign update_case[read_case] = '{
+      fill:          fill_next,
+      valid:         fill_next != '0,
+      write_pointer: write_pointer + added,
+      tail_pointer:  tail_pointer + added,
+      returned:      write && |hit,
+      key_write:     key_write,
+      flag_write:    flag_write,
+      flags:         flag_next,
+      bank_key:      bank_key,
+      tail_load:     write && |fresh,
+      tail_key:      tail_key_next,
+      tail_flags:    tail_flags_next
+    };
   end
+
+  // ==========================================================================
+  // Read select
+  // ==========================================================================
+
+  assign update = update_case[read];
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
 
   for (genvar slot = 0; slot < INGRESS_DEPTH; slot++) begin : g_entry
     logic [KEY_WIDTH-1:0]  stored_key;
@@ -273,24 +378,24 @@ module ddu_ingress_queue
 
     ddu_clock_gate u_key_gate (
       .clk       (clk),
-      .enable    (key_write[slot]),
+      .enable    (update.key_write[slot]),
       .scan_en   (scan_en),
       .gated_clk (key_clk[slot])
     );
 
     ddu_clock_gate u_flag_gate (
       .clk       (clk),
-      .enable    (flag_write[slot]),
+      .enable    (update.flag_write[slot]),
       .scan_en   (scan_en),
       .gated_clk (flag_clk[slot])
     );
 
     always_ff @(posedge key_clk[slot]) begin
-      stored_key <= bank_key[slot % BANK_COUNT];
+      stored_key <= update.bank_key[slot % BANK_COUNT];
     end
 
     always_ff @(posedge flag_clk[slot]) begin
-      stored_flags <= flag_next[slot];
+      stored_flags <= update.flags[slot];
     end
 
     assign entry_key[slot]    = stored_key;
@@ -304,41 +409,20 @@ module ddu_ingress_queue
   // well, so the tail compare needs no read through tail_pointer. The key
   // register takes the last new key of each beat and is stale only while the
   // youngest entry is a marker, which never merges.
-  always_comb begin
-    tail_key_next   = '0;
-    tail_flags_next = {tail_is_key, tail_count, tail_ends};
-    for (int lane = 0; lane < LANES; lane++) begin
-      tail_key_next = tail_key_next | ({KEY_WIDTH{last_fresh[lane]}} & write_key[lane]);
-      if (last_fresh[lane]) begin
-        tail_flags_next = {1'b1, COUNT_WIDTH'(write_count[lane]), ENDS_WIDTH'(write_last)};
-      end
-    end
-    if (|hit || bump) begin
-      if (!(|fresh)) begin
-        tail_flags_next = {tail_is_key, count_add(tail_count, COUNT_WIDTH'(hit_count)), tail_ends + ENDS_WIDTH'(bump)};
-      end
-    end
-    if (marker) begin
-      tail_flags_next = {1'b0, COUNT_WIDTH'(0), ENDS_WIDTH'(1)};
-    end
-  end
-
-  assign tail_load = write && |fresh;
-
   ddu_clock_gate u_tail_gate (
     .clk       (clk),
-    .enable    (tail_load),
+    .enable    (update.tail_load),
     .scan_en   (scan_en),
     .gated_clk (tail_clk)
   );
 
   always_ff @(posedge tail_clk) begin
-    tail_key <= tail_key_next;
+    tail_key <= update.tail_key;
   end
 
   always_ff @(posedge clk) begin
     if (write) begin
-      {tail_is_key, tail_count, tail_ends} <= tail_flags_next;
+      {tail_is_key, tail_count, tail_ends} <= update.tail_flags;
     end
   end
 
@@ -358,11 +442,11 @@ module ddu_ingress_queue
         read_pointer <= read_pointer + POINTER_WIDTH'(1);
       end
       if (write) begin
-        write_pointer <= write_pointer + added;
-        tail_pointer  <= tail_pointer + added;
+        write_pointer <= update.write_pointer;
+        tail_pointer  <= update.tail_pointer;
       end
-      fill     <= fill_next;
-      in_valid <= fill_next != '0;
+      fill     <= update.fill;
+      in_valid <= update.valid;
     end
   end
 
