@@ -101,6 +101,13 @@ write_db $build/gpl.odb
 # ----------------------------------------------------------------------------
 buffer_ports -inputs -outputs
 
+# scan_en reaches every scan flop. The timing-driven placer's repair hung
+# its 19,874 loads on one chain of about 60 buffers (2.6 ns at SS), which
+# repair_timing had not shortened after 15 minutes, so the net gets a tree
+# by location instead.
+set tree [fanout_tree scan_en BUFx4f_ASAP7_75t_L 24]
+puts "place: scan_en tree of $tree buffers"
+
 # One tie cell for each constant load, beside it. A single tie cell whose
 # net ran from the spine to the 32 constant output bits on the east edge
 # missed the slew limit by 1.4 ns (run top-16), which repair_design does
