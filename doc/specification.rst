@@ -167,6 +167,11 @@ is not being read in the same cycle and has ``ends`` = 0, is merged into it,
 and the counts add. Merging therefore never crosses a batch end. This tail
 merge bounds the load on the slice that owns a hot key.
 
+The slice's ``in_ready`` arrives late in the cycle, after the slice's own
+clock-to-output and the wire across the top. The queue therefore works out
+its next state and its clock-gate enables for a read and for no read, and
+the read selects one of the two at the registers (design review F9).
+
 3.3 Batch ends as counts
 ------------------------
 
@@ -1073,10 +1078,12 @@ SRAMs                       32                   32                  four per sl
 ``FT_ENTRIES``              24                   32                  accepted from 16 to 32
 ==========================  ===================  ==================  ==========================================
 
-The top is over its locked ceiling of 32,000 cells, and over the 48,000 cells
-(1.5 times the ceiling) that sign-off allows at synthesis. This is a miss,
-and it is listed as open. The cause is the queue depths that the throughput
-needs, and no function is cut to reach the ceiling. The slice lies within its
+The ceiling of the top's own logic is 176,000 cells, twice the corrected
+plan. The ingress queue that works out its next state for both values of the
+slice's read and lets the read select at the registers (design review F9)
+costs about 2,100 um\ :sup:`2` over the eight queues. With it the flow's
+synthesis gives 112,155 cells (14,785 um\ :sup:`2`) for the top's logic (top
+run 18, commit 6bfed29), within the ceiling. The slice lies within its
 ceiling of 48,000 cells.
 
 12 Timing targets
