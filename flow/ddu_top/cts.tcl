@@ -290,6 +290,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Tree database, so that a change to the repair below can start from it
+write_db $build/cts_tree.odb
+
 # scan_en and test_mode are held low for setup repair only, as in the
 # functional mode. Both reach cfg_clk registers, and test_mode every
 # register through the reset bypass, under the 1,111 ps reset and crossing
