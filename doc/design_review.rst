@@ -17,7 +17,7 @@ requirements and the specification alone, and its findings are P1.1 to P1.8.
 The reading of runs top-12 to top-16 and slice runs 009 to 013 gave the
 closure findings F1 to F8, and the change of the slice side that F4 asked
 for was reviewed in the same way, with findings P2.1 to P2.6. The reading
-of run top-17's ECO rounds gave F9 to F12.
+of run top-17's ECO rounds gave F9 to F12, and run top-18 gave F13 and F14.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -299,14 +299,14 @@ The findings, their fixes and their covers are listed in the following table.
 |         |                                                |             |                                                | buffers against 2,808. The routed    |
 |         |                                                |             |                                                | target is missed and open.           |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F9      | The tail merge of section 3.2 leaves out a     | high        | Proposed, not made: merge only into a youngest | open. ECO repair on run top-17's     |
-|         | youngest entry that its slice reads in the     |             | entry that is not at the queue head, so that   | first round moved these paths from   |
-|         | same cycle, so the slice's in_ready reaches    |             | in_ready reaches only the fill count and the   | -30.2 to -26.6 ps on its own         |
-|         | the merge decision, the lane ranks and every   |             | head pointer. This changes section 3.2, the    | estimates.                           |
-|         | entry's write select in the top's ingress      |             | RTL, the model and the testbench, and needs a  |                                      |
-|         | queue. Behind the slice's 424 to 449 ps clock- |             | new top from synthesis.                        |                                      |
-|         | to-output that is about 140 ps of wire and 610 |             |                                                |                                      |
-|         | ps of logic, against the top's 555 ps share of |             |                                                |                                      |
+| F9      | The tail merge of section 3.2 leaves out a     | high        | Made (commit 4a4339e), with section 3.2        | make queue-equiv proves the queue    |
+|         | youngest entry that its slice reads in the     |             | unchanged: the queue works out every next      | equal to the earlier one (4388 of    |
+|         | same cycle, so the slice's in_ready reaches    |             | state and clock-gate enable for a read and for | 4388 points and a miter), and it     |
+|         | the merge decision, the lane ranks and every   |             | no read, and the read selects one at the       | fails on a copy with read un-negated |
+|         | entry's write select in the top's ingress      |             | registers. The queue alone at SS without       | (queue-equiv-bad). Top run 18 placed |
+|         | queue. Behind the slice's 424 to 449 ps clock- |             | wires: 215.8 ps from in_ready against 323.6    | at +8.8 ps with no in_ready path     |
+|         | to-output that is about 140 ps of wire and 610 |             | ps, 3 logic cells against 10, about 263 um2    | among the 25 worst. Routed top open. |
+|         | ps of logic, against the top's 555 ps share of |             | more per queue.                                |                                      |
 |         | the period (run top-17, first ECO round, -27.8 |             |                                                |                                      |
 |         | ps).                                           |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
@@ -331,6 +331,20 @@ The findings, their fixes and their covers are listed in the following table.
 |         | coupling capacitance (7,270 entries, about     |             |                                                |                                      |
 |         | 0.08 pF in all, STA-1652). The final stage     |             |                                                |                                      |
 |         | already renamed such nets.                     |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F13     | The timing-driven placer's repair hung the     | medium      | The top's placement stage removes those        | top run 18 at commit 4cc2412: placed |
+|         | 19,874 loads of scan_en on one chain of about  |             | buffers and builds a tree by location (1,092   | at +8.8 ps setup and +0.6 ps hold    |
+|         | 60 buffers, 2.6 ns at SS to its far end, and   |             | BUFx4f, at most 24 loads each), as the slice   | with ideal clocks.                   |
+|         | repair_timing printed no progress on it in 15  |             | flow does.                                     |                                      |
+|         | minutes (run top-18, first placement).         |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F14     | Timing repair on the top's built tree makes no | high        | None yet. The tree stage writes its database   | open; top run 18's measurements are  |
+|         | progress: no progress line in 85 minutes from  |             | before repair, so trials can start there.      | in its record.                       |
+|         | -149.2 ps, nor in 25 minutes from -81.8 ps     |             | Timing the update with the SDC's exceptions    |                                      |
+|         | with the gates' delay stages put first. A      |             | and the slice models taken out in turn is the  |                                      |
+|         | timing update there takes 7.8 s after one      |             | next step.                                     |                                      |
+|         | resize and 115 s in full, 30 s with ideal      |             |                                                |                                      |
+|         | clocks (run top-18).                           |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

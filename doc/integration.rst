@@ -433,8 +433,13 @@ Top functional setup at SS          -27.8 ps, 93 of 40,982 endpoints and TNS -1.
                                     ``in_ready`` paths cross about 140 ps of wire and 610 ps of
                                     the ingress queue's tail-merge logic, a design cause that no
                                     ECO round removes, and a second round stops in repair_timing
-                                    with GRT-0703. The fix needs a new top. Worst hold over both
-                                    modes and all corners +4.8 ps
+                                    with GRT-0703. Worst hold over both modes and all corners
+                                    +4.8 ps. The fix, an ingress queue whose late read selects
+                                    its next state at the registers, is in the RTL from commit
+                                    4a4339e with the ports unchanged. Its top (run top-18)
+                                    placed at +8.8 ps and stopped at the tree stage, whose
+                                    timing repair makes no progress, so every figure in these
+                                    notes still belongs to run top-17 on the earlier RTL
 Flat timing across the levels       -26.5 ps functional setup at SS, TNS -1.02 ns, on the same
                                     ``in_ready`` paths, with hold +2.3 ps at FF and +9.7 ps at
                                     SS and shift setup met (+889.2 ps), on run top-17's final

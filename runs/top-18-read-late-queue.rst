@@ -1,0 +1,119 @@
+=============================================
+top-18 Top with the read-late ingress queue
+=============================================
+
+The top ran again from synthesis with the ingress queue of finding F9, which
+works out its next state for a read and for no read and lets the slice's
+late ``in_ready`` select one at the registers (commit 4a4339e, proven equal
+to the earlier queue by ``make queue-equiv``). The build folder was empty on
+a new machine, so the slice was rebuilt first (run 016, identical to run
+014, whole sign-off PASS at commit 6bfed29). The top ran with
+``TOP_THREADS=10`` beside the slice's sign-off run. It reached the clock
+tree stage only: the timing repair on the built tree made no measurable
+progress, and the run was stopped there. Nothing after the tree (hold,
+global route, detailed route, ECO, sign-off) was run on this netlist.
+
+Synthesis and placement
+=======================
+
+The stage times and results are given in the following table.
+
+========================  =========  ====================================================
+Stage                     time (s)   result
+========================  =========  ====================================================
+synthesis                 403        112,155 cells, 14,785 um2 (top-17: 86,832 cells,
+                                     12,458 um2)
+floorplan, grid           19, 180    unchanged die, 649.44 x 324.72 um
+placement, first try      stopped    repair_timing began at -2,600.4 ps on 15,224
+                                     endpoints, all behind scan_en
+placement                 1,130      setup +8.8 ps, hold +0.6 ps (ideal clocks);
+                                     111,075 cells, 37.9% of the rows, 8.34% SLVT
+========================  =========  ====================================================
+
+In the first try the timing-driven placer's repair had hung the 19,874
+loads of ``scan_en`` on one chain of about 60 buffers, each driving about
+30 loads and the next buffer, 2.6 ns at SS to the far end:
+
+.. code-block:: text
+
+      2   17.9   51.5   41.4   41.4 v scan_en (in)
+     23   33.5   34.3   56.7   98.1 v wire11170/Y (BUFx24_ASAP7_75t_L)
+     33   36.5   32.6   41.8  139.9 v load_slew11169/Y (BUFx16f_ASAP7_75t_L)
+     ...
+     27   39.8   34.2   42.1 2632.4 v load_slew10560/Y (BUFx24_ASAP7_75t_L)
+                54.9   14.8 2647.2 v u_slice_3/scan_en (ddu_slice)
+
+repair_timing had printed no progress after 15 minutes, so the run was
+stopped. The placement stage now removes those buffers and builds a tree by
+location for ``scan_en``, as the slice flow does (1,092 buffers of BUFx4f,
+at most 24 loads each, commit 4cc2412). The second placement met timing
+with ideal clocks. Its worst path is a test path (``test_mode`` to
+``u_slice_7/core_rst_n``, +8.8 ps); the first functional data path runs
+from the crossbar's key register to a queue entry (+34.7 ps), and no path
+from a slice's ``in_ready`` is among the 25 worst endpoints. In run top-17
+those paths set the worst slack at every stage.
+
+Clock tree
+==========
+
+The tree was built as in run top-17. Its figures at SS, on the tree stage's
+placement estimates, are given in the following table.
+
+====================================  ==============  ==============
+Figure                                top-17          top-18
+====================================  ==============  ==============
+Balance stages                        6,234           9,312
+Top registers' arrival (ps)           715 to 771      737.0 to 806.7
+Port registers' arrival (ps)          within 21 ps    775.6 to 806.7
+                                      of the mean     (mean 768.1)
+Slices' core_clk pins (ps)            not recorded    561.1 to 562.7
+Skew, registers and slice leaves      64.2            69.7 (target 40)
+====================================  ==============  ==============
+
+Timing repair on the tree stopped the run. With ``scan_en`` and
+``test_mode`` low, the worst setup slack was -149.2 ps on 547 endpoints,
+at the enable of the input skid buffer's clock gate
+(``u_ingress.g_skid[1].u_skid_gate``), whose clock arrives about 150 ps
+before its registers. repair_timing printed no progress line in 85
+minutes at 10 threads. A stack sample showed it in the timer's arrival and
+required-time updates after each move.
+
+A second try started from the same placement in a separate build folder at
+4 threads, with the gates' delay stages placed ahead of any repair (510
+stages at the clock pins of gates whose enables missed). It began its
+repair at -81.8 ps on 2,669 endpoints, worst at a queue entry's key gate
+enable, and printed no progress line in the next 25 minutes either. That
+order was a trial and is not kept in the flow, which only adds the write
+of the tree database ahead of its repair.
+
+Sessions on that second try's tree database (written before the repair)
+measured the timer itself:
+
+====================================================  ==========
+Timing update on the built tree                       time (s)
+====================================================  ==========
+full update, 3 threads                                115.4
+full update, 1 thread                                 160.3
+after one cell resized, 3 threads                     7.8
+full update with CRPR off, 4 threads                  24.8
+full update with CRPR on again, 4 threads             83.4
+full update with ideal clocks, 4 threads              30.1
+full update with propagated clocks again, 4 threads   86.9
+====================================================  ==========
+
+So every move of the repair costs at least 8 s. The propagated tree and its
+reconvergence pessimism removal take about two thirds of a full update, but
+even with ideal clocks a full update takes 30 s, several times what a
+netlist of this size should need. The cause, and why run top-17 on a
+similar tree repaired in minutes, is not yet known. The next step is to
+time the update on this database with the SDC's exceptions and the slice
+models taken out one group at a time. The stall is open and comes before
+any other work on this top.
+
+Not run
+=======
+
+Hold, global route, detailed route, the ECO, the final stage and the
+whole sign-off were not reached, so run top-18 gives no routed timing of
+the F9 queue. The top's sign-off figures in the README remain those of run
+top-17.
