@@ -99,16 +99,21 @@ full update with CRPR off, 4 threads                  24.8
 full update with CRPR on again, 4 threads             83.4
 full update with ideal clocks, 4 threads              30.1
 full update with propagated clocks again, 4 threads   86.9
+full update, ideal clocks, no slice models, 4 thr.    23.5
+placed database, full update, ideal clocks, 4 thr.    22.7
 ====================================================  ==========
 
 So every move of the repair costs at least 8 s. The propagated tree and its
 reconvergence pessimism removal take about two thirds of a full update, but
-even with ideal clocks a full update takes 30 s, several times what a
-netlist of this size should need. The cause, and why run top-17 on a
-similar tree repaired in minutes, is not yet known. The next step is to
-time the update on this database with the SDC's exceptions and the slice
-models taken out one group at a time. The stall is open and comes before
-any other work on this top.
+even with ideal clocks a full update takes 30 s. The placed database takes as long with
+ideal clocks, and the tree without the slices' timing models no less, so
+neither the tree's buffers nor the models account for that part. The SDC
+holds six exceptions only. The cause, and why run top-17 on a similar tree
+finished its repair within its 3,020 s tree stage, is not yet known. The
+next step is to time the update on this database with the corners, the
+ports' input and output budgets and the clock gates' checks taken out one
+group at a time. The stall is open and comes before any other work on this
+top.
 
 Not run
 =======
