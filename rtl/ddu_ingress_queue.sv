@@ -346,19 +346,21 @@ module ddu_ingress_queue
     // Outcome for this value
     // ------------------------------------------------------------------------
 
-    assign update_case[read_case] = '{
-      fill:          fill_next,
-      valid:         fill_next != '0,
-      write_pointer: write_pointer + added,
-      tail_pointer:  tail_pointer + added,
-      returned:      write && |hit,
-      key_write:     key_write,
-      flag_write:    flag_write,
-      flags:         flag_next,
-      bank_key:      bank_key,
-      tail_load:     write && |fresh,
-      tail_key:      tail_key_next,
-      tail_flags:    tail_flags_next
+    // In the field order of update_t, since Icarus takes no named
+    // assignment pattern here
+    assign update_case[read_case] = {
+      fill_next,
+      fill_next != '0,
+      POINTER_WIDTH'(write_pointer + added),
+      POINTER_WIDTH'(tail_pointer + added),
+      write && |hit,
+      key_write,
+      flag_write,
+      flag_next,
+      bank_key,
+      write && |fresh,
+      tail_key_next,
+      tail_flags_next
     };
   end
 
