@@ -13,6 +13,32 @@ tree stage only: the timing repair on the built tree made no measurable
 progress, and the run was stopped there. Nothing after the tree (hold,
 global route, detailed route, ECO, sign-off) was run on this netlist.
 
+RTL checks on the new queue
+===========================
+
+``make queue-equiv`` proves the queue equal to the one before it (4,388 of
+4,388 matched points and a SAT miter, 121 s), and it fails on a copy with
+the read un-negated in ``tail_waiting`` (``make queue-equiv-bad``). Sign-off's
+RTL checks at the top on the RTL of commit 4a4339e (``signoff run --only
+lock,design,bench,coverage,mutants -j 8``, 1,006 s) all passed:
+
+=========  ==========================================================
+Check      Result
+=========  ==========================================================
+bench      12 of 12; 4.000 keys a cycle uniform and hot, 13-cycle
+           miss latency
+coverage   3 of 3 items
+mutants    28 of 30 caught, 19 of 20 in control (one more equivalent)
+=========  ==========================================================
+
+The three survivors all lie in the new queue: ``can_merge`` inverted in
+the no-read case of queue 0, bit 1 of the count adder stuck at 0 in queue
+6's read case, and ``shifted_at[43]`` inverted in queue 0. They are listed
+in the README, and no test for them has been written yet. Commit 2e7a2cd
+writes each outcome as a concatenation, since Icarus rejected the named
+assignment pattern in the four-state run; ``make queue-equiv`` proves that
+text equal as well.
+
 Synthesis and placement
 =======================
 

@@ -48,7 +48,10 @@ below are still those of run top-17.
 (commit c330d69, the busy register) and for finding F9 (commit 4a4339e, the
 ingress queue's late read, behaviour unchanged and proven equal). The
 bench, coverage and mutants at the top were run again on the F9 RTL with
-`signoff run --only` (see the targets table).
+`signoff run --only` (see the targets table). From commit 2e7a2cd the
+queue writes each outcome as a concatenation, because Icarus rejected the
+named assignment pattern; `make queue-equiv` proves that text equal to the
+reference too, and the bench has not been run on it.
 
 ## Targets and results
 
@@ -60,13 +63,13 @@ slice's come from its whole runs at commit c593d42 (run 015) and commit
 6bfed29 (run 016), which gave the same figures. Bench, coverage and mutants
 of the top on the present RTL come from `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL of commit 4a4339e, made
-beside run top-18. CI_LINE
+beside run top-18.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches) | bench `workload`, top whole run, commit b171075 | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, top whole run, commit b171075 | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, top whole run, commit b171075 | met |
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches) | bench `workload`, top whole run, commit b171075, and the same on the F9 RTL (`signoff run --only`, RTL of commit 4a4339e) | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, top whole run, commit b171075, and the same on the F9 RTL (`signoff run --only`, RTL of commit 4a4339e) | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, top whole run, commit b171075, and the same on the F9 RTL (`signoff run --only`, RTL of commit 4a4339e) | met |
 | Slice setup at SS | slack >= 0, routed | +37.4 ps (sign-off: +63.8 ps) | run 014 flow at commit 0c27c3c; sign-off run 015, commit c593d42 | met |
 | Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 flow; sign-off run 015, commit c593d42 | met |
 | Slice utilization | 54% routed, within a point | 54.4% | floorplan check on run 014, commit 0c27c3c | met |
@@ -85,9 +88,9 @@ beside run top-18. CI_LINE
 | Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 015, commit c593d42 | met |
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | not measured on this floorplan: sign-off's ir failed on the earlier die's supply points | top whole run, commit b171075 | open |
 | Power | recorded | top 193.67 mW at TT with the slices, slice 19.43 mW (estimates: typical-only SRAM view) | top whole run, commit b171075; run 015 | recorded |
-| Mutants (top) | 85% of all, 70% in control | pass (2 of 2 items); on the same draw before the commit, 30 of 30 and 20 of 20 in control | top whole run, commit b171075 | met |
+| Mutants (top) | 85% of all, 70% in control | on the F9 RTL: 28 of 30, 19 of 20 in control (one more equivalent), three survivors in the ingress queue listed below; before F9, 30 of 30 and 20 of 20 | `signoff run --only` on the RTL of commit 4a4339e; top whole run, commit b171075 | met |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control, with the testbench of commit 5811604 before it was committed (run 015 at commit c593d42: 28 of 30) | `signoff --only mutants` | met |
-| Coverage | 90% of lines and branches | pass at both levels | top whole run, commit b171075; run 015 | met |
+| Coverage | 90% of lines and branches | pass at both levels, and at the top on the F9 RTL (3 of 3 items) | top whole run, commit b171075; run 015; `signoff run --only` on the RTL of commit 4a4339e | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the top's and the slice's final netlists (gatesim) | top whole run, commit b171075; run 015 | met |
 | Scan shift | every chain | 27 of 27 chains | `make scan-shift`, commit b171075 | met |
 | Floorplan check | pin sides, channels, keep-out, bumps, chains | fails on the four `m_axis_tuser` pins (south edge); every other item passes | `make check-floorplan`, commit b171075 | open |
@@ -100,6 +103,14 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   netlist (design review F14): a full timing update there takes 115 s, and
   30 s even with ideal clocks, so each repair move costs at least 8 s.
   The cause is not yet found, and it blocks every later stage of the top.
+- Three mutants of the F9 queue survive the testbench (sign-off's draw on
+  the RTL of commit 4a4339e): `can_merge` inverted in the no-read case of
+  queue 0 (line 225), bit 1 of the count adder stuck at 0 in queue 6's read
+  case, slot 11 (`ddu_pkg.sv` line 154), and `shifted_at[43]` inverted in
+  queue 0 (line 176, control). By reading the code, the first two change
+  only the copy counts that reach a slice. The third misplaces a key only
+  for lane 3 behind a merged lane at slot 10, a case in which the bench
+  showed no difference. No better test has been written yet.
 - The F9 queue costs about 2,100 um2 over the eight queues, and the top's
   logic is 112,155 cells at synthesis against 86,832 before it.
 - A second ECO round on run top-17 stops in repair_timing's first move
