@@ -127,6 +127,7 @@ full update with ideal clocks, 4 threads              30.1
 full update with propagated clocks again, 4 threads   86.9
 full update, ideal clocks, no slice models, 4 thr.    23.5
 placed database, full update, ideal clocks, 4 thr.    22.7
+SS corner alone, full update, 4 threads               51.9
 ====================================================  ==========
 
 So every move of the repair costs at least 8 s. The propagated tree and its

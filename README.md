@@ -51,7 +51,7 @@ bench, coverage and mutants at the top were run again on the F9 RTL with
 `signoff run --only` (see the targets table). From commit 2e7a2cd the
 queue writes each outcome as a concatenation, because Icarus rejected the
 named assignment pattern; `make queue-equiv` proves that text equal to the
-reference too, and the bench has not been run on it.
+reference too, and CI's bench and mutants pass on it.
 
 ## Targets and results
 
@@ -63,7 +63,9 @@ slice's come from its whole runs at commit c593d42 (run 015) and commit
 6bfed29 (run 016), which gave the same figures. Bench, coverage and mutants
 of the top on the present RTL come from `signoff run --only
 lock,design,bench,coverage,mutants` on the RTL of commit 4a4339e, made
-beside run top-18.
+beside run top-18. A CI run of commit 2e7a2cd in a clean worktree with an
+empty HOME passed in 1,028 s; later commits change only documents and
+records.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
