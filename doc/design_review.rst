@@ -338,13 +338,13 @@ The findings, their fixes and their covers are listed in the following table.
 |         | repair_timing printed no progress on it in 15  |             | flow does.                                     |                                      |
 |         | minutes (run top-18, first placement).         |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F14     | Timing repair on the top's built tree makes no | high        | None yet. The tree stage writes its database   | open; top run 18's measurements are  |
-|         | progress: no progress line in 85 minutes from  |             | before repair, so trials can start there.      | in its record.                       |
-|         | -149.2 ps, nor in 25 minutes from -81.8 ps     |             | Timing the update with the SDC's exceptions    |                                      |
-|         | with the gates' delay stages put first. A      |             | and the slice models taken out in turn is the  |                                      |
-|         | timing update there takes 7.8 s after one      |             | next step.                                     |                                      |
-|         | resize and 115 s in full, 30 s with ideal      |             |                                                |                                      |
-|         | clocks (run top-18).                           |             |                                                |                                      |
+| F14     | Timing repair on the top's built tree is too   | high        | None yet. The tree stage writes its database   | open; top run 18's measurements are  |
+|         | slow to finish: it printed no progress in 85   |             | before repair, so trials can start there.      | in its record.                       |
+|         | minutes from -149.2 ps, and with -verbose it   |             | Timing the update with corners, port budgets   |                                      |
+|         | moved from -149.2 to -101.2 ps in 27           |             | and gate checks taken out in turn is the next  |                                      |
+|         | iterations, about 30 s each. A timing update   |             | step.                                          |                                      |
+|         | there takes 7.8 s after one resize and 115 s   |             |                                                |                                      |
+|         | in full, 30 s with ideal clocks (run top-18).  |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

@@ -438,7 +438,7 @@ Top functional setup at SS          -27.8 ps, 93 of 40,982 endpoints and TNS -1.
                                     its next state at the registers, is in the RTL from commit
                                     4a4339e with the ports unchanged. Its top (run top-18)
                                     placed at +8.8 ps and stopped at the tree stage, whose
-                                    timing repair makes no progress, so every figure in these
+                                    timing repair is too slow to finish, so every figure in these
                                     notes still belongs to run top-17 on the earlier RTL
 Flat timing across the levels       -26.5 ps functional setup at SS, TNS -1.02 ns, on the same
                                     ``in_ready`` paths, with hold +2.3 ps at FF and +9.7 ps at

@@ -35,4 +35,4 @@ top-16-eco-rounds,2026-12-26,94e12a9,ddu_top,signoff (whole run),-38.3,-1493,3.9
 top-17-new-floorplan,2026-12-26,6ef59b5,ddu_top,eco (round 1),-30.2,-930.9,5.0,0,0,17440,115199,"top from synthesis on the 130.68 um slice with the closure fixes: placed +0.8 ps; tree 715 to 771 ps before 171 gate-enable stages, port registers within 21 ps of the mean; 18151 hold cells at endpoints; global route 0 overflow (5% held back on M4-M7) -15.6 ps; route 0 markers -92.6 ps; first incremental ECO round 0 markers -30.2 ps, hold +5.0 ps; not yet through final or sign-off (area and cells at global route)"
 top-17-eco-signoff,2026-12-26,b171075,ddu_top,signoff (whole run),-27.8,-1122.2,4.8,0,0,17459,115311,"ECO with placement estimates under the extracted wires, wire split (12 buffers) and renamed nets: own estimate -17.2 ps, routed -27.8 ps (TNS -1.12 ns), hold +4.8 ps, 0 slew misses; a second round stops with GRT-0703, so the final reads round 1; whole sign-off SIGNOFF FAIL, 25 pass; open slack -27.839 ps (in_ready into the tail merge, F9) and clock slew 63.5 ps at TT on 11 pins; failed electrical (stale row only) and ir (supply points of the earlier die, regenerated); flat timing -26.5 ps, SLVT 7.42%, 27 scan chains, floorplan check fails on m_axis_tuser pins"
 016-slice-rebuild,2026-12-26,6bfed29,ddu_slice,signoff (whole run),37.4,0.0,3.5,0,0,9142,25359,"slice rebuilt from synthesis into an empty build folder on a new machine with SLICE_THREADS=8 (44 min to GDS and views), for the top of run top-18: final report setup +37.4 ps, the same as run 014; whole sign-off run at commit 6bfed29 with -j 4 (2,645 s): SIGNOFF PASS, 27 passed, setup +63.8 ps, hold +3.5 ps, 19.43 mW at TT (estimate, typical-only SRAM view); its figures equal those of run 015, so runs/signoff.csv did not change"
-top-18-read-late-queue,2026-12-26,4cc2412,ddu_top,cts (stopped in repair),-149.2,-58441.2,,,,16417.5,111075,"top from synthesis with the F9 ingress queue (commit 4a4339e) at TOP_THREADS=10: 112,155 cells at synthesis; first placement stopped (scan_en on a chain of about 60 buffers, -2,600.4 ps); with a scan_en tree placed at +8.8 ps setup and +0.6 ps hold, no in_ready path among the 25 worst; tree 737.0 to 806.7 ps at SS (69.7 ps skew, 9,312 balance stages); repair on the tree from -149.2 ps (547 endpoints) printed no progress in 85 min, a trial with the gate stages first from -81.8 ps none in 25 min; a full timing update on the tree takes 115 s (30 s with ideal clocks), one resize 7.8 s; stopped, nothing after the tree run"
+top-18-read-late-queue,2026-12-26,4cc2412,ddu_top,cts (stopped in repair),-149.2,-58441.2,,,,16417.5,111075,"top from synthesis with the F9 ingress queue (commit 4a4339e) at TOP_THREADS=10: 112,155 cells at synthesis; first placement stopped (scan_en on a chain of about 60 buffers, -2,600.4 ps); with a scan_en tree placed at +8.8 ps setup and +0.6 ps hold, no in_ready path among the 25 worst; tree 737.0 to 806.7 ps at SS (69.7 ps skew, 9,312 balance stages); repair on the tree from -149.2 ps (547 endpoints) printed no progress in 85 min, a trial with the gate stages first from -81.8 ps none in 25 min; a full timing update on the tree takes 115 s (30 s with ideal clocks), one resize 7.8 s; a verbose trial on the tree database moved -149.2 to -101.2 ps in 27 iterations (about 30 s each), so the repair is slow, not stalled; stopped, nothing after the tree run"

@@ -9,8 +9,9 @@ to the earlier queue by ``make queue-equiv``). The build folder was empty on
 a new machine, so the slice was rebuilt first (run 016, identical to run
 014, whole sign-off PASS at commit 6bfed29). The top ran with
 ``TOP_THREADS=10`` beside the slice's sign-off run. It reached the clock
-tree stage only: the timing repair on the built tree made no measurable
-progress, and the run was stopped there. Nothing after the tree (hold,
+tree stage only: the timing repair on the built tree printed no progress in
+85 minutes and was stopped there. It was slow rather than stalled, at
+about 30 s an iteration (see below). Nothing after the tree (hold,
 global route, detailed route, ECO, sign-off) was run on this netlist.
 
 RTL checks on the new queue
@@ -130,7 +131,12 @@ placed database, full update, ideal clocks, 4 thr.    22.7
 SS corner alone, full update, 4 threads               51.9
 ====================================================  ==========
 
-So every move of the repair costs at least 8 s. The propagated tree and its
+A last session on that database ran the same repair with ``-verbose`` at 8
+threads. It printed a line at each iteration and moved the worst slack from
+-149.2 to -101.2 ps in 27 iterations, in about 14 minutes. Without
+``-verbose`` the repair prints only rarely, so both tries were slow rather
+than stalled. Every move costs at least 8 s, and at about 30 s an iteration
+a repair of several hundred endpoints takes hours. The propagated tree and its
 reconvergence pessimism removal take about two thirds of a full update, but
 even with ideal clocks a full update takes 30 s. The placed database takes as long with
 ideal clocks, and the tree without the slices' timing models no less, so
@@ -139,8 +145,8 @@ holds six exceptions only. The cause, and why run top-17 on a similar tree
 finished its repair within its 3,020 s tree stage, is not yet known. The
 next step is to time the update on this database with the corners, the
 ports' input and output budgets and the clock gates' checks taken out one
-group at a time. The stall is open and comes before any other work on this
-top.
+group at a time. This slow repair is open and comes before any other work on
+this top.
 
 Not run
 =======

@@ -38,10 +38,11 @@ and the late read selects one at the registers (commit 4a4339e). `make
 queue-equiv` proves it equal to the earlier queue, and the bench passes on
 it. A new top from synthesis on it (run top-18) placed at +8.8 ps with no
 `in_ready` path among the 25 worst endpoints, but stopped at the clock
-tree stage: timing repair on the built tree made no progress in 85
-minutes, because each timing update there takes 8 s incremental and 115 s
-in full (most of it in reconvergence pessimism removal), cause not yet
-found. No routed top on the new queue exists yet, so the top's figures
+tree stage: timing repair on the built tree printed no progress in 85
+minutes. A verbose trial showed it moving at about 30 s an iteration,
+because each timing update there takes 8 s incremental and 115 s in full
+(most of it in reconvergence pessimism removal), cause not yet found.
+No routed top on the new queue exists yet, so the top's figures
 below are still those of run top-17.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
@@ -101,10 +102,11 @@ Open items with their figures are listed in `signoff/pending`.
 
 Weaknesses found by reasoning or by the runs, not yet mended:
 
-- Timing repair on the top's built tree makes no progress on the F9
-  netlist (design review F14): a full timing update there takes 115 s, and
-  30 s even with ideal clocks, so each repair move costs at least 8 s.
-  The cause is not yet found, and it blocks every later stage of the top.
+- Timing repair on the top's built tree is too slow on the F9 netlist
+  (design review F14): a full timing update there takes 115 s, and 30 s
+  even with ideal clocks, so each repair move costs at least 8 s and an
+  iteration about 30 s. The cause is not yet found, and it blocks every
+  later stage of the top.
 - Three mutants of the F9 queue survive the testbench (sign-off's draw on
   the RTL of commit 4a4339e): `can_merge` inverted in the no-read case of
   queue 0 (line 225), bit 1 of the count adder stuck at 0 in queue 6's read
