@@ -79,6 +79,20 @@ with ideal clocks. Its worst path is a test path (``test_mode`` to
 from the crossbar's key register to a queue entry (+34.7 ps), and no path
 from a slice's ``in_ready`` is among the 25 worst endpoints. In run top-17
 those paths set the worst slack at every stage.
+The first endpoints of the placed report (SS, ideal clocks):
+
+.. code-block:: text
+
+   Endpoint                                          Required  Actual   Slack
+   u_slice_7/core_rst_n (ddu_slice)                    700.95  692.18    8.77
+   u_slice_3/core_rst_n (ddu_slice)                    700.95  683.30   17.64
+   u_crossbar.g_queue[0].u_queue.g_entry[15]
+     .stored_key[41]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)   1055.29 1020.54   34.75
+
+The floorplan check (``flow/check_floorplan.py``) passes every item on this
+placed top, the ``m_axis_tuser`` pins now on the east edge among them. The
+placed top is shown in runs/top-18-place.png (slices in blue, keep-out in
+red, top cells in orange, pins in green).
 
 Clock tree
 ==========

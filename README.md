@@ -79,24 +79,24 @@ records.
 | Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
 | Plain channels | at most 12 um | 7.56 um | floorplan check of run top-17's final top, commit b171075 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 | sign-off goals, top whole run, commit b171075 | met |
-| Top setup at SS | slack >= 0 | -27.8 ps (93 endpoints, TNS -1.122 ns) before F9; the flow's final report -27.8 ps. On the F9 RTL: +8.8 ps placed (ideal clocks), not routed | top whole run, commit b171075; run top-18 placement | open |
+| Top setup at SS | slack >= 0 | -27.8 ps (93 endpoints, TNS -1.122 ns) before F9; the flow's final report -27.8 ps. On the F9 RTL: +8.8 ps placed (ideal clocks), not routed | top whole run, commit b171075; run top-18 placement, commit 4cc2412 | open |
 | Top hold | slack >= 0 | +4.8 ps over both modes and all corners | top whole run, commit b171075 | met |
 | Top slew and capacitance | within Liberty's limits | pass in every mode and corner (13 of 14 items, the 14th the stale open-item row) | top whole run, commit b171075 | met |
 | Top clocks | port registers within 5% of the period of the mean; clock slew | port registers pass; clock slew 63.5 ps at TT on 11 pins (limit 60 ps) | top whole run, commit b171075 | open (slew) |
-| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | 64.2 ps after balancing at the tree stage, then 171 gate enable stages put 6% of the registers 50 to 150 ps later | run top-17 tree stage estimates, commit 39d8003 | open |
+| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-18 (commit 4cc2412): 69.7 ps at the tree stage before its repair; run top-17: 64.2 ps after balancing at the tree stage, then 171 gate enable stages put 6% of the registers 50 to 150 ps later | run top-17 tree stage estimates, commit 39d8003 | open |
 | Flat timing across levels | slack >= 0 | func/SS setup -26.5 ps (TNS -1.02 ns); hold +2.3 ps at FF; shift met | `make flat-timing` on the views of the top whole run, commit b171075 | open |
 | SLVT share | at most 25% | top 5.33%, slice 8.75%, whole design 7.42% | `make slvt-share`, commit b171075 | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
-| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,824 cells (sign-off's count) on the RTL before F9; 112,155 cells in the flow's synthesis of the F9 RTL | top whole run, commit b171075; run top-18 synthesis | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,824 cells (sign-off's count) on the RTL before F9; 112,155 cells in the flow's synthesis of the F9 RTL | top whole run, commit b171075; run top-18 synthesis, RTL of commit 4a4339e | met |
 | Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 015, commit c593d42 | met |
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | not measured on this floorplan: sign-off's ir failed on the earlier die's supply points | top whole run, commit b171075 | open |
 | Power | recorded | top 193.67 mW at TT with the slices, slice 19.43 mW (estimates: typical-only SRAM view) | top whole run, commit b171075; run 015 | recorded |
 | Mutants (top) | 85% of all, 70% in control | on the F9 RTL: 28 of 30, 19 of 20 in control (one more equivalent), three survivors in the ingress queue listed below; before F9, 30 of 30 and 20 of 20 | `signoff run --only` on the RTL of commit 4a4339e; top whole run, commit b171075 | met |
-| Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control, with the testbench of commit 5811604 before it was committed (run 015 at commit c593d42: 28 of 30) | `signoff --only mutants` | met |
+| Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (run 015 at commit c593d42, before the testbench of commit 5811604: 28 of 30) | slice whole run 016, commit 6bfed29 | met |
 | Coverage | 90% of lines and branches | pass at both levels, and at the top on the F9 RTL (3 of 3 items) | top whole run, commit b171075; run 015; `signoff run --only` on the RTL of commit 4a4339e | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the top's and the slice's final netlists (gatesim) | top whole run, commit b171075; run 015 | met |
 | Scan shift | every chain | 27 of 27 chains | `make scan-shift`, commit b171075 | met |
-| Floorplan check | pin sides, channels, keep-out, bumps, chains | fails on the four `m_axis_tuser` pins (south edge); every other item passes | `make check-floorplan`, commit b171075 | open |
+| Floorplan check | pin sides, channels, keep-out, bumps, chains | run top-17's final top fails on the four `m_axis_tuser` pins (south edge), every other item passes; run top-18's placed top passes every item | `make check-floorplan`, commit b171075; the same script on run top-18's placement, commit 4cc2412 | open (no final top on the fix) |
 
 Open items with their figures are listed in `signoff/pending`.
 
