@@ -149,11 +149,77 @@ add_buffer BUFx12f_ASAP7_75t_L $cfg_net [list [$cfg_head getName]/A] $cfg_x [exp
 # ----------------------------------------------------------------------------
 
 # The skew target is 40 ps at SS over the top's registers and the slices'
-# internal leaves. Gate branches are balanced first, to the arrival below
-# which 90% of the registers lie, then each leaf net to the same quantile of
-# the leaf nets, which takes out the spread inside large gated subtrees.
-# The registers at the stream ports are then each balanced to the mean
-# arrival, which their port budgets count from.
+# internal leaves. The leaf nets below each gate are balanced first, to the
+# arrival below which 90% of that gate's registers lie, then the gate
+# branches and free leaf nets to the same quantile over all branches, and
+# the registers at the stream ports each to the mean arrival, which their
+# port budgets count from.
+#
+# Delay common to a gate's registers must sit above the gate. A gate's
+# clock arrives one subtree before its registers, and its enable has that
+# much less than a cycle. With the leaf nets balanced last to one global
+# quantile, run top-18 put about two stages below every gate and started
+# repair at -149 ps on gate enables.
+proc balance_gate_leaves {pins skew_target rounds} {
+  set leaves [clock_branches $pins leaf]
+  set groups {}
+  dict for {key leaf_pins} $leaves {
+    set gate [clock_branch [lindex $leaf_pins 0]]
+    if {[lindex $gate 0] eq "gate"} { dict lappend groups $gate $key }
+  }
+  set targets {}
+  dict for {gate keys} $groups {
+    set group {}
+    foreach key $keys { dict set group $key [dict get $leaves $key] }
+    set target [branch_quantile $group 0.9]
+    foreach key $keys { dict set targets $key $target }
+  }
+  puts [format "balance: %d leaf nets below %d gates" [dict size $targets] [dict size $groups]]
+
+  set stage_delay 20.0
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set worst 0.0
+    dict for {key target} $targets {
+      set worst [expr {max($worst, abs([mean_arrival [dict get $leaves $key]] - $target))}]
+    }
+    puts [format "balance: round %d, worst leaf net mean %.1f ps from its gate's target" $round $worst]
+    if {$worst <= $skew_target / 2.0} { break }
+
+    set added {}
+    set inserted 0
+    dict for {key target} $targets {
+      set leaf_pins [dict get $leaves $key]
+      set before [mean_arrival $leaf_pins]
+      set stages [expr {int(round(($target - $before) / $stage_delay))}]
+      if {$stages < 1} { continue }
+      set loads [lmap pin $leaf_pins {get_full_name $pin}]
+      set options [list -net [lindex $key 1]]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L {*}$options -load_pins $loads \
+          -buffer_name clock_balance]
+        set loads [list [get_full_name $buffer]/A]
+        set options {}
+        incr inserted
+      }
+      dict set added $key [list $stages $before]
+    }
+
+    estimate_parasitics -placement
+    set measured 0.0
+    set count 0
+    dict for {key entry} $added {
+      lassign $entry stages before
+      set measured [expr {$measured + ([mean_arrival [dict get $leaves $key]] - $before) / $stages}]
+      incr count
+    }
+    if {$count} { set stage_delay [expr {$measured / $count}] }
+    incr total $inserted
+    puts [format "balance: round %d, %d stages, %.1f ps a stage" $round $inserted $stage_delay]
+  }
+  return $total
+}
+
 set skew_target 40.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -185,16 +251,31 @@ set inner_pins [lmap pin $register_pins {expr {$pin in $port_pins ? [continue] :
 report_group "top registers" $register_pins
 report_group "port registers" $port_pins
 
-set branches [clock_branches $register_pins gate]
-set stages [balance_branches $branches [branch_quantile $branches 0.9] $skew_target 3]
-report_group "after gates" $register_pins
-
-set branches [clock_branches $inner_pins leaf]
-incr stages [balance_branches $branches [branch_quantile $branches 0.9] $skew_target 3]
+set stages [balance_gate_leaves $inner_pins $skew_target 3]
 report_group "after leaves" $register_pins
 
-set branches [clock_branches $port_pins pin]
-incr stages [balance_branches $branches [mean_arrival $register_pins] $skew_target 3 clock_port_balance]
+set branches [clock_branches $register_pins gate]
+incr stages [balance_branches $branches [branch_quantile $branches 0.9] $skew_target 3]
+report_group "after gates" $register_pins
+
+# Gates that arrive late even when raised set a later quantile, so the
+# branches are balanced a second time to the quantile of the leaf nets
+set branches [clock_branches $register_pins gate]
+set leaves [clock_branches $inner_pins leaf]
+incr stages [balance_branches $branches [branch_quantile $leaves 0.9] $skew_target 3]
+report_group "after late gates" $register_pins
+
+# Only early port registers get stages. Raising a late one onto the net
+# above loads that net and delays its whole branch, which in run top-19
+# spread the port registers over 137.6 ps.
+set target [mean_arrival $register_pins]
+set early_ports [lmap pin $port_pins {
+  expr {[get_property $pin arrival_max_rise] < $target - $skew_target / 2 ? $pin : [continue]}
+}]
+if {[llength $early_ports]} {
+  set branches [clock_branches $early_ports pin]
+  incr stages [balance_branches $branches $target $skew_target 3 clock_port_balance]
+}
 report_group "top registers" $register_pins
 report_group "port registers" $port_pins
 puts "cts: $stages balance stages"
@@ -301,7 +382,15 @@ write_db $build/cts_tree.odb
 # passes there. Shift paths keep their hold repair.
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
+
+# Clock reconvergence pessimism removal is off while setup is repaired.
+# With it, each repair step on this tree took about 30 s (run top-18), and
+# without it the whole repair took 194 s. Slack without it is lower by up
+# to 36 ps, so the repair works to a pessimistic target.
+sta::set_crpr_enabled 0
 repair_timing -setup -skip_last_gasp -max_utilization 80
+sta::set_crpr_enabled 1
+report_worst_slack -max
 
 # A gate's clock arrives one subtree, about 150 ps, before its registers,
 # so its enable has that much less than a cycle. Each gate whose enable
@@ -322,7 +411,9 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
 }
 puts "cts: $skewed delay stages at the clock pins of gates whose enables miss"
 estimate_parasitics -placement
+sta::set_crpr_enabled 0
 repair_timing -setup -skip_last_gasp -max_utilization 80
+sta::set_crpr_enabled 1
 unset_case_analysis $test_controls
 
 # Hold is left to the hold stage, whose delay chains sit at the endpoints

@@ -55,7 +55,12 @@ report_worst_slack -min
 repair_design
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
+
+# Without clock reconvergence pessimism removal, as after the tree, since
+# each repair step with it takes about 30 s on the built tree
+sta::set_crpr_enabled 0
 repair_timing -setup -skip_last_gasp -max_utilization 80
+sta::set_crpr_enabled 1
 unset_case_analysis $test_controls
 
 # Hold as in the hold stage: delay chains first, then repair_timing
