@@ -136,13 +136,17 @@ unset_case_analysis $test_controls
 # extracted wires, with the new nets on estimates
 allow_delay_cells
 set chained 0
+set chains {}
 foreach pin [hold_endpoints] {
   set hold [get_property $pin slack_min]
   if {$hold eq "INF" || $hold >= 5.0} { continue }
   set setup [get_property $pin slack_max]
   set count [expr {int(ceil((5.0 - $hold) / 30.0))}]
   if {$setup ne "INF"} { set count [expr {max(0, min($count, int(floor(($setup - 40.0) / 58.0))))}] }
-  set loads [list [get_full_name $pin]]
+  if {$count > 0} { lappend chains [get_full_name $pin] $count }
+}
+foreach {pin count} $chains {
+  set loads [list $pin]
   for {set stage 0} {$stage < $count} {incr stage} {
     set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $loads -buffer_name hold_delay]
     set loads [list [get_full_name $buffer]/A]

@@ -42,6 +42,11 @@ proc insert_hold_delays {margin parasitics} {
     set stages 0
     set capped 0
     set worst 0.0
+
+    # Every count is taken before the first cell goes in. Read between
+    # insertions, each slack waits for a timing update, which took over 30
+    # minutes for the first round on run top-19's tree.
+    set chains {}
     foreach pin [hold_endpoints] {
       set hold [get_property $pin slack_min]
       if {$hold eq "INF" || $hold >= $margin} { continue }
@@ -53,7 +58,11 @@ proc insert_hold_delays {margin parasitics} {
         set room [expr {int(floor(($setup - 40.0) / $stage_slow))}]
         if {$room < $count} { set count [expr {max(0, $room)}]; incr capped }
       }
-      set loads [list [get_full_name $pin]]
+      if {$count > 0} { lappend chains [get_full_name $pin] $count }
+    }
+
+    foreach {pin count} $chains {
+      set loads [list $pin]
       for {set stage 0} {$stage < $count} {incr stage} {
         set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $loads -buffer_name hold_delay]
         set loads [list [get_full_name $buffer]/A]
