@@ -998,6 +998,7 @@ module ddu_tb;
     front_table_cases(6);
     front_table_order(7);
     merge_count_cases();
+    merge_count_under_reads();
     demotion_merge_cases();
   endtask
 
@@ -1701,6 +1702,50 @@ module ddu_tb;
     expect_front(keys[1], 1'b0, "copies merged to 39 of T = 40");
   endtask
 
+  // T = 40 after a clear, with four keys of each slice installed at T = 2.
+  // Each round sends a key alone, then the key with three of the installed
+  // keys, then the fourth. The key's entry takes its second copy by a tail
+  // merge, and the rounds place that entry five slots apart, which reaches
+  // every slot of the queue. The installed keys are front-table hits, so the
+  // slice keeps reading while the merges happen. Twenty rounds bring the key
+  // to exactly 40, and it must be promoted.
+  task automatic merge_count_under_reads();
+    bit [55:0] installed [SLICES][4];
+    bit [55:0] keys [$];
+
+    valid_percent = 100;
+    ready_percent = 100;
+    wait_drain(20000);
+    u_scoreboard.clear_state();
+    configure(2, 15, 1'b1);
+    for (int i = 0; i < 8192; i++)
+      probe_bucket_used[i] = 1'b0;
+
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        installed[s][i] = probe_fresh_key(s, -1, -1);
+        push_copies(installed[s][i], 2, 1'b1);
+      end
+      wait_drain(4000);
+    end
+    configure(40, 15, 1'b0);
+
+    for (int s = 0; s < SLICES; s++) begin
+      keys.push_back(probe_fresh_key(s, -1, -1));
+      for (int round = 0; round < 20; round++) begin
+        push_one(keys[s], 1'b0);
+        push_beat(keys[s], installed[s][0], installed[s][1], installed[s][2], 4'b1111, 1'b0);
+        push_one(installed[s][3], 1'b0);
+      end
+      push_end();
+      wait_drain(4000);
+    end
+
+    probe_prepare(keys);
+    foreach (keys[s])
+      expect_front(keys[s], 1'b1, $sformatf("slice %0d, twenty entries merged to 40 of T = 40 under reads", s));
+  endtask
+
   function automatic string place_name(bit held);
     if (held)
       return "in the front table";
@@ -1835,6 +1880,85 @@ module ddu_tb;
                      batches_in_file));
   endtask
 
+  // Each slice gets an overflow key K alone, and the next beat ends the
+  // batch with no key for that slice while K is on offer, so the end rides
+  // on K as it is read (early batch end). With the queue empty, K comes again
+  // in a later batch. No entry is waiting then, so K must not merge and must
+  // leave as overflow in that batch too.
+  task automatic overflow_after_early_end();
+    bit [55:0] x_key, y_key, k_key;
+    bit [12:0] bucket;
+    int        other;
+
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int trial = 0; trial < 2; trial++) begin
+        bucket = free_bucket(s);
+        x_key  = key_in(bucket);
+        y_key  = mate_of(x_key);
+        do k_key = key_in(bucket); while (k_key == x_key || k_key == y_key);
+        other = (s + 1 + trial) % SLICES;
+        push_beat(x_key, y_key, 56'h0, 56'h0, 4'b0011, 1'b1);
+        wait_drain(4000);
+
+        push_beat(k_key, k_key, k_key, k_key, 4'(1 << ((s + trial) % 4)), 1'b0);
+        if (trial == 0)
+          push_end();
+        else
+          push_one(key_of_slice(other), 1'b1);
+        wait_drain(4000);
+
+        push_beat(k_key, k_key, k_key, k_key, 4'(1 << ((s + 2 * trial + 1) % 4)), 1'b1);
+        wait_drain(4000);
+        expect_held(k_key, 2'd2, $sformatf("slice %0d overflow key after an early batch end", s));
+      end
+    end
+  endtask
+
+  // The lowest lane of a slice repeats that slice's youngest key and the
+  // lanes above it carry new keys of the slice, so the new keys are placed
+  // behind a tail merge. Each lane pattern runs for forty beats, which moves
+  // the queue's write position through every slot, and every other pattern
+  // runs under an output stall that fills the queue. Every new key must
+  // leave as new.
+  task automatic keys_behind_tail_merge();
+    bit [55:0] lanes [4];
+    bit [55:0] youngest;
+    bit [55:0] newest;
+    bit        merged;
+    bit [3:0]  own [4] = '{4'b1001, 4'b0011, 4'b1110, 4'b1111};
+
+    valid_percent = 100;
+    ready_percent = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (own[pattern]) begin
+        youngest = key_of_slice(s);
+        push_one(youngest, 1'b0);
+        for (int beat = 0; beat < 40; beat++) begin
+          merged = 1'b0;
+          for (int lane = 0; lane < 4; lane++) begin
+            if (!own[pattern][lane]) begin
+              lanes[lane] = key_of_slice((s + 1 + lane) % SLICES);
+            end else if (!merged) begin
+              lanes[lane] = youngest;
+              merged      = 1'b1;
+            end else begin
+              lanes[lane] = key_of_slice(s);
+              newest      = lanes[lane];
+            end
+          end
+          youngest = newest;
+          push_beat(lanes[0], lanes[1], lanes[2], lanes[3], 4'b1111, beat % 20 == 19);
+        end
+        ready_hold_low = pattern % 2 == 1;
+        cycles(30);
+        ready_hold_low = 1'b0;
+        wait_drain(4000);
+      end
+    end
+  endtask
+
   task automatic test_batches();
     bit [55:0] pool [$];
     bit [55:0] x_key, y_key, k_key;
@@ -1863,6 +1987,8 @@ module ddu_tb;
       wait_drain(4000);
     end
     expect_held(k_key, 2'd2, "R5 overflow key");
+    overflow_after_early_end();
+    keys_behind_tail_merge();
 
     // One-beat batches, random handshakes
     valid_percent = 70;
