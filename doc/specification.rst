@@ -1186,9 +1186,11 @@ promotion   directed promotion and demotion cases, full front table,            
             read through a bucket mate's latency (full table, eviction on
             a tie, promotion again after demotion, back-to-back installs,
             install order after a clear, copies merged to T and T - 1, a
-            copy of a demoted key in its own and in a later batch)
+            copy of a demoted key in its own and in a later batch, a key
+            tail-merged in every ingress queue slot while the slice reads)
 batches     one-beat batches, empty beats, batch ends, random TREADY and                                passes
-            TKEEP, an overflow key across TLAST
+            TKEEP, an overflow key across TLAST and after an early batch
+            end, new keys behind a tail merge in every lane pattern
 resets      each reset alone in mid-traffic, at minimum length, together,                               passes
             random start, every cycle of a ring-to-core transfer, reset
             at several phases within a cycle, access after each reset,
