@@ -125,11 +125,15 @@ puts "eco: [slew_misses] pins miss slew after the wire split, new nets on estima
 # functional mode (see the global route stage), then hold with the delay
 # cells. The nets that repair creates or changes count on placement
 # estimates, which are shorter than their routed wires, so setup is
-# repaired to a margin of 15 ps
+# repaired to a margin. The repair runs with CRPR off, as after the tree,
+# which adds up to 36 ps of pessimism, so the margin is 5 ps where run
+# top-17 took 15.
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 puts "eco: functional setup before repair [format %.1f [sta::worst_slack -max]] ps"
-repair_timing -setup -skip_last_gasp -setup_margin 15 -max_utilization 80
+sta::set_crpr_enabled 0
+repair_timing -setup -skip_last_gasp -setup_margin 5 -max_utilization 80
+sta::set_crpr_enabled 1
 puts "eco: functional setup after repair [format %.1f [sta::worst_slack -max]] ps, new nets on estimates"
 unset_case_analysis $test_controls
 # One round of the hold stage's delay chains (hold_cells.tcl) on the
@@ -155,6 +159,28 @@ foreach {pin count} $chains {
 }
 puts "eco: $chained delay cells in chains"
 repair_timing -hold -hold_margin 5 -max_utilization 80
+
+# Clock pins. Sign-off holds the slew at every clock pin to 60 ps at TT,
+# which these nets reach at about 78 ps at SS (1.27 to 1.31 times TT on
+# run top-19's tree stage). The driver of each clock pin over 70 ps at SS
+# goes one size up. Run top-17 missed on 11 pins at TT (63.5 ps).
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_drivers {}
+foreach pin [concat [all_registers -clock_pins] [get_pins {u_slice_*/core_clk u_slice_*/cfg_clk}]] {
+  if {[get_property $pin slew_max] <= 70.0} { continue }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  dict set clock_drivers [get_full_name [get_cells -of_objects $driver]] [get_property $pin slew_max]
+}
+dict for {name slew} $clock_drivers {
+  set cell [get_cells $name]
+  set index [lsearch $clock_sizes [get_property $cell ref_name]]
+  if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+    puts "eco: clock driver $name ([get_property $cell ref_name]) left as it is, [format %.1f $slew] ps at SS"
+    continue
+  }
+  replace_cell $cell [lindex $clock_sizes [expr {$index + 1}]]
+  puts "eco: clock driver $name up to [lindex $clock_sizes [expr {$index + 1}]], [format %.1f $slew] ps at SS before"
+}
 
 # Only new and resized cells move
 set locked {}
