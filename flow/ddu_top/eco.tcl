@@ -131,8 +131,11 @@ puts "eco: [slew_misses] pins miss slew after the wire split, new nets on estima
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 puts "eco: functional setup before repair [format %.1f [sta::worst_slack -max]] ps"
+# Buffer removal is left out. Run top-19's round stopped at the repair's
+# first move with GRT-0703, and removal is the first move tried. It joins
+# two routed nets, whose global routes then miss the joined pins.
 sta::set_crpr_enabled 0
-repair_timing -setup -skip_last_gasp -setup_margin 5 -max_utilization 80
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin 5 -max_utilization 80
 sta::set_crpr_enabled 1
 puts "eco: functional setup after repair [format %.1f [sta::worst_slack -max]] ps, new nets on estimates"
 unset_case_analysis $test_controls
