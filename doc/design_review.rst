@@ -17,7 +17,7 @@ requirements and the specification alone, and its findings are P1.1 to P1.8.
 The reading of runs top-12 to top-16 and slice runs 009 to 013 gave the
 closure findings F1 to F8, and the change of the slice side that F4 asked
 for was reviewed in the same way, with findings P2.1 to P2.6. The reading
-of run top-17's ECO rounds gave F9 to F12, and run top-18 gave F13 and F14.
+of run top-17's ECO rounds gave F9 to F12, and run top-18 gave F13 and F14, and run top-19 gave F15.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -314,8 +314,12 @@ The findings, their fixes and their covers are listed in the following table.
 |         | changed or created with no wire at all         |             | so that only the changed nets fall back to     | c1da0a2: its own -17.2 ps against    |
 |         | (EST-0027), so a round read its result 36 to   |             | estimates, with the incremental global route   | -27.8 ps routed (10.6 ps). A second  |
 |         | 43 ps better than its routed result (run       |             | started ahead of them (GRT-0703 in             | round stops in repair_timing's first |
-|         | top-17: +12.7 against -30.2 ps in round 1,     |             | repair_timing otherwise).                      | move with GRT-0703, cause not found, |
-|         | +7.2 against -29.1 ps in round 2).             |             |                                                | so the flow takes one round.         |
+|         | top-17: +12.7 against -30.2 ps in round 1,     |             | repair_timing otherwise). Buffer removal is    | move with GRT-0703, and so did top   |
+|         | +7.2 against -29.1 ps in round 2).             |             | left out of the ECO's setup repair (commit     | run 19's first round. Without buffer |
+|         |                                                |             | 748bfbf), since it is the first move tried     | removal, top run 19's round (commit  |
+|         |                                                |             | where the repair stops.                        | 748bfbf) repaired to +31.5 ps on its |
+|         |                                                |             |                                                | own estimates; its routed result is  |
+|         |                                                |             |                                                | not yet read.                        |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F11     | repair_design left 39 to 42 pins over the 320  | medium      | Each such net gets a buffer at the middle of   | top run 17: 12 buffers on 7 nets in  |
 |         | ps slew limit on long routed wires that its    |             | its far loads and repeaters every 80 um on the | the first round, no slew miss        |
@@ -338,13 +342,25 @@ The findings, their fixes and their covers are listed in the following table.
 |         | repair_timing printed no progress on it in 15  |             | flow does.                                     |                                      |
 |         | minutes (run top-18, first placement).         |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F14     | Timing repair on the top's built tree is too   | high        | None yet. The tree stage writes its database   | open; top run 18's measurements are  |
-|         | slow to finish: it printed no progress in 85   |             | before repair, so trials can start there.      | in its record.                       |
-|         | minutes from -149.2 ps, and with -verbose it   |             | Timing the update with corners, port budgets   |                                      |
-|         | moved from -149.2 to -101.2 ps in 27           |             | and gate checks taken out in turn is the next  |                                      |
-|         | iterations, about 30 s each. A timing update   |             | step.                                          |                                      |
-|         | there takes 7.8 s after one resize and 115 s   |             |                                                |                                      |
-|         | in full, 30 s with ideal clocks (run top-18).  |             |                                                |                                      |
+| F14     | Timing repair on the top's built tree was too  | high        | The tree stage balances the leaf nets inside   | made; top run 19 at commit 7c103f9:  |
+|         | slow to finish: it printed no progress in 85   |             | each gate first and puts the delay common to a | tree stage +29.4 ps setup after      |
+|         | minutes from -149.2 ps, and with -verbose it   |             | gate's registers above the gate (3,740 balance | repair, 2,857 s in all.              |
+|         | moved from -149.2 to -101.2 ps in 27           |             | stages against 9,312), and setup repair after  |                                      |
+|         | iterations, about 30 s each (run top-18). With |             | the tree and at global route runs with CRPR    |                                      |
+|         | clock reconvergence pessimism removal (CRPR)   |             | off, which is pessimistic by up to 36 ps at SS |                                      |
+|         | off, the same repair on the same database ran  |             | on this tree.                                  |                                      |
+|         | to its end in 194 s. The tree also put about   |             |                                                |                                      |
+|         | two balance stages below every gate, which     |             |                                                |                                      |
+|         | made the gates' enables the worst paths.       |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F15     | The tree stage raises a late gate's clock pin  | high        | None yet. A raised pin should stop below the   | open; top run 19 at commit 7c103f9.  |
+|         | up the tree, never above a buffer named        |             | tree builder's first levels, or such a branch  |                                      |
+|         | clock_*, so up to the tree builder's root net, |             | should get a repeater near its driver.         |                                      |
+|         | and a delay stage then placed at the gate      |             |                                                |                                      |
+|         | leaves a branch of that net 270 um long: 522   |             |                                                |                                      |
+|         | ps of slew at SS at clock_balance32686 on run  |             |                                                |                                      |
+|         | top-19's routed wires (limit 320 ps), which    |             |                                                |                                      |
+|         | also loads the root of every register's clock. |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

@@ -14,7 +14,9 @@ copies of one hardened slice (`ddu_slice`, 130.68 um square), 32 SRAMs in all.
 
 The picture is the top's final database of run top-17 (slices in blue, the
 monitor keep-out in red, top cells in orange, hold cells in teal, pins in
-green). The routed slice of run 014 is in `runs/014-slice-final.png`.
+green). The routed slice of run 014 is in `runs/014-slice-final.png`, and
+run top-19's routed top on the F9 queue, before its ECO, in
+`runs/top-19-route.png`.
 
 **State: not signed off.** The slice is signed off: its whole sign-off run
 gives **SIGNOFF PASS** (27 checks, setup +63.8 ps, hold +3.5 ps, routed
@@ -36,14 +38,23 @@ FAIL** with 25 checks passed and two items open:
 The ingress queue now works out its next state for a read and for no read,
 and the late read selects one at the registers (commit 4a4339e). `make
 queue-equiv` proves it equal to the earlier queue, and the bench passes on
-it. A new top from synthesis on it (run top-18) placed at +8.8 ps with no
-`in_ready` path among the 25 worst endpoints, but stopped at the clock
-tree stage: timing repair on the built tree printed no progress in 85
-minutes. A verbose trial showed it moving at about 30 s an iteration,
-because each timing update there takes 8 s incremental and 115 s in full
-(most of it in reconvergence pessimism removal), cause not yet found.
-No routed top on the new queue exists yet, so the top's figures
-below are still those of run top-17.
+it. Run top-18 placed the top on it at +8.8 ps, but its timing repair on
+the built tree ran at about 30 s an iteration and did not finish (design
+review F14). The cause was the timer's clock reconvergence pessimism
+removal (CRPR), and the tree had put its balance stages below the clock
+gates, which made the gate enables the worst paths. Run top-19 (commits
+7c103f9 to e0ff0b2) puts the delay common to a gate's registers above the
+gate and repairs setup with CRPR off. Its tree stage ended at +29.4 ps
+(CRPR on) in 2,857 s, and the top routed with no overflow and no
+violations. Routed and extracted, before the ECO, functional setup at SS
+read -54.2 ps and hold -39.9 ps. The ECO's repair first stopped at its
+first move with GRT-0703. Without buffer removal (commit 748bfbf) it
+reached +31.5 ps on its own estimates, with 37 delay cells and 2 hold
+buffers, and two clock drivers went one size up (81.7 and 85.0 ps at SS
+before). The ECO's incremental route and everything after it were still
+running when these figures were written, so no final top and no sign-off
+run on the new queue exist yet, and the top's figures below are still
+those of run top-17.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
 (commit c330d69, the busy register) and for finding F9 (commit 4a4339e, the
@@ -52,7 +63,12 @@ bench, coverage and mutants at the top were run again on the F9 RTL with
 `signoff run --only` (see the targets table). From commit 2e7a2cd the
 queue writes each outcome as a concatenation, because Icarus rejected the
 named assignment pattern; `make queue-equiv` proves that text equal to the
-reference too, and CI's bench and mutants pass on it.
+reference too, and CI's bench and mutants pass on it. Three mutants of
+the new queue survived the testbench at first. Commit a9518ae adds three
+testbench cases that fail on each of them, and `signoff run --only
+lock,design,bench,coverage,mutants` at the top on commit e0ff0b2 catches 30
+of 30 mutants, 20 of 20 in control (one more proved equivalent), with the
+bench at 12 of 12 and coverage at 3 of 3.
 
 ## Targets and results
 
@@ -62,10 +78,10 @@ b171075 (run top-17, recorded in `runs/signoff.csv`) and the project's own
 checks on the views of that run, on the RTL before the F9 queue change. The
 slice's come from its whole runs at commit c593d42 (run 015) and commit
 6bfed29 (run 016), which gave the same figures. Bench, coverage and mutants
-of the top on the present RTL come from `signoff run --only
-lock,design,bench,coverage,mutants` on the RTL of commit 4a4339e, made
-beside run top-18. A CI run of commit 2e7a2cd in a clean worktree with an
-empty HOME passed in 1,028 s; later commits change only documents and
+of the top on the present RTL and testbench come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit e0ff0b2, made beside run
+top-19. A CI run of commit 748bfbf in a clean worktree with an
+empty HOME passed in 1,075 s; later commits change only documents and
 records.
 
 | Target | Specification | Measured | Source | State |
@@ -79,11 +95,11 @@ records.
 | Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
 | Plain channels | at most 12 um | 7.56 um | floorplan check of run top-17's final top, commit b171075 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 | sign-off goals, top whole run, commit b171075 | met |
-| Top setup at SS | slack >= 0 | -27.8 ps (93 endpoints, TNS -1.122 ns) before F9; the flow's final report -27.8 ps. On the F9 RTL: +8.8 ps placed (ideal clocks), not routed | top whole run, commit b171075; run top-18 placement, commit 4cc2412 | open |
+| Top setup at SS | slack >= 0 | -27.8 ps (93 endpoints, TNS -1.122 ns) before F9; the flow's final report -27.8 ps. On the F9 RTL (run top-19): +29.4 ps after the tree stage, -54.2 ps routed before the ECO | top whole run, commit b171075; run top-19 flow, commit e0ff0b2 | open |
 | Top hold | slack >= 0 | +4.8 ps over both modes and all corners | top whole run, commit b171075 | met |
 | Top slew and capacitance | within Liberty's limits | pass in every mode and corner (13 of 14 items, the 14th the stale open-item row) | top whole run, commit b171075 | met |
-| Top clocks | port registers within 5% of the period of the mean; clock slew | port registers pass; clock slew 63.5 ps at TT on 11 pins (limit 60 ps) | top whole run, commit b171075 | open (slew) |
-| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-18 (commit 4cc2412): 69.7 ps at the tree stage before its repair; run top-17: 64.2 ps after balancing at the tree stage, then 171 gate enable stages put 6% of the registers 50 to 150 ps later | run top-17 tree stage estimates, commit 39d8003 | open |
+| Top clocks | port registers within 5% of the period of the mean; clock slew | port registers pass; clock slew 63.5 ps at TT on 11 pins (limit 60 ps). Run top-19: port registers within 30.3 ps of the mean at the tree stage, two clock pins over 60 ps at TT on estimates (ECO step from commit e0ff0b2) | top whole run, commit b171075; run top-19 tree stage | open (slew) |
+| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-19 (commit 7c103f9): 82.1 ps at the tree stage, top registers 758.7 to 826.8 ps; run top-17: 64.2 ps after balancing at the tree stage, then 171 gate enable stages put 6% of the registers 50 to 150 ps later | run top-19 and run top-17 tree stage estimates | open |
 | Flat timing across levels | slack >= 0 | func/SS setup -26.5 ps (TNS -1.02 ns); hold +2.3 ps at FF; shift met | `make flat-timing` on the views of the top whole run, commit b171075 | open |
 | SLVT share | at most 25% | top 5.33%, slice 8.75%, whole design 7.42% | `make slvt-share`, commit b171075 | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
@@ -91,7 +107,7 @@ records.
 | Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 015, commit c593d42 | met |
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | not measured on this floorplan: sign-off's ir failed on the earlier die's supply points | top whole run, commit b171075 | open |
 | Power | recorded | top 193.67 mW at TT with the slices, slice 19.43 mW (estimates: typical-only SRAM view) | top whole run, commit b171075; run 015 | recorded |
-| Mutants (top) | 85% of all, 70% in control | on the F9 RTL: 28 of 30, 19 of 20 in control (one more equivalent), three survivors in the ingress queue listed below; before F9, 30 of 30 and 20 of 20 | `signoff run --only` on the RTL of commit 4a4339e; top whole run, commit b171075 | met |
+| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) with the testbench cases of commit a9518ae; on the F9 RTL before them 28 of 30, 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on commit e0ff0b2; the same on the RTL of commit 4a4339e | met |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (run 015 at commit c593d42, before the testbench of commit 5811604: 28 of 30) | slice whole run 016, commit 6bfed29 | met |
 | Coverage | 90% of lines and branches | pass at both levels, and at the top on the F9 RTL (3 of 3 items) | top whole run, commit b171075; run 015; `signoff run --only` on the RTL of commit 4a4339e | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the top's and the slice's final netlists (gatesim) | top whole run, commit b171075; run 015 | met |
@@ -102,24 +118,26 @@ Open items with their figures are listed in `signoff/pending`.
 
 Weaknesses found by reasoning or by the runs, not yet mended:
 
-- Timing repair on the top's built tree is too slow on the F9 netlist
-  (design review F14): a full timing update there takes 115 s, and 30 s
-  even with ideal clocks, so each repair move costs at least 8 s and an
-  iteration about 30 s. The cause is not yet found, and it blocks every
-  later stage of the top.
-- Three mutants of the F9 queue survive the testbench (sign-off's draw on
-  the RTL of commit 4a4339e): `can_merge` inverted in the no-read case of
-  queue 0 (line 225), bit 1 of the count adder stuck at 0 in queue 6's read
-  case, slot 11 (`ddu_pkg.sv` line 154), and `shifted_at[43]` inverted in
-  queue 0 (line 176, control). By reading the code, the first two change
-  only the copy counts that reach a slice. The third misplaces a key only
-  for lane 3 behind a merged lane at slot 10, a case in which the bench
-  showed no difference. No better test has been written yet.
+- Setup repair after the tree, at global route and in the ECO runs with
+  clock reconvergence pessimism removal (CRPR) off, because with it each
+  repair step took about 30 s on the top's tree (design review F14). The
+  repair then works to a target that is pessimistic by up to 36 ps at SS
+  where launch and capture share clock path, so it changes more cells than
+  the timing needs (5,074 endpoints entered the ECO's repair in run top-19).
+- The bench's eight runs take 59 s in all in sign-off (advice 40 s), since
+  the three queue cases of commit a9518ae lengthen the batches and
+  promotion runs.
 - The F9 queue costs about 2,100 um2 over the eight queues, and the top's
   logic is 112,155 cells at synthesis against 86,832 before it.
 - A second ECO round on run top-17 stops in repair_timing's first move
-  with GRT-0703 (no route segment at a pin position). The message names no
-  net, and the cause was not found, so the flow takes one round.
+  with GRT-0703 (no route segment at a pin position), and so did run
+  top-19's first round. The message names no net. Buffer removal, the
+  first move tried, is suspected and left out from commit 748bfbf, which
+  is not yet shown to cure it. The flow takes one round.
+- The tree stage can raise a late gate's clock pin up to the tree
+  builder's root net, and run top-19's routed tree has a 270 um branch of
+  that net reading 522 ps of slew at SS at a balance stage (design review
+  F15), which sign-off's electrical check would fail.
 - The ECO's own timing of the nets that it changes rests on placement
   estimates, 10.6 ps better than their routed result in run top-17.
 - The bench's check that the top's busy bit does not fall one core cycle
