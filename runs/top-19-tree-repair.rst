@@ -144,12 +144,55 @@ one size up (81.7 and 85.0 ps at SS on the routed wires), and destroyed
 the wires of 552 changed nets and 381 nets cut on the worker grid inside a
 pin for the incremental route.
 
+Final top
+=========
+
+The ECO's incremental route took most of the round's 3,475 s. It began
+with 17,917 violations, far more than run top-17's ECO route, and ended
+with none. The final stage and the GDS followed. The flow's final report
+at SS and FF on the extracted wires:
+
+===========================  ==================  ==================
+Figure                       top-17 final        top-19 final
+===========================  ==================  ==================
+Functional setup at SS       -27.8 ps            -31.1 ps (TNS -2.90 ns)
+Hold                         +4.8 ps             -25.8 ps (139 endpoints,
+                                                 TNS -1.77 ns)
+Router markers               0                   0
+Cells                        115,311             137,028
+Cell area                    17,459 um2          19,524 um2
+Rows used                    not recorded        44.98%
+SLVT share of the top        5.33%               7.94%
+Top registers' clock at SS   not recorded        748.9 to 847.7 ps
+                                                 (mean 789.4)
+Slices' core_clk pins        not recorded        586.0 to 590.8 ps
+Worst clock pin slew at SS   not recorded        111.3 ps
+===========================  ==================  ==================
+
+The ECO read +31.5 ps on its own estimates and the routed top -31.1 ps, a
+gap of 62.6 ps against 10.6 ps in run top-17, so the ECO's estimate for the
+nets that it changes is far off here, or the route moved many more nets
+than it changed. The worst functional path is again a queue key gate's
+enable, from the crossbar's key register through the tail key compare,
+with 140.7 ps in one long buffered wire:
+
+.. code-block:: text
+
+   783.5  u_crossbar.write_key[77]$_DFF_P_/CLK
+   ...
+   140.7 1135.9 v place25675/Y (BUFx12f_ASAP7_75t_SL)
+   ...
+          u_crossbar.g_queue[2].u_queue.g_entry[7].u_key_gate.u_icg/ENA
+
+The hold misses are new: the ECO's hold step left +5.1 ps on its own
+terms. The final top is shown in runs/top-19-final.png.
+
 Not run
 =======
 
-At the time of this record the ECO's incremental route was running, and
-the final stage, the GDS and the whole sign-off on this top had not been
-reached. A CI run of commit 748bfbf (clean worktree, empty HOME) passed in
+No whole sign-off was run on this top, since the flow's own final report
+already misses setup and hold, and the session's time did not allow one.
+A CI run of commit 748bfbf (clean worktree, empty HOME) passed in
 1,075 s, and ``signoff run --only lock,design,bench,coverage,mutants`` at
 the top on commit e0ff0b2 passed with 30 of 30 mutants and 20 of 20 in
 control.

@@ -51,10 +51,12 @@ read -54.2 ps and hold -39.9 ps. The ECO's repair first stopped at its
 first move with GRT-0703. Without buffer removal (commit 748bfbf) it
 reached +31.5 ps on its own estimates, with 37 delay cells and 2 hold
 buffers, and two clock drivers went one size up (81.7 and 85.0 ps at SS
-before). The ECO's incremental route and everything after it were still
-running when these figures were written, so no final top and no sign-off
-run on the new queue exist yet, and the top's figures below are still
-those of run top-17.
+before). Routed with 0 markers, the final top reads -31.1 ps functional
+setup at SS (TNS -2.90 ns) and -25.8 ps hold on 139 endpoints in the
+flow's final report, worse than run top-17, and the worst path is again a
+queue key gate's enable behind the tail key compare. No whole sign-off was
+run on it, so the top's figures below are still those of run top-17.
+Run top-19's final top is in `runs/top-19-final.png`.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
 (commit c330d69, the busy register) and for finding F9 (commit 4a4339e, the
@@ -95,8 +97,8 @@ records.
 | Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
 | Plain channels | at most 12 um | 7.56 um | floorplan check of run top-17's final top, commit b171075 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 | sign-off goals, top whole run, commit b171075 | met |
-| Top setup at SS | slack >= 0 | -27.8 ps (93 endpoints, TNS -1.122 ns) before F9; the flow's final report -27.8 ps. On the F9 RTL (run top-19): +29.4 ps after the tree stage, -54.2 ps routed before the ECO | top whole run, commit b171075; run top-19 flow, commit e0ff0b2 | open |
-| Top hold | slack >= 0 | +4.8 ps over both modes and all corners | top whole run, commit b171075 | met |
+| Top setup at SS | slack >= 0 | -27.8 ps (93 endpoints, TNS -1.122 ns) before F9; the flow's final report -27.8 ps. On the F9 RTL (run top-19): +29.4 ps after the tree stage, -54.2 ps routed before the ECO, -31.1 ps (TNS -2.90 ns) in the final report | top whole run, commit b171075; run top-19 flow, commit 748bfbf | open |
+| Top hold | slack >= 0 | +4.8 ps over both modes and all corners; on the F9 RTL (run top-19) -25.8 ps on 139 endpoints in the flow's final report | top whole run, commit b171075; run top-19 flow, commit 748bfbf | met (top-17), open on the F9 RTL |
 | Top slew and capacitance | within Liberty's limits | pass in every mode and corner (13 of 14 items, the 14th the stale open-item row) | top whole run, commit b171075 | met |
 | Top clocks | port registers within 5% of the period of the mean; clock slew | port registers pass; clock slew 63.5 ps at TT on 11 pins (limit 60 ps). Run top-19: port registers within 30.3 ps of the mean at the tree stage, two clock pins over 60 ps at TT on estimates (ECO step from commit e0ff0b2) | top whole run, commit b171075; run top-19 tree stage | open (slew) |
 | Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-19 (commit 7c103f9): 82.1 ps at the tree stage, top registers 758.7 to 826.8 ps; run top-17: 64.2 ps after balancing at the tree stage, then 171 gate enable stages put 6% of the registers 50 to 150 ps later | run top-19 and run top-17 tree stage estimates | open |
