@@ -187,6 +187,30 @@ with 140.7 ps in one long buffered wire:
 The hold misses are new: the ECO's hold step left +5.1 ps on its own
 terms. The final top is shown in runs/top-19-final.png.
 
+Sign-off timing
+===============
+
+``signoff run --only timing -j 12`` on this final top (commit 5026808 with
+the flow of commit 748bfbf) gave, for the checks that had ended when this
+record was written:
+
+===========  ======  ==========================================================
+Check        Result  Figure
+===========  ======  ==========================================================
+slack        open    setup func/SS -31.111 ps, 383 of 40,982 endpoints, TNS
+                     -2.902 ns (the flow's -31.1 ps); hold func and shift/FF
+                     -25.796 ps, 139 endpoints
+electrical   fail    slew over 320 ps on 12 to 18 pins per corner, worst
+                     ``clock_balance32686/A`` 516.1 ps at SS (F15), then
+                     ``scan_en_tree_1_1077/A`` 382.8 ps at SS and ``_176865_/A1``
+                     335 to 340 ps
+parasitics   pass    3 of 3
+corners      pass    11 of 11
+===========  ======  ==========================================================
+
+The clocks, sdc, constrained and exceptions checks had not ended after 58
+minutes, so their results are not known.
+
 Not run
 =======
 

@@ -54,8 +54,11 @@ buffers, and two clock drivers went one size up (81.7 and 85.0 ps at SS
 before). Routed with 0 markers, the final top reads -31.1 ps functional
 setup at SS (TNS -2.90 ns) and -25.8 ps hold on 139 endpoints in the
 flow's final report, worse than run top-17, and the worst path is again a
-queue key gate's enable behind the tail key compare. No whole sign-off was
-run on it, so the top's figures below are still those of run top-17.
+queue key gate's enable behind the tail key compare. Sign-off's timing
+checks alone (`--only timing`) read the same setup and hold and fail
+electrical on the root-net branch of design review F15 (516.1 ps at SS).
+No whole sign-off was run on it, so the top's figures below are still
+those of run top-17.
 Run top-19's final top is in `runs/top-19-final.png`.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
