@@ -209,7 +209,12 @@ corners      pass    11 of 11
 ===========  ======  ==========================================================
 
 The clocks, sdc, constrained and exceptions checks had not ended after 58
-minutes, so their results are not known.
+minutes, and the run was stopped with the session, so their results are
+not known.
+
+The floorplan check (``flow/check_floorplan.py`` with the final databases
+of both levels) passes every item on this final top, ``m_axis_tuser`` on
+the east edge among them.
 
 Not run
 =======

@@ -105,10 +105,10 @@ records.
 | Top slew and capacitance | within Liberty's limits | pass in every mode and corner (13 of 14 items, the 14th the stale open-item row) | top whole run, commit b171075 | met |
 | Top clocks | port registers within 5% of the period of the mean; clock slew | port registers pass; clock slew 63.5 ps at TT on 11 pins (limit 60 ps). Run top-19: port registers within 30.3 ps of the mean at the tree stage, two clock pins over 60 ps at TT on estimates (ECO step from commit e0ff0b2) | top whole run, commit b171075; run top-19 tree stage | open (slew) |
 | Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-19 (commit 7c103f9): 82.1 ps at the tree stage, top registers 758.7 to 826.8 ps; run top-17: 64.2 ps after balancing at the tree stage, then 171 gate enable stages put 6% of the registers 50 to 150 ps later | run top-19 and run top-17 tree stage estimates | open |
-| Flat timing across levels | slack >= 0 | func/SS setup -26.5 ps (TNS -1.02 ns); hold +2.3 ps at FF; shift met | `make flat-timing` on the views of the top whole run, commit b171075 | open |
-| SLVT share | at most 25% | top 5.33%, slice 8.75%, whole design 7.42% | `make slvt-share`, commit b171075 | met |
+| Flat timing across levels | slack >= 0 | func/SS setup -26.5 ps (TNS -1.02 ns); hold +2.3 ps at FF; shift met (run top-17, before F9). Not run on run top-19's final top | `make flat-timing` on the views of the top whole run, commit b171075 | open |
+| SLVT share | at most 25% | top 5.33%, slice 8.75%, whole design 7.42% (run top-17); run top-19's final top 7.94% in the flow's final report | `make slvt-share`, commit b171075; run top-19 final report, commit 748bfbf | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
-| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,824 cells (sign-off's count) on the RTL before F9; 112,155 cells in the flow's synthesis of the F9 RTL | top whole run, commit b171075; run top-18 synthesis, RTL of commit 4a4339e | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | 86,824 cells (sign-off's count) on the RTL before F9; on the F9 RTL 112,155 cells at synthesis and 137,028 in run top-19's final top (flow count, with taps and buffers) | top whole run, commit b171075; run top-18 synthesis, RTL of commit 4a4339e; run top-19 final report, commit 748bfbf | met (sign-off count of top-17); not counted by sign-off on the F9 RTL |
 | Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins (estimate: typical-only SRAM view) | run 015, commit c593d42 | met |
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | not measured on this floorplan: sign-off's ir failed on the earlier die's supply points | top whole run, commit b171075 | open |
 | Power | recorded | top 193.67 mW at TT with the slices, slice 19.43 mW (estimates: typical-only SRAM view) | top whole run, commit b171075; run 015 | recorded |
@@ -117,7 +117,7 @@ records.
 | Coverage | 90% of lines and branches | pass at both levels, and at the top on the F9 RTL (3 of 3 items) | top whole run, commit b171075; run 015; `signoff run --only` on the RTL of commit 4a4339e | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the top's and the slice's final netlists (gatesim) | top whole run, commit b171075; run 015 | met |
 | Scan shift | every chain | 27 of 27 chains | `make scan-shift`, commit b171075 | met |
-| Floorplan check | pin sides, channels, keep-out, bumps, chains | run top-17's final top fails on the four `m_axis_tuser` pins (south edge), every other item passes; run top-18's placed top passes every item | `make check-floorplan`, commit b171075; the same script on run top-18's placement, commit 4cc2412 | open (no final top on the fix) |
+| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on run top-19's final top and the routed slice (the `m_axis_tuser` pins now on the east edge); run top-17's final top failed on them | `flow/check_floorplan.py` (the `make check-floorplan` command on the final databases), run top-19, commit 748bfbf | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
