@@ -3,7 +3,13 @@
 # ============================================================================
 
 TOP_BUILD   ?= $(BUILD)/ddu_top
-TOP_THREADS ?= 4
+# Thread counts, pinned to those that made the present databases, since a
+# stage repeats exactly only at the thread count that made it: synthesis to
+# detailed route at 10 (runs top-18 and top-19), the ECO rounds and the
+# final stage at 12 (runs top-21 and top-22). Whether another count changes
+# a stage's result has not been tried.
+TOP_THREADS     ?= 10
+TOP_ECO_THREADS ?= 12
 FLOW_HOME   ?= /opt/orfs/flow
 
 # The platform's list plus DFFHQx4, which has no scan twin
@@ -206,7 +212,9 @@ $(call top_stamp,gds,$(TOP_BUILD)/final.stamp flow/ddu_top/stream.py $(TOP_SLICE
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp $(TOP_BUILD)/$(2).odb
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	set -o pipefail; $(TOP_TIME) $(4) $(TOP_OPENROAD) flow/ddu_top/$(3) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
+	set -o pipefail; $(TOP_TIME) $(4) env $(TOP_ENV) openroad -no_splash -no_init \
+	  -threads $(if $(filter eco eco2 eco3 final,$(1)),$(TOP_ECO_THREADS),$(TOP_THREADS)) -exit \
+	  flow/ddu_top/$(3) 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 endef
 
 $(eval $(call top_stage,cts,place,cts.tcl))

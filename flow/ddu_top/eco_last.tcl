@@ -38,6 +38,95 @@ proc long_net_cells {min_pins min_span_um} {
   return [list $nets [dict keys $cells]]
 }
 
+# Register clock pins whose slew at SS exceeds 60 ps move, before the
+# setup repair, to the leaf clock net of the same branch (the same clock
+# gate or root above buffers and inverters alone, with as many inversions)
+# whose driver lies within 25 um of the pin, whose sinks number fewer than
+# 16 and reach at most 36 ps, and whose sinks' mean arrival is nearest the
+# pin's own. Sign-off holds every register clock pin to 60 ps at TT. Run
+# top-21's final top missed it on one pin, u_beat_merge.merged_last, at
+# 63.5 ps at TT and 69.6 ps at SS, 80 um from the driver of its leaf net,
+# whose other six sinks lie within 13 um of it (design review F18). On its
+# wire a driver two sizes up gave 61.0 ps at TT (BUFx16f), so the pin moves
+# instead: on run top-21's second round's database it moved to the leaf
+# net net29588 of the same clock gate, 12.8 um away, and read 24.4 ps at SS
+# with its clock 10.2 ps earlier, before the repair that follows. The
+# round's reroute lays both nets again, as their pins changed.
+proc clock_leaf_root {driver} {
+  # Walks up from a leaf driver through buffers and inverters to the first
+  # other driver or port; returns it with the number of inversions
+  set iterm [sta::sta_to_db_pin $driver]
+  set inversions 0
+  for {set step 0} {$step < 64} {incr step} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} { return [list [$inst getName] $inversions] }
+    if {[string match INV* $master]} { incr inversions }
+    set input ""
+    foreach pin [$inst getITerms] { if {[$pin isInputSignal]} { set input $pin } }
+    set net [$input getNet]
+    set up ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set up $pin } }
+    if {$up eq ""} { return [list [$net getName] $inversions] }
+    set iterm $up
+  }
+  error "eco: clock path above [get_full_name $driver] is longer than 64 cells"
+}
+proc pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+proc move_slow_clock_pins {limit max_distance max_loads} {
+  set nets [dict create]
+  set sinks [dict create]
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set key [get_full_name $net]
+    dict set nets $key $net
+    dict lappend sinks $key $pin
+    if {[get_property $pin slew_max] > $limit} { lappend slow $pin }
+  }
+  set moved 0
+  foreach pin $slow {
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [pin_xy $pin] px py
+    set net [get_nets -of_objects $pin]
+    set root [clock_leaf_root [get_pins -of_objects $net -filter "direction == output"]]
+    set best {}
+    dict for {key leaf} $nets {
+      set loads [dict get $sinks $key]
+      if {$key eq [get_full_name $net] || [llength $loads] >= $max_loads} { continue }
+      set other [get_pins -quiet -of_objects $leaf -filter "direction == output"]
+      if {[llength $other] != 1} { continue }
+      lassign [pin_xy $other] dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$distance > $max_distance || [clock_leaf_root $other] ne $root} { continue }
+      set worst 0.0
+      set sum 0.0
+      foreach sink $loads {
+        set worst [expr {max($worst, [get_property $sink slew_max])}]
+        set sum [expr {$sum + [get_property $sink arrival_max_rise]}]
+      }
+      if {$worst > 0.6 * $limit} { continue }
+      set shift [expr {$sum / [llength $loads] - $arrival}]
+      if {$best eq "" || abs($shift) < abs([lindex $best 2])} { set best [list $key $leaf $shift $distance] }
+    }
+    if {$best eq ""} {
+      puts "eco: clock pin $name at [format %.1f $slew] ps at SS has no leaf net of its branch within $max_distance um, left as it is"
+      continue
+    }
+    lassign $best key leaf shift distance
+    disconnect_pin $net $pin
+    connect_pin $leaf $pin
+    incr moved
+    puts [format "eco: clock pin %s at %.1f ps at SS moves from %s to %s, whose driver is %.1f um away and whose sinks arrive %.1f ps from it" $name $slew [get_full_name $net] $key $distance $shift]
+  }
+  return $moved
+}
+
 # Setup repair by sizing and Vt swaps alone, with the long nets' cells
 # untouchable. Buffering, pin swaps and gate cloning reconnect pins, which
 # the database refuses on a dont_touch cell or net, and not every move of
@@ -45,6 +134,11 @@ proc long_net_cells {min_pins min_span_um} {
 # the nets held too, stopped in gate cloning with ODB-0373.
 rename repair_timing eco_repair_timing
 proc repair_timing {args} {
+  puts "eco: [move_slow_clock_pins 60.0 25.0 16] register clock pins over 60 ps at SS moved to a nearer leaf net"
+  # The round calls the repair with scan_en and test_mode held low and
+  # CRPR off, so the slacks are read as they stand (step_slacks would
+  # release the case analysis)
+  puts [format "eco: after the clock pin moves: setup %.1f ps, hold %.1f ps (functional, CRPR off)" [sta::worst_slack -max] [sta::worst_slack -min]]
   lassign [long_net_cells 8 60.0] nets cells
   set held {}
   foreach object $cells {
