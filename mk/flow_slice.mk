@@ -56,11 +56,16 @@ $(call slice_stamp,report,$(SLICE_BUILD)/place.stamp flow/ddu_slice/report.tcl $
 # Synthesis (ORFS)
 # ----------------------------------------------------------------------------
 
-# ORFS judges by file dates, so its work folder starts empty on every rerun
+# ORFS judges by file dates, so its work folder starts empty on every rerun.
+# It is called as plain make, without its own jobserver, and not through
+# $(MAKE): make -n runs every recipe line that names $(MAKE), and the target
+# check of make signoff (make -n) then started synthesis in an empty build
+# folder and failed there.
+ORFS_MAKE := make
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.stamp
 	rm -rf $(SLICE_ORFS) && mkdir -p $(SLICE_BUILD)/logs
 	set -o pipefail; unset MAKEFLAGS MFLAGS MAKELEVEL; $(SLICE_TIME) \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/ddu_slice/config.mk) \
+	  $(ORFS_MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/ddu_slice/config.mk) \
 	    WORK_HOME=$(SLICE_ORFS) NUM_CORES=$(SLICE_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
 	    $(SLICE_ORFS)/results/asap7/ddu_slice/base/1_2_yosys.v 2>&1 | tee $(SLICE_BUILD)/logs/synth.log
 	cp $(SLICE_ORFS)/results/asap7/ddu_slice/base/1_2_yosys.v $@

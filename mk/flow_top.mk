@@ -75,7 +75,7 @@ $(call top_stamp,report,$(TOP_BUILD)/place.stamp flow/ddu_top/report.tcl flow/dd
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	rm -rf $(TOP_ORFS) && mkdir -p $(TOP_BUILD)/logs
 	set -o pipefail; unset MAKEFLAGS MFLAGS MAKELEVEL; $(TOP_TIME) \
-	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/ddu_top/config.mk) \
+	  $(ORFS_MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/ddu_top/config.mk) \
 	    WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	    $(TOP_ORFS)/results/asap7/ddu_top/base/1_2_yosys.v 2>&1 | tee $(TOP_BUILD)/logs/synth.log
 	cp $(TOP_ORFS)/results/asap7/ddu_top/base/1_2_yosys.v $@
