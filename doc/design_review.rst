@@ -402,14 +402,18 @@ The findings, their fixes and their covers are listed in the following table.
 |         | of -resistance_aware on three key nets         |             |                                                |                                      |
 |         | rerouted none of them.)                        |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F18     | The ECO sizes a clock driver up only where its | medium      | None yet. The last round should size the       | open; top run 21, whole sign-off at  |
-|         | pin reads over 70 ps at SS, a threshold set    |             | drivers of clock pins over about 60 ps at SS,  | commit 589440a: clocks fails on 1 of |
-|         | from run top-19's tree stage, where SS read    |             | the TT limit read on this top's own ratio.     | 19,866 register clock pins in both   |
-|         | 1.27 to 1.31 times TT. Sign-off's 60 ps limit  |             |                                                | modes.                               |
-|         | is at TT, and on u_beat_merge.merged_last TT   |             |                                                |                                      |
-|         | is 0.91 times SS: the pin reads 69.6 ps at SS  |             |                                                |                                      |
+| F18     | The ECO sizes a clock driver up only where its | medium      | The last ECO round moves each register clock   | fixed in top run 22: the pin moved   |
+|         | pin reads over 70 ps at SS, a threshold set    |             | pin over 60 ps at SS, before its setup repair, | to a leaf net of the same clock gate |
+|         | from run top-19's tree stage, where SS read    |             | to a leaf net of the same clock branch whose   | 12.8 um away; no register clock pin  |
+|         | 1.27 to 1.31 times TT. Sign-off's 60 ps limit  |             | driver lies within 25 um (commit 2195597).     | over 50 ps at TT, worst 58.4 ps at   |
+|         | is at TT, and on u_beat_merge.merged_last TT   |             |                                                | SS; whole sign-off run at commit     |
+|         | is 0.91 times SS: the pin reads 69.6 ps at SS  |             |                                                | 2195597 in the record of run top-22. |
 |         | in run top-21's final report and 63.452 ps at  |             |                                                |                                      |
-|         | TT in sign-off.                                |             |                                                |                                      |
+|         | TT in sign-off. The pin lies 80 um from the    |             |                                                |                                      |
+|         | driver of its leaf net, whose other six sinks  |             |                                                |                                      |
+|         | lie within 13 um of it, so the slew is the     |             |                                                |                                      |
+|         | wire's: a driver two or three sizes up still   |             |                                                |                                      |
+|         | read 61.0 and 60.2 ps at TT.                   |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

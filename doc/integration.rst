@@ -14,14 +14,19 @@ The function, floorplan and clocking are given in *Distinct-key deduplicator
 specification*, and the ports and registers in *Distinct-key deduplicator
 interface*.
 
-The present build is the final top of run top-21, made by the flow of commit
-4287f9e with three ECO rounds on the routed top of run top-19. Its netlist was
+The present build is the final top of run top-22, made by the flow of commit
+2195597 with three ECO rounds on the routed top of run top-19; the first two
+rounds are those of run top-21, whose last round run top-22 made again with
+one register clock pin moved to a nearer leaf net. Its netlist was
 synthesized in run top-18 from the RTL with the read-late ingress queue
 (commit 4a4339e), whose text has since been rewritten in a form proven equal
 (commit 2e7a2cd). The slice is the layout of slice run 014, rebuilt from
 synthesis in slice run 016 with the same figures, on the 130.68 um floorplan
-(*Distinct-key deduplicator specification*, section 9). Every geometric
-figure in these notes was read from the final databases of these two runs.
+(*Distinct-key deduplicator specification*, section 9). The geometric
+figures of sections 5 and 6 (keep-out, bumps, grid and via counts) were read
+from the final database of run top-21; run top-22's last round resized cells
+and moved one clock pin, and changed no supply wiring, bump or blockage, but
+those figures were not read again on it.
 The main sizes are given in the following table.
 
 ==============================  ==============================================
@@ -42,12 +47,12 @@ table, each with the run that made it.
 ==================  ==============================================  ==========================
 Figure              Value                                           Run
 ==================  ==============================================  ==========================
-Top cells           137,169 (19,551 um\ :sup:`2`, 45.04% of the     run top-21, final report
+Top cells           137,169 (19,551 um\ :sup:`2`, 45.04% of the     run top-22, final report
                     rows), slice contents not counted
-Top flops           19,866, every one a scan flop                   run top-21, final report
+Top flops           19,866, every one a scan flop                   run top-22, final report
 Slice cells         22,558 placed (19,336 at synthesis), 54.4%      slice run 016, sign-off
                     routed utilization
-SLVT share          top 8.79%, slice 8.75%, whole design 8.77%      run top-21, own check
+SLVT share          top 8.79%, slice 8.75%, whole design 8.77%      run top-22, own check
 ==================  ==============================================  ==========================
 
 2 Pins
@@ -162,10 +167,10 @@ Top port registers          472 on ``core_clk`` within 48.8 ps of the mean  run 
                             ``cfg_clk`` within 1.2 ps
 Top clock slew              63.5 ps at TT at ``u_beat_merge.merged_last``,  run top-21, sign-off
                             1 of 19,866 register clock pins over 60 ps
-Top arrivals at SS          top registers 716.5 to 828.8 ps with a mean of  run top-21, final report
-                            768.8 ps, slices' ``core_clk`` pins 585.7 to
+Top arrivals at SS          top registers 716.3 to 828.8 ps with a mean of  run top-22, final report
+                            768.8 ps, slices' ``core_clk`` pins 585.8 to
                             590.3 ps (late arrival), worst clock pin slew
-                            69.6 ps
+                            58.4 ps
 Slice port registers        780 on ``core_clk`` within 25.1 ps of the mean  slice run 016, sign-off
                             at SS
 Slice clock slew            41.1 ps at TT                                   slice run 016, sign-off
@@ -245,19 +250,19 @@ FF (0.77 V, 0 C), with TT (0.70 V, 25 C) for power.
 -------------------------------
 
 The worst slack of the top in each mode and corner is given in the following
-table, from the timing reports of run top-21's whole sign-off run (commit
-589440a), with extracted parasitics and ``scan_en`` and ``test_mode`` held at
+table, from the timing reports of run top-22's whole sign-off run (commit
+2195597), with extracted parasitics and ``scan_en`` and ``test_mode`` held at
 their mode's values.
 
 =====  ======  ============================  =========  ==========================
 Mode   Corner  Setup                         Hold       Run
 =====  ======  ============================  =========  ==========================
-func   SS      +18.2 ps                      +5.0 ps    run top-21, sign-off
-func   TT      +204.7 ps                     +8.1 ps    run top-21, sign-off
-func   FF      +283.3 ps                     +5.2 ps    run top-21, sign-off
-shift  SS      +964.6 ps                     +5.0 ps    run top-21, sign-off
-shift  TT      +1,009.7 ps                   +8.1 ps    run top-21, sign-off
-shift  FF      +1,033.9 ps                   +5.2 ps    run top-21, sign-off
+func   SS      +21.3 ps                      +5.0 ps    run top-22, sign-off
+func   TT      +204.6 ps                     +8.1 ps    run top-22, sign-off
+func   FF      +283.8 ps                     +5.2 ps    run top-22, sign-off
+shift  SS      +964.6 ps                     +5.0 ps    run top-22, sign-off
+shift  TT      +1,009.7 ps                   +8.1 ps    run top-22, sign-off
+shift  FF      +1,033.9 ps                   +5.2 ps    run top-22, sign-off
 =====  ======  ============================  =========  ==========================
 
 No endpoint fails in any mode or corner. The worst functional path at SS
@@ -269,13 +274,13 @@ The other timing figures are given in the following table.
 ==========================  ==================================================  ============================
 Figure                      Value                                               Run
 ==========================  ==================================================  ============================
-Flat timing, func           setup +19.1 ps at SS, hold +5.0 ps at SS and        run top-21, own check on the
+Flat timing, func           setup +22.2 ps at SS, hold +5.0 ps at SS and        run top-22, own check on the
                             +2.4 ps at FF                                       flow's views
-Flat timing, shift          setup +889.2 ps at SS and +992.3 ps at FF, hold     run top-21, own check on the
+Flat timing, shift          setup +889.2 ps at SS and +992.3 ps at FF, hold     run top-22, own check on the
                             +5.0 ps at SS and +2.4 ps at FF                     flow's views
-Data slew (320 ps limit)    no pin over in either mode, worst 319.9 ps at SS,   run top-21, sign-off
+Data slew (320 ps limit)    no pin over in either mode, worst 319.9 ps at SS,   run top-22, sign-off
                             305.8 ps at TT and 306.1 ps at FF
-Capacitance                 within the Liberty limits at every corner           run top-21, sign-off
+Capacitance                 within the Liberty limits at every corner           run top-22, sign-off
 Slice setup and hold        +63.8 ps (func, SS) and +3.5 ps (func, FF)          slice runs 015 and 016,
                                                                                 sign-off
 ==========================  ==================================================  ============================
@@ -414,9 +419,9 @@ worst drop plus the slice's, an upper bound. The slice's figures come from
 sign-off's power and IR checks in its whole run 016, fed at the slice's M6
 supply pins, and equal those of run 015.
 
-The project's own static IR check (``make ir-own``) passes on run top-21 and
+The project's own static IR check (``make ir-own``) passes on run top-22 and
 the slice of run 016. It derives its own workload power for the top
-(194.76 mW) and solves at 1.25 times that power (243.45 mW). Its figures
+(194.75 mW) and solves at 1.25 times that power (243.44 mW). Its figures
 are given in the following table, and they are estimates as well.
 
 =====  ====  ==============================  ========
@@ -472,9 +477,9 @@ the following table.
 =================  ============  ===========  =============================
 Chains             Clock         Flops        Run
 =================  ============  ===========  =============================
-0                  ``core_clk``  9,921        run top-21
-1                  ``core_clk``  9,920        run top-21
-2                  ``cfg_clk``   25           run top-21
+0                  ``core_clk``  9,921        run top-22
+1                  ``core_clk``  9,920        run top-22
+2                  ``cfg_clk``   25           run top-22
 3 + 3s, 4 + 3s     ``core_clk``  1,971 each   slice run 016
 5 + 3s             ``cfg_clk``   65           slice run 016
 =================  ============  ===========  =============================
@@ -482,7 +487,7 @@ Chains             Clock         Flops        Run
 The kit's scan flop has only an inverted output, so every stage inverts and
 every chain but chain 1, whose length is even, shows its pattern inverted at
 ``scan_out``. The project's scan shift check passes all 27 chains on the
-final netlists of run top-21 and the slice. While ``scan_en`` and
+final netlists of run top-22 and the slice. While ``scan_en`` and
 ``test_mode`` are both 1, the SRAM enables are held low. The stream and ring
 ports then follow the chains' contents and carry no handshake. The
 ``cfg_clk`` chains shift too and leave every ring segment's configuration and
