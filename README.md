@@ -10,9 +10,9 @@ their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
 0.63 V, 100 C, as a top level (`ddu_top`, 649.44 x 324.72 um) holding eight
 copies of one hardened slice (`ddu_slice`, 130.68 um square), 32 SRAMs in all.
 
-![Routed top of run top-21: eight slices, the monitor keep-out and the top logic in the spine](runs/top-21-final.png)
+![Routed top of run top-22: eight slices, the monitor keep-out and the top logic in the spine](runs/top-22-final.png)
 
-The picture is the top's final database of run top-21 (slices in blue, the
+The picture is the top's final database of run top-22 (slices in blue, the
 monitor keep-out in red, top cells in orange, hold cells in teal, pins in
 green). The routed slice of run 014 is in `runs/014-slice-final.png`.
 
@@ -21,33 +21,35 @@ run gives **SIGNOFF PASS** (27 checks, setup +63.8 ps, hold +3.5 ps,
 routed utilization 54.4%), first at commit c593d42 (run 015) and again at
 commit 6bfed29 after a rebuild from an empty build folder (run 016, the
 same figures), and again on the present RTL at commit 400b51e (run 017,
-the same figures). The top is not signed off. Its whole sign-off run on run
-top-21's final top (`signoff run signoff/ddu_top.toml -j 13 --record`,
-commit 589440a, 2 h 45 min) gives SIGNOFF FAIL with 27 checks passed,
-among them slack in every mode and corner (setup **+18.2 ps** at SS, hold
-+5.0 ps), electrical, routing, sdc, constrained, exceptions, ir (VDD
-1.68%, VSS 1.37%), power, drc, lvs, crossings, gatesim with the memory
-BIST, mutants, bench, coverage, equivalence, size and goals. Two checks
-fail. Clocks fails on one register clock pin at TT
-(`u_beat_merge.merged_last`, 63.5 ps against 60 ps, design review F18).
-Levels fails because the slice's whole runs then predated the rewrite of
-`rtl/ddu_ingress_queue.sv` (commit 2e7a2cd, proven equal); slice run 017
-has since passed on the present RTL, so the top's next whole run should
-pass it. Both are open items.
+the same figures). The top is not signed off
+yet. Run top-22's whole sign-off run (`signoff run signoff/ddu_top.toml
+-j 13 --record`, commit 2195597) was still running at this commit: 20 of
+its checks had passed, among them slack (30 of 30, setup **+21.3 ps** at
+SS, hold +5.0 ps), electrical, drc, lvs, gatesim with the memory BIST,
+mutants, bench, coverage, power and grid, and ir, macros, exceptions, sdc,
+constrained, clocks, routing, goals and levels had not reported. Run
+top-21's whole run (commit 589440a) had failed only clocks, on one clock
+pin at 63.5 ps at TT (design review F18, mended in run top-22), and
+levels, because the slice's record then predated an RTL text change (slice
+run 017 has since passed on the present RTL). `signoff/pending` is empty.
 
-The top on the F9 RTL (run top-21, flow of commit 4287f9e, record
-`runs/top-21-eco-layers.rst`) takes run top-19's routed database through
-three ECO rounds. Its final report reads **+18.2 ps** functional setup at
-SS and **+5.2 ps** hold with no failing endpoint, with no slew or
-capacitance miss, and sign-off reads the same setup. Run top-20's rounds
-had lost 72 to 74 ps between their own view and the routed top, because
-the incremental route laid the crossbar's long key nets again on M2 and M3
-(design review F17). In run top-21 every changed net that spans 30 um or
-more is globally routed on M4 to M7, and the last round resizes no cell
-on a net of 8 pins or more spanning 60 um or more, so that those nets keep
-their wires. Rounds 1 and 2 routed at -2.7 and -1.8 ps (run top-20: -46.0
-and -37.2 ps), and round 3 closed at +18.2 ps. The worst functional path
-now runs from a slice's `in_ready` to a crossbar queue's key gate.
+The top on the F9 RTL (run top-22, flow of commit 2195597, record
+`runs/top-22-clock-pin.rst`) takes run top-19's routed database through
+three ECO rounds; rounds 1 and 2 are those of run top-21 (record
+`runs/top-21-eco-layers.rst`). Its final report reads **+21.3 ps**
+functional setup at SS and **+5.2 ps** hold with no failing endpoint, with
+no slew or capacitance miss, and sign-off reads the same setup. Run
+top-20's rounds had lost 72 to 74 ps between their own view and the routed
+top, because the incremental route laid the crossbar's long key nets again
+on M2 and M3 (design review F17). Since run top-21 every changed net that
+spans 30 um or more is globally routed on M4 to M7, and the last round
+resizes no cell on a net of 8 pins or more spanning 60 um or more, so that
+those nets keep their wires. Run top-21's final top missed the clock slew
+limit on one register clock pin, 80 um from the driver of its leaf net
+(design review F18); the last round now moves such a pin to a near leaf
+net of the same clock gate, and no register clock pin of run top-22 reads
+over 50 ps at TT. The worst functional path runs from a slice's
+`in_ready` to a crossbar queue's key gate.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
 (commit c330d69, the busy register) and for finding F9 (commit 4a4339e, the
@@ -62,13 +64,15 @@ that fail on each of them.
 
 The table gives each target of the specification against the latest
 measurement, with the run and commit that made it. The top's rows come
-from its whole sign-off run on run top-21's final top (commit 589440a,
-flow of commit 4287f9e, on the F9 RTL), recorded in `runs/signoff.csv`,
-and the own checks ran on the same databases, all at commit 589440a. The slice's rows come from
-its whole runs at commit c593d42 (run 015) and commit 6bfed29 (run 016),
+from run top-22's final top (commit 2195597, on the F9 RTL): from its
+whole sign-off run for the checks that had reported by this commit, from
+run top-21's whole run (commit 589440a, recorded in `runs/signoff.csv`)
+where a row says so, and the own checks ran on run top-22's databases at
+commit 2195597. The slice's rows come from its
+whole runs at commit c593d42 (run 015) and commit 6bfed29 (run 016),
 which gave the same figures, as did run 017 on the present RTL (commit
-400b51e). CI of commit 8372ff9 passed in 620 s in a
-clean worktree with an empty HOME.
+400b51e). CI of commit 2195597 passed in 944 s in a clean worktree with
+an empty HOME, beside the top's whole run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -79,27 +83,27 @@ clean worktree with an empty HOME.
 | Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 flow; sign-off run 015, commit c593d42 | met |
 | Slice utilization | 54% routed, within a point | 54.4% | floorplan check on run 014, commit 0c27c3c | met |
 | Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
-| Plain channels | at most 12 um | 7.56 um (run top-17's floorplan, unchanged since); every plain gap at most 12 um in the floorplan check of run top-21's final top | floorplan check, commits b171075 and 589440a | met |
+| Plain channels | at most 12 um | 7.56 um (run top-17's floorplan, unchanged since); every plain gap at most 12 um in the floorplan check, which reads the placed databases of both levels (the top's of run top-18, kept through run top-22) | floorplan check, commits b171075 and 2195597 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 | goals of the top whole run of run top-21, commit 589440a | met |
-| Top setup at SS | slack >= 0 | +18.2 ps, worst from `u_slice_3/in_ready` to queue 3's entry-2 key gate; the flow's final report +18.2 ps. Run top-20: -37.221 ps behind the crossbar's key nets (design review F17) | top whole run of run top-21, commit 589440a (flow of commit 4287f9e) | met |
-| Top hold | slack >= 0 | passes in every mode and corner, worst +5.0 ps at SS and +5.2 ps at FF; the flow's final report +5.2 ps with no failing endpoint | top whole run of run top-21, commit 589440a | met |
-| Top slew and capacitance | within Liberty's limits | electrical passes (13 of 13 items). Run top-20: 11 data pins over the 320 ps slew limit | top whole run of run top-21, commit 589440a | met |
+| Top setup at SS | slack >= 0 | +21.3 ps, worst from `u_slice_3/in_ready` to queue 3's entry-2 key gate; the flow's final report +21.3 ps. Run top-20: -37.221 ps behind the crossbar's key nets (design review F17) | top whole run of run top-22, commit 2195597 | met |
+| Top hold | slack >= 0 | passes in every mode and corner, worst +5.0 ps at SS, +8.1 ps at TT and +5.2 ps at FF; the flow's final report +5.2 ps with no failing endpoint | top whole run of run top-22, commit 2195597 | met |
+| Top slew and capacitance | within Liberty's limits | electrical passes (13 of 13 items); worst data slew 319.9 ps at SS against 320 ps. Run top-20: 11 data pins over the 320 ps slew limit | top whole run of run top-22, commit 2195597 | met |
 | Top routing rules | no marker, no open or short | routing passes (6 of 6 items) | top whole run of run top-21, commit 589440a | met |
-| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | port registers pass; clock slew 63.452 ps at TT on 1 of 19,866 register clock pins (`u_beat_merge.merged_last`), 69.6 ps at SS in the flow's final report. Run top-20: every clock item passed | top whole run of run top-21, commit 589440a | open |
-| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-21's final top: top registers 716.5 to 828.8 ps at SS (mean 768.8), slices' core_clk pins 585.7 to 590.3 ps; run top-19 tree stage (commit 7c103f9): 82.1 ps | run top-21 final report, commit 4287f9e; run top-19 tree stage | open |
-| Flat timing across levels | slack >= 0 | func/SS setup +19.1 ps; hold +5.0 ps at SS and +2.4 ps at FF; shift met (setup +889.2 ps at SS, hold +2.4 ps at FF) | `make flat-timing` on run top-21, commit 589440a | met |
-| SLVT share | at most 25% | top 8.79%, slice 8.75%, whole design 8.77% | `make slvt-share` on run top-21, commit 589440a | met |
+| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-22's final top: no register clock pin over 50 ps at TT (read on the final stage's extracted wires), worst 58.4 ps at SS; sign-off's clock check of run top-22 had not reported at this commit. Run top-21: 63.452 ps at TT on 1 of 19,866 register clock pins (`u_beat_merge.merged_last`, F18), port registers passed | run top-22 final report, commit 2195597; top whole run of run top-21, commit 589440a | open |
+| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-22's final top: top registers 716.3 to 828.8 ps at SS (mean 768.8), slices' core_clk pins 585.8 to 590.3 ps; run top-19 tree stage (commit 7c103f9): 82.1 ps | run top-22 final report, commit 2195597; run top-19 tree stage | open |
+| Flat timing across levels | slack >= 0 | func/SS setup +22.2 ps; hold +5.0 ps at SS and +2.4 ps at FF; shift met (setup +889.2 ps at SS and +992.3 ps at FF, hold +2.4 ps at FF) | `make flat-timing` on run top-22, commit 2195597 | met |
+| SLVT share | at most 25% | top 8.79%, slice 8.75%, whole design 8.77% | `make slvt-share` on run top-22, commit 2195597 | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
-| Top size | corrected plan 88,000 cells, ceiling 176,000 | size passes in sign-off (2 of 2 items; cells inside the slices are not counted); 112,155 cells at synthesis, 137,169 in run top-21's final top (flow count, with taps and buffers) | top whole run of run top-21, commit 589440a; run top-18 synthesis | met |
-| Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins; `make ir-own` at 1.25 times the workload: VDD 0.341%, VSS 0.357% (limit 0.625%). Estimates: typical-only SRAM view | run 015, commit c593d42; `make ir-own`, commit 589440a | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | `make ir-own` at 1.25 times the workload (243.5 mW): VDD 1.971%, VSS 1.571% in the top (its share 2.375%), with the slice's own drop VDD 2.313%, VSS 1.929%; sign-off's ir at the workload passes, VDD 1.68%, VSS 1.37%. Estimates: typical-only SRAM view | `make ir-own` on run top-21, commit 589440a; top whole run of run top-21 | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | size passes in sign-off (2 of 2 items; cells inside the slices are not counted); 112,155 cells at synthesis, 137,169 in run top-22's final top (flow count, with taps and buffers) | top whole run of run top-22, commit 2195597; run top-18 synthesis | met |
+| Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins; `make ir-own` at 1.25 times the workload: VDD 0.341%, VSS 0.357% (limit 0.625%). Estimates: typical-only SRAM view | run 015, commit c593d42; `make ir-own`, commit 2195597 | met |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | `make ir-own` at 1.25 times the workload (243.4 mW): VDD 1.971%, VSS 1.571% in the top (its share 2.375%), with the slice's own drop VDD 2.313%, VSS 1.929%; sign-off's ir at the workload passed in run top-21's whole run, VDD 1.68%, VSS 1.37%. Estimates: typical-only SRAM view | `make ir-own` on run top-22, commit 2195597; top whole run of run top-22 | met |
 | Power | recorded | top 202.7 mW at TT, of which the slices 155.4 mW at the 19.43 mW of their own run and the top's own cells 47.3 mW; slice 19.43 mW (estimates: typical-only SRAM view) | top whole run of run top-21, commit 589440a; run 015 | recorded |
 | Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | top whole run of run top-21, commit 589440a | met |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (run 015 at commit c593d42, before the testbench of commit 5811604: 28 of 30) | slice whole run 016, commit 6bfed29 | met |
 | Coverage | 90% of lines and branches | pass at both levels (3 of 3 items at the top) | top whole run of run top-21, commit 589440a; run 015 | met |
-| Memory BIST | passes in simulation on the final netlist | passes on the top's final netlist (gatesim, 16 of 16 items) and the slice's | top whole run of run top-21, commit 589440a; run 015 | met |
-| Scan shift | every chain | 27 of 27 chains at the top, 3 of 3 in the slice | `make scan-shift` on run top-21, commit 589440a | met |
-| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on run top-21's final top and the routed slice | `make check-floorplan`, run top-21, commit 589440a | met |
+| Memory BIST | passes in simulation on the final netlist | passes on the top's final netlist (gatesim, 16 of 16 items) and the slice's | top whole run of run top-22, commit 2195597; run 015 | met |
+| Scan shift | every chain | 27 of 27 chains at the top, 3 of 3 in the slice | `make scan-shift` on run top-22, commit 2195597 | met |
+| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of both levels (the top's of run top-18, which the later runs kept) | `make check-floorplan`, commit 2195597 | met |
 
 Open items with their figures are listed in `signoff/pending`.
 
@@ -127,9 +131,16 @@ Weaknesses found by reasoning or by the runs, not yet mended:
 - Buffer removal is left out of the ECO's setup repair (GRT-0703 in run
   top-17's second round and run top-19's first); the seven rounds of runs
   top-19 to top-21 without it did not stop.
-- The ECO sizes a clock driver up only above 70 ps at SS (design review
-  F18), which let one register clock pin of run top-21 read 63.5 ps at TT
-  against sign-off's 60 ps.
+- The last ECO round moves a register clock pin over 60 ps at SS to a
+  leaf net of the same clock gate or root whose driver lies within 25 um
+  (design review F18); a pin with no such net is left as it is and the
+  round's log names it. The move shifts that register's clock (10.2 ps
+  earlier in run top-22) before the setup repair, which then works on it.
+  The other clock drivers are still sized up only above 70 ps at SS.
+- The top's thread counts are pinned per stage to those that made the
+  present databases (10 up to detailed route, 12 for the ECO rounds and
+  the final stage); whether another count changes a stage's result has
+  not been tried.
 - The tree stage can still raise a late gate's clock pin up to the tree
   builder's root net (design review F15). The ECO mends the long branch
   with repeaters; the tree stage itself is unchanged.
@@ -151,11 +162,15 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   round by filtering a copy. The hand-off LEF obstructs M4 and above over
   the monitor keep-out, so the monitor's wiring has no path out (open item
   in the integration notes).
-- `make signoff` from a clean checkout has not been run on the present
-  flow, and the release run of both levels has not been made. Both levels
-  from synthesis, both whole sign-off runs and the own checks take longer
-  than eight hours at 12 threads (the top's tree, routing and three ECO
-  rounds alone about 5 h, its whole sign-off run about 2.5 h).
+- `make signoff` from a clean checkout has not yet run to its end on the
+  present flow, and the release run of both levels has not been made. A
+  first try from a clean clone of commit 2195597 stopped in its target
+  check, which ran the slice's ORFS synthesis under `make -n` (mended in
+  commit 0d2680d); a clean clone of commit 0d2680d into an empty build
+  folder was started at 02:21 UTC on 2026-12-28 and had not ended at this
+  commit. Both levels from synthesis, both whole sign-off runs and the own
+  checks take longer than one eight-hour session, so its build folder is
+  carried over; each stage is stamped by the content of its inputs.
 
 ## Building and testing
 
