@@ -17,7 +17,7 @@ requirements and the specification alone, and its findings are P1.1 to P1.8.
 The reading of runs top-12 to top-16 and slice runs 009 to 013 gave the
 closure findings F1 to F8, and the change of the slice side that F4 asked
 for was reviewed in the same way, with findings P2.1 to P2.6. The reading
-of run top-17's ECO rounds gave F9 to F12, run top-18 gave F13 and F14, run top-19 gave F15, and run top-20 gave F16 and F17, which run top-21 closed, and run top-21 gave F18.
+of run top-17's ECO rounds gave F9 to F12, run top-18 gave F13 and F14, run top-19 gave F15, and run top-20 gave F16 and F17, which run top-21 closed, and run top-21 gave F18, which run top-22 closed.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -407,8 +407,8 @@ The findings, their fixes and their covers are listed in the following table.
 |         | from run top-19's tree stage, where SS read    |             | to a leaf net of the same clock branch whose   | 12.8 um away; no register clock pin  |
 |         | 1.27 to 1.31 times TT. Sign-off's 60 ps limit  |             | driver lies within 25 um (commit 2195597).     | over 50 ps at TT, worst 58.4 ps at   |
 |         | is at TT, and on u_beat_merge.merged_last TT   |             |                                                | SS; whole sign-off run at commit     |
-|         | is 0.91 times SS: the pin reads 69.6 ps at SS  |             |                                                | 2195597 in the record of run top-22. |
-|         | in run top-21's final report and 63.452 ps at  |             |                                                |                                      |
+|         | is 0.91 times SS: the pin reads 69.6 ps at SS  |             |                                                | 2195597: clocks passes, SIGNOFF      |
+|         | in run top-21's final report and 63.452 ps at  |             |                                                | PASS.                                |
 |         | TT in sign-off. The pin lies 80 um from the    |             |                                                |                                      |
 |         | driver of its leaf net, whose other six sinks  |             |                                                |                                      |
 |         | lie within 13 um of it, so the slew is the     |             |                                                |                                      |

@@ -143,7 +143,8 @@ include the slices' trees. The slice's count from the slice's own clock pin.
 Each level's constraints drive every input from a buffer, the clock ports
 included (BUFx4 at the top, BUFx4f in the slice), and these figures include
 that driver. The top's figures come from sign-off's clock check in the whole
-sign-off run of run top-21 (commit 589440a).
+sign-off run of run top-21 (commit 589440a), and were not read again on run
+top-22, whose last round moved one register clock pin.
 
 =====  ============  ========  ========  ========  ============================
 Level  Clock         SS        TT        FF        Run
@@ -165,8 +166,10 @@ Figure                      Value                                           Run
 Top port registers          472 on ``core_clk`` within 48.8 ps of the mean  run top-21, sign-off
                             at SS, 44.6 ps at TT and 41.6 ps at FF, 12 on
                             ``cfg_clk`` within 1.2 ps
-Top clock slew              63.5 ps at TT at ``u_beat_merge.merged_last``,  run top-21, sign-off
-                            1 of 19,866 register clock pins over 60 ps
+Top clock slew              within 60 ps at TT at every register clock pin  run top-22, sign-off
+                            (sign-off's clock check passes, 16 of 16
+                            items); no pin over 50 ps at TT on the final
+                            stage's wires
 Top arrivals at SS          top registers 716.3 to 828.8 ps with a mean of  run top-22, final report
                             768.8 ps, slices' ``core_clk`` pins 585.8 to
                             590.3 ps (late arrival), worst clock pin slew
@@ -398,9 +401,9 @@ model and is an estimate.
 Level  Power at TT on the workload     Rail  Drop at the       Limit     Run
                                              workload's power
 =====  ==============================  ====  ================  ========  ===============
-top    202.7 mW, of which 155.4 mW in  VDD   1.68% (11.8 mV)   1.9%      run top-21
+top    202.7 mW, of which 155.4 mW in  VDD   1.68% (11.8 mV)   1.9%      run top-22
        the slices
-top                                    VSS   1.37% (9.6 mV)    1.9%      run top-21
+top                                    VSS   1.37% (9.6 mV)    1.9%      run top-22
 slice  19.43 mW, of which 12.69 mW in  VDD   0.234%            0.5%      slice run 016
        the SRAMs
 slice                                  VSS   0.260%            0.5%      slice run 016
@@ -409,9 +412,10 @@ sum                                    VSS   1.63% at most     2.4%      both
 =====  ==============================  ====  ================  ========  ===============
 
 The top's power comes from sign-off's power check in the whole run of run
-top-21 (commit 589440a), which passed and counts each slice at the 19.43 mW
-of its own run. The top's own cells take 47.3 mW, the sum of that check's
-instance table. The top's drops come from the static solves of sign-off's IR
+top-22 (commit 2195597), which passed (202.726 mW) and counts each slice at
+the 19.43 mW of its own run. In run top-21's run the top's own cells took
+47.3 mW, the sum of that check's instance table; run top-22's table was not
+summed. The top's drops come from the static solves of sign-off's IR
 check in the same run, which passed on both rails, fed at the M9 straps
 under every bump of the committed map. The worst VDD point is at
 ``u_slice_2`` and the worst VSS point at ``u_slice_1``. The sum is the top's
@@ -578,25 +582,21 @@ names the commit that the table belongs to.
 ==================================  ===============================================================
 Item                                State
 ==================================  ===============================================================
-Top clocks                          sign-off's clock check fails in run top-21's whole sign-off run
-                                    on one register clock pin (``u_beat_merge.merged_last``),
-                                    whose slew is 63.5 ps at TT against 60 ps (section 3.1). Every
-                                    port skew item passes
 Clock skew target                   the own target of 40 ps at SS (*Distinct-key deduplicator
                                     specification*, section 8) is missed by the slice, whose
                                     routed spread is 54.8 ps (slice run 014). Sign-off's clock
-                                    skew figure is 106.4 ps for the top (run top-21, sign-off)
+                                    skew figure was 106.4 ps for the top (run top-21, sign-off)
                                     and 50.3 ps for the slice (slice run 016). The skew by the
                                     specification's measure has not been read on the final top
-Sign-off of the present build       run top-21's whole sign-off run (commit 589440a) gives SIGNOFF
-                                    FAIL with 27 checks passed. The clocks check fails (above),
-                                    and the levels check fails because the slice's sign-off
-                                    record predated a change of ``rtl/ddu_ingress_queue.sv``.
-                                    Slice run 017 has since passed on the present RTL
-Release build                       ``make signoff`` from a clean checkout has not been run on
-                                    the present flow
-Hand-off views                      written from run top-21, which is not signed off. Their notes
-                                    are the previous revision (section 9)
+Sign-off of the present build       run top-22's whole sign-off run (commit 2195597) gives SIGNOFF
+                                    PASS with 29 checks passed, and the slice's run 017 gives
+                                    SIGNOFF PASS; ``signoff/pending`` is empty
+Release build                       ``make signoff`` from a clean checkout was started on commit
+                                    0d2680d and has not yet ended; the release run has not been
+                                    made
+Hand-off views                      written from run top-21, before run top-22's last round; they
+                                    must be written again from the signed-off databases, with
+                                    these notes (section 9)
 Top LEF and Liberty                 no sign-off check judges them
 Monitor access                      the LEF obstructs M4 to M9 over the keep-out and every
                                     used layer round it, so the monitor's wiring needs a route

@@ -30,8 +30,8 @@ ddu_top,exceptions,14
 ddu_top,hold_slack_ns,0.005029
 ddu_top,max_delays_ns,11.111
 ddu_top,period_ns,1.111
-ddu_top,power_mw,202.733
-ddu_top,setup_slack_ns,0.018221
+ddu_top,power_mw,202.726
+ddu_top,setup_slack_ns,0.021309
 ddu_top,synth_cells,112147
 ddu_top,timed_endpoints,82488
-ddu_top,wire_length_um,1.12228e+06
+ddu_top,wire_length_um,1.12222e+06

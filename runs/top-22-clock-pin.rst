@@ -148,3 +148,66 @@ that cannot be made. Commit 0d2680d calls ORFS as plain ``make``. A clean
 clone of commit 0d2680d passed the target check, and its ``make signoff``
 was started at 02:21 UTC beside this run's whole sign-off run. Its record
 follows in a later run.
+
+Whole sign-off
+==============
+
+``signoff run signoff/ddu_top.toml -j 13 --record --out
+build/signoff-run/ddu_top`` on this final top, started at 00:47 UTC on
+commit 2195597 with ``signoff/pending`` empty, ended after 13,610 s in
+**SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, faults
+and record not applicable) and its figures recorded in runs/signoff.csv.
+It ran beside CI and, from 02:21, the clean-checkout ``make signoff``; its
+single-threaded timing audits took about an hour a mode.
+
+=============  ======  ===========================================================
+Check          Result  Figure or note
+=============  ======  ===========================================================
+lock           pass    2 of 2
+design         pass    14 of 14
+size           pass    2 of 2
+structure      pass    7 of 7
+equiv          pass    6 of 6 (compared with scan_en and test_mode low)
+bench          pass    12 of 12 (the runs took 60 s; advice 40 s)
+coverage       pass    3 of 3
+rtl            pass    6 of 6
+placement      pass    4 of 4
+gatesim        pass    16 of 16, memory BIST included
+lvs            pass    7 of 7
+mutants        pass    30 of 30 caught, 20 of 20 in control, one more equivalent
+crossings      pass    7 of 7
+drc            pass    3 of 3 (429 of 2,145 windows)
+electrical     pass    13 of 13 (worst data slew 319.9 ps at SS, limit 320)
+parasitics     pass    3 of 3
+slack          pass    30 of 30 (setup +21.309 ps, hold +5.029 ps)
+corners        pass    11 of 11
+power          pass    4 of 4 (202.726 mW at TT with the slices, estimate)
+grid           pass    7 of 7
+exceptions     pass    3 of 3
+clocks         pass    16 of 16
+constrained    pass    19 of 19
+sdc            pass    21 of 21
+macros         pass    7 of 7
+ir             pass    2 of 2 (VDD 1.68%, 11.8 mV; VSS 1.37%, 9.6 mV)
+routing        pass    6 of 6
+levels         pass    1 of 1 (slice run 017 on the present RTL)
+goals          pass    4 of 4 (die 210,886 um2, throughput 4 and 4 keys a
+                       cycle, miss latency 13 cycles)
+=============  ======  ===========================================================
+
+Worst path of each mode and corner in this run's timing reports:
+
+.. code-block:: text
+
+   func/SS  setup  +21.3 ps  u_slice_3 -> queue 3 entry 2 key gate (ICG ENA)
+   func/SS  hold    +5.0 ps  g_output_queue[3]...stored_data[16] -> g_output_queue[1]...stored_data[39]
+   func/TT  setup +204.6 ps  u_slice_7 -> scan_out[25];  hold +8.1 ps
+   func/FF  setup +283.8 ps  u_slice_7 -> scan_out[25];  hold +5.2 ps
+   shift/SS setup +964.6 ps  u_ring_segment.transfer_data[0] -> u_ring_segment.core_config[0]
+   shift    hold    +5.0 / +8.1 / +5.2 ps at SS / TT / FF, as in func
+   shift/TT setup +1009.7 ps, shift/FF setup +1033.9 ps
+
+The drop maps of both rails from this run's ir check (``make ir-map
+LEVEL=ddu_top``) are runs/top-22-ir-vdd.png and runs/top-22-ir-vss.png
+(worst VDD 11.76 mV at (439.74, 71.10) um, worst VSS 9.57 mV at
+(209.34, 71.10) um).

@@ -16,22 +16,21 @@ The picture is the top's final database of run top-22 (slices in blue, the
 monitor keep-out in red, top cells in orange, hold cells in teal, pins in
 green). The routed slice of run 014 is in `runs/014-slice-final.png`.
 
-**State: not signed off.** The slice is signed off: its whole sign-off
-run gives **SIGNOFF PASS** (27 checks, setup +63.8 ps, hold +3.5 ps,
-routed utilization 54.4%), first at commit c593d42 (run 015) and again at
-commit 6bfed29 after a rebuild from an empty build folder (run 016, the
-same figures), and again on the present RTL at commit 400b51e (run 017,
-the same figures). The top is not signed off
-yet. Run top-22's whole sign-off run (`signoff run signoff/ddu_top.toml
--j 13 --record`, commit 2195597) was still running at this commit: 20 of
-its checks had passed, among them slack (30 of 30, setup **+21.3 ps** at
-SS, hold +5.0 ps), electrical, drc, lvs, gatesim with the memory BIST,
-mutants, bench, coverage, power and grid, and ir, macros, exceptions, sdc,
-constrained, clocks, routing, goals and levels had not reported. Run
-top-21's whole run (commit 589440a) had failed only clocks, on one clock
-pin at 63.5 ps at TT (design review F18, mended in run top-22), and
-levels, because the slice's record then predated an RTL text change (slice
-run 017 has since passed on the present RTL). `signoff/pending` is empty.
+**State: both levels signed off on the present databases; the
+clean-checkout repeat and release 1.0 are still to come.** The slice's
+whole sign-off run gives **SIGNOFF PASS** (27 checks, setup +63.8 ps, hold
++3.5 ps, routed utilization 54.4%), first at commit c593d42 (run 015),
+again at commit 6bfed29 after a rebuild from an empty build folder (run
+016, the same figures), and again on the present RTL at commit 400b51e
+(run 017, the same figures). The top's whole sign-off run on run top-22's
+final top (`signoff run signoff/ddu_top.toml -j 13 --record`, commit
+2195597, 3 h 47 min) gives **SIGNOFF PASS** with 29 checks passed, among
+them slack in every mode and corner (setup **+21.3 ps** at SS, hold
++5.0 ps), clocks (16 of 16), electrical, routing, sdc, constrained,
+exceptions, ir (VDD 1.68%, VSS 1.37%), power, drc, lvs, crossings,
+gatesim with the memory BIST, mutants, bench, coverage, equivalence,
+levels and goals. `signoff/pending` is empty. `make signoff` from a clean
+checkout has not yet run to its end (see the open items below).
 
 The top on the F9 RTL (run top-22, flow of commit 2195597, record
 `runs/top-22-clock-pin.rst`) takes run top-19's routed database through
@@ -64,11 +63,9 @@ that fail on each of them.
 
 The table gives each target of the specification against the latest
 measurement, with the run and commit that made it. The top's rows come
-from run top-22's final top (commit 2195597, on the F9 RTL): from its
-whole sign-off run for the checks that had reported by this commit, from
-run top-21's whole run (commit 589440a, recorded in `runs/signoff.csv`)
-where a row says so, and the own checks ran on run top-22's databases at
-commit 2195597. The slice's rows come from its
+from its whole sign-off run on run top-22's final top (commit 2195597, on
+the F9 RTL), recorded in `runs/signoff.csv`, and the own checks ran on the
+same databases at the same commit. The slice's rows come from its
 whole runs at commit c593d42 (run 015) and commit 6bfed29 (run 016),
 which gave the same figures, as did run 017 on the present RTL (commit
 400b51e). CI of commit 2195597 passed in 944 s in a clean worktree with
@@ -76,36 +73,36 @@ an empty HOME, beside the top's whole run.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches) | bench `workload`, goals of the top whole run of run top-21, commit 589440a | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, goals of the top whole run of run top-21, commit 589440a | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, goals of the top whole run of run top-21, commit 589440a | met |
+| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches) | bench `workload`, goals of the top whole run of run top-22, commit 2195597 | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, goals of the top whole run of run top-22, commit 2195597 | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, goals of the top whole run of run top-22, commit 2195597 | met |
 | Slice setup at SS | slack >= 0, routed | +37.4 ps (sign-off: +63.8 ps) | run 014 flow at commit 0c27c3c; sign-off run 015, commit c593d42 | met |
 | Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 flow; sign-off run 015, commit c593d42 | met |
 | Slice utilization | 54% routed, within a point | 54.4% | floorplan check on run 014, commit 0c27c3c | met |
 | Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
 | Plain channels | at most 12 um | 7.56 um (run top-17's floorplan, unchanged since); every plain gap at most 12 um in the floorplan check, which reads the placed databases of both levels (the top's of run top-18, kept through run top-22) | floorplan check, commits b171075 and 2195597 | met |
-| Die area | at most 220,000 um2 | 210,886 um2 | goals of the top whole run of run top-21, commit 589440a | met |
+| Die area | at most 220,000 um2 | 210,886 um2 | goals of the top whole run of run top-22, commit 2195597 | met |
 | Top setup at SS | slack >= 0 | +21.3 ps, worst from `u_slice_3/in_ready` to queue 3's entry-2 key gate; the flow's final report +21.3 ps. Run top-20: -37.221 ps behind the crossbar's key nets (design review F17) | top whole run of run top-22, commit 2195597 | met |
 | Top hold | slack >= 0 | passes in every mode and corner, worst +5.0 ps at SS, +8.1 ps at TT and +5.2 ps at FF; the flow's final report +5.2 ps with no failing endpoint | top whole run of run top-22, commit 2195597 | met |
 | Top slew and capacitance | within Liberty's limits | electrical passes (13 of 13 items); worst data slew 319.9 ps at SS against 320 ps. Run top-20: 11 data pins over the 320 ps slew limit | top whole run of run top-22, commit 2195597 | met |
-| Top routing rules | no marker, no open or short | routing passes (6 of 6 items) | top whole run of run top-21, commit 589440a | met |
-| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-22's final top: no register clock pin over 50 ps at TT (read on the final stage's extracted wires), worst 58.4 ps at SS; sign-off's clock check of run top-22 had not reported at this commit. Run top-21: 63.452 ps at TT on 1 of 19,866 register clock pins (`u_beat_merge.merged_last`, F18), port registers passed | run top-22 final report, commit 2195597; top whole run of run top-21, commit 589440a | open |
+| Top routing rules | no marker, no open or short | routing passes (6 of 6 items) | top whole run of run top-22, commit 2195597 | met |
+| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | clocks passes (16 of 16 items) in both modes; no register clock pin over 50 ps at TT on the final stage's wires, worst 58.4 ps at SS. Run top-21: 63.452 ps at TT on `u_beat_merge.merged_last` (design review F18) | top whole run of run top-22, commit 2195597 | met |
 | Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-22's final top: top registers 716.3 to 828.8 ps at SS (mean 768.8), slices' core_clk pins 585.8 to 590.3 ps; run top-19 tree stage (commit 7c103f9): 82.1 ps | run top-22 final report, commit 2195597; run top-19 tree stage | open |
 | Flat timing across levels | slack >= 0 | func/SS setup +22.2 ps; hold +5.0 ps at SS and +2.4 ps at FF; shift met (setup +889.2 ps at SS and +992.3 ps at FF, hold +2.4 ps at FF) | `make flat-timing` on run top-22, commit 2195597 | met |
 | SLVT share | at most 25% | top 8.79%, slice 8.75%, whole design 8.77% | `make slvt-share` on run top-22, commit 2195597 | met |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
 | Top size | corrected plan 88,000 cells, ceiling 176,000 | size passes in sign-off (2 of 2 items; cells inside the slices are not counted); 112,155 cells at synthesis, 137,169 in run top-22's final top (flow count, with taps and buffers) | top whole run of run top-22, commit 2195597; run top-18 synthesis | met |
 | Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins; `make ir-own` at 1.25 times the workload: VDD 0.341%, VSS 0.357% (limit 0.625%). Estimates: typical-only SRAM view | run 015, commit c593d42; `make ir-own`, commit 2195597 | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | `make ir-own` at 1.25 times the workload (243.4 mW): VDD 1.971%, VSS 1.571% in the top (its share 2.375%), with the slice's own drop VDD 2.313%, VSS 1.929%; sign-off's ir at the workload passed in run top-21's whole run, VDD 1.68%, VSS 1.37%. Estimates: typical-only SRAM view | `make ir-own` on run top-22, commit 2195597; top whole run of run top-22 | met |
-| Power | recorded | top 202.7 mW at TT, of which the slices 155.4 mW at the 19.43 mW of their own run and the top's own cells 47.3 mW; slice 19.43 mW (estimates: typical-only SRAM view) | top whole run of run top-21, commit 589440a; run 015 | recorded |
-| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | top whole run of run top-21, commit 589440a | met |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | `make ir-own` at 1.25 times the workload (243.4 mW): VDD 1.971%, VSS 1.571% in the top (its share 2.375%), with the slice's own drop VDD 2.313%, VSS 1.929%; sign-off's ir at the workload passes, VDD 1.68%, VSS 1.37%. Estimates: typical-only SRAM view | `make ir-own` and the top whole run of run top-22, commit 2195597 | met |
+| Power | recorded | top 202.7 mW at TT (202.726 mW), with the slices at the 19.43 mW of their own run; slice 19.43 mW (estimates: typical-only SRAM view) | top whole run of run top-22, commit 2195597; run 015 | recorded |
+| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | top whole run of run top-22, commit 2195597 | met |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (run 015 at commit c593d42, before the testbench of commit 5811604: 28 of 30) | slice whole run 016, commit 6bfed29 | met |
-| Coverage | 90% of lines and branches | pass at both levels (3 of 3 items at the top) | top whole run of run top-21, commit 589440a; run 015 | met |
+| Coverage | 90% of lines and branches | pass at both levels (3 of 3 items at the top) | top whole run of run top-22, commit 2195597; run 015 | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the top's final netlist (gatesim, 16 of 16 items) and the slice's | top whole run of run top-22, commit 2195597; run 015 | met |
 | Scan shift | every chain | 27 of 27 chains at the top, 3 of 3 in the slice | `make scan-shift` on run top-22, commit 2195597 | met |
 | Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of both levels (the top's of run top-18, which the later runs kept) | `make check-floorplan`, commit 2195597 | met |
 
-Open items with their figures are listed in `signoff/pending`.
+`signoff/pending`, the list of open sign-off items, is empty.
 
 Weaknesses found by reasoning or by the runs, not yet mended:
 
@@ -115,8 +112,9 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   repair then works to a target that is pessimistic by up to 36 ps at SS
   where launch and capture share clock path, so it changes more cells than
   the timing needs (5,074 endpoints entered the ECO's repair in run top-19).
-- The bench's runs took 44 s in all in run top-21's sign-off (advice
-  40 s; 64 s in run top-20's), since the three queue cases of commit
+- The bench's runs took 60 s in all in run top-22's sign-off, with CI
+  running beside it (advice 40 s; 44 s in run top-21's, 64 s in run
+  top-20's), since the three queue cases of commit
   a9518ae lengthen the batches and promotion runs.
 - The F9 queue costs about 2,100 um2 over the eight queues, and the top's
   logic is 112,155 cells at synthesis against 86,832 before it.
