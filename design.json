@@ -72,7 +72,10 @@
       "+test=batches",
       "+test=resets",
       "+test=ring",
-      "+test=bist"
+      "+test=bist",
+      "+test=sustained +seed=1",
+      "+test=sustained +seed=2",
+      "+test=sustained +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,6 +18,8 @@ The reading of runs top-12 to top-16 and slice runs 009 to 013 gave the
 closure findings F1 to F8, and the change of the slice side that F4 asked
 for was reviewed in the same way, with findings P2.1 to P2.6. The reading
 of run top-17's ECO rounds gave F9 to F12, run top-18 gave F13 and F14, run top-19 gave F15, and run top-20 gave F16 and F17, which run top-21 closed, and run top-21 gave F18, which run top-22 closed.
+The testbench's BIST, hot-key and long uniform cases gave F19 to F21, which
+changed the slice control, the tracker and the output queues.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -415,6 +417,31 @@ The findings, their fixes and their covers are listed in the following table.
 |         | wire's: a driver two or three sizes up still   |             |                                                |                                      |
 |         | read 61.0 and 60.2 ps at TT.                   |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F19     | A BIST start that the core takes while BIST    | medium      | A start taken in the BIST state is dropped;    | bench run bist (second update during |
+|         | runs is held as pending and runs again after   |             | one taken in the sweep after BIST still runs   | BIST); fails on commit 2fbb300.      |
+|         | the sweep, because the pending flag took every |             | after it (section 4).                          |                                      |
+|         | start in every state: a second update during   |             |                                                |                                      |
+|         | BIST kept busy up for two BIST runs and two    |             |                                                |                                      |
+|         | sweeps (about 6,200 core cycles after the      |             |                                                |                                      |
+|         | update, against about 2,820).                  |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F20     | A copy of a key from a later batch waited in   | high        | The copy joins the entry of its key with its   | bench run hot (overflow hot key,     |
+|         | the tracker until the earlier entry of its key |             | count and goes on as a follower, which reads   | batches of 1, 2, 4 and 16); pipeline |
+|         | had left the read stage. A hot key that is an  |             | the bank, never writes, and gives an overflow  | model with the follower rule and its |
+|         | overflow key is never promoted, so with one-   |             | result in its own batch when the bucket is     | variant 9.                           |
+|         | beat batches every copy waited and the hot     |             | full without its key (section 3.5).            |                                      |
+|         | rate fell to about 1.4 keys per cycle (1.1 at  |             |                                                |                                      |
+|         | T = 0 for a key held in its bank).             |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F21     | Uniform keys over 20,000 full-rate cycles fell | high        | Output queues of 32 entries, and a marker's    | bench runs sustained (20,000 cycles  |
+|         | to 3.97 keys per cycle with 64-beat batches:   |             | batch ends join the entry just ahead of it at  | for batches of 1, 16, 32, 64 and 128 |
+|         | every key gives a result, so a beat with fewer |             | the tracker, so the end leaves with that       | beats, three key streams); both      |
+|         | than four keys at a batch end, or an empty     |             | result (sections 3.3, 3.8). 32 entries alone   | models with the marker join,         |
+|         | TLAST beat after a late marker, is lost for    |             | still missed on some streams.                  | variants 10 and 11 of the pipeline   |
+|         | good, and the 16-entry output queues filled    |             |                                                | model.                               |
+|         | and stopped their slices. The 1,000-cycle      |             |                                                |                                      |
+|         | windows after a clear could not show it.       |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | P2.1    | The specification rejected 11.5 P7 because it  | low         | Section 9.3 gives the real reason: a side on   | none needed.                         |
@@ -479,8 +506,9 @@ The findings, their fixes and their covers are listed in the following table.
 |         | reaches T promote its key again. The design    |             | A demotion at T leaves the count in the bank   | deduplicator protocol models*,       |
 |         | never promotes on a demotion, because with T = |             | for the next copy. The earlier rule is kept as | section 5): both models pass with    |
 |         | 1 the key would be installed again without     |             | a broken variant at T = 1, where it fails the  | one and two buckets and with T = 1   |
-|         | end. The models have not been run with the     |             | liveness property. Status: closed.             | (one-bucket pipeline 1,003,724       |
-|         | design's rule.                                 |             |                                                | states, 37 s). The variant with the  |
-|         |                                                |             |                                                | earlier rule fails liveness at T = 1 |
-|         |                                                |             |                                                | in both models.                      |
+|         | end. The models have not been run with the     |             | liveness property. Status: closed.             | (one-bucket pipeline 921,838 states  |
+|         | design's rule.                                 |             |                                                | with the follower and marker-join    |
+|         |                                                |             |                                                | rules). The variant with the earlier |
+|         |                                                |             |                                                | rule fails liveness at T = 1 in both |
+|         |                                                |             |                                                | models.                              |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

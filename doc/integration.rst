@@ -137,6 +137,10 @@ Clock         func          shift     Enters
 ``cfg_clk``   10 ns         10 ns     south
 ============  ============  ========  ======
 
+``cfg_clk`` may stop while ``core_clk`` runs. The core keeps its configuration,
+and after a core reset it runs on the defaults until the resend is taken once
+``cfg_clk`` runs again.
+
 The mean insertion delays, from the clock pin to the registers, are given in
 the following table. The top's figures count from the top's clock pin and
 include the slices' trees. The slice's count from the slice's own clock pin.

@@ -226,7 +226,8 @@ Configuration registers   defaults                        unchanged
 Core's copy of config     unchanged                       defaults until the resend
 Waiting update            dropped                         kept, sent with the next transfer
 Transfer in flight        completes if its request rose   taken without its commands
-                          before the reset, else lost
+                          before the segment entered
+                          reset, else lost
 Handshake                 idle                            idle
 Busy                      follows the core                1 until sweep and resend end
 Done and fail bits        unchanged                       0
@@ -283,8 +284,8 @@ in a cycle, and a result transfers in every cycle in which ``out_valid`` is
 high, because the slice sends only against credit.
 
 The top computes ``in_bank`` and ``in_row`` from the key at the head of the
-ingress queue. The top's output queue for each slice holds 16 entries. The
-slice keeps a 5-bit credit counter, which is 16 after reset, and follows these
+ingress queue. The top's output queue for each slice holds 32 entries. The
+slice keeps a 6-bit credit counter, which is 32 after reset, and follows these
 rules:
 
 1. Reading an entry from ``in_`` takes one credit. The slice reads no entry
@@ -297,12 +298,14 @@ rules:
    arrives. The top registers it from the merger's removal count.
 
 The results sent and not yet released, together with the entries still
-inside the slice, therefore never exceed 16, and the output queue never
+inside the slice, therefore never exceed 32, and the output queue never
 overflows. The result of an entry is loaded into the ``out_`` register exactly
 five ``core_clk`` edges after the entry's ``in_`` handshake edge when there is
 no contention. A write-back to the same bank adds one cycle, a wait in the
 tracker adds its cycles, and a front-table install adds three lookup cycles. ``in_ready`` is low while the slice is in reset, in its sweep, in
-BIST, draining for a command, disabled, or out of credit.
+BIST, draining for a command, disabled or out of credit, or while an entry
+waits in its pipeline (a front-table install, a write-back to its bank, a
+tracker wait).
 
 The slice's port budgets give the path outside the slice 50% of the core
 period on every ``in_`` and ``out_`` port, on ``out_release`` and on
@@ -440,8 +443,8 @@ asserted is covered in section 5.14.
 
 The segments return to their defaults and the handshake to idle, and the
 reset never makes the core take a word. Traffic goes on with the configuration
-that the core last took. A transfer whose request had risen before the reset
-completes, so the core holds either its previous word or the word in flight,
+that the core last took. A transfer whose request had risen before the segment
+entered reset (specification section 6.2) completes, so the core holds either its previous word or the word in flight,
 never a default or mixed value. A transfer whose request had not risen is
 lost. This holds while ``core_clk`` is more than three times faster than
 ``cfg_clk``, as in func mode. Status reads after the release show the core's
@@ -455,12 +458,20 @@ defaults, which are also the ring's, until the ring has left reset and
 answered the resend. The order of the two releases is free.
 
 When the core resets during a transfer and the ring does not, a transfer whose
-request is still high when the core leaves reset is taken with its commands
+request, as seen through the core's synchronizer, is high at the first
+``core_clk`` edge at which the segment's core side is out of reset (for a
+slice segment, the slice's ``core_rst_n`` port) is taken with its commands
 removed, because the core may already have carried them out before the reset.
 A command is therefore delivered at most once, a command in flight at the
 reset may be lost, and a command is carried out after a core reset only when
-its update was still waiting at the ring and had never been sent. Done reads 1 after the
-reset only when BIST ran after it.
+its update was still waiting at the ring and had never been sent. Done reads 1
+after the reset only when BIST ran after it.
+
+A core reset raises the resend request at once, so the resend's transfer
+starts and waits for the core while the reset lasts. An update made after
+that waits behind the resend and is carried out after the reset, commands
+included. An update made within about three ``cfg_clk`` cycles of the reset's
+start goes into the transfer in flight instead, and its commands are removed.
 
 5.15 An access in the first cycle after a reset
 -----------------------------------------------

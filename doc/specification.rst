@@ -162,8 +162,9 @@ it stands for (1 to 127, saturating) and ``ends``, the number of batch ends
 that follow it (0 to 7). The bank and row that go to the slice are computed
 again from the key at the queue head.
 
-A key equal to the youngest entry still waiting in its queue, where that entry
-is not being read in the same cycle and has ``ends`` = 0, is merged into it,
+A key equal to the youngest entry that its queue held before the beat, where
+that entry is still waiting, is not being read in the same cycle and has
+``ends`` = 0, is merged into it,
 and the counts add. Merging therefore never crosses a batch end. This tail
 merge bounds the load on the slice that owns a hot key.
 
@@ -202,7 +203,12 @@ reserved place that no marker uses is returned as a credit.
 
 The slice processes its entries in order and passes ``ends`` on in order. A
 key that is dropped while its ``ends`` is nonzero becomes a marker result that
-carries those ends, and a marker entry becomes a marker result.
+carries those ends, and a marker entry becomes a marker result. At the tracker
+a marker entry gives its ends to the entry just ahead of it instead, when that
+entry is in the bank-request stage and moves on in the same cycle, or in the
+SRAM-read stage with the bank-request stage empty, is not a demotion, and can
+hold the sum (at most 7). The end then leaves with that entry's result rather
+than a cycle or more later, and the marker's output credit returns at once.
 
 3.4 Front table
 ---------------
@@ -215,7 +221,7 @@ feeding a third of the entries, to keep the fanout of the 56 key bits within
 the cycle. A hit adds the entry's count to the hit counter, saturating at
 255, and drops the key. Marker entries are not lookups.
 
-Aging uses a free-running 15-bit lookup counter. At the lookup that finds the
+Aging uses a 15-bit lookup counter that every clear sets to 0. At the lookup that finds the
 low A bits of the counter all ones, with the aging exponent A taken from the
 ring, every hit counter is halved. A hit in that cycle halves its own updated
 value. The table takes one operation per cycle, either a lookup or an install
@@ -226,29 +232,39 @@ from the promotion unit.
 
 A key that misses the front table goes to the in-flight tracker, which is
 formed by the bank-request and SRAM-read stages (E7 and E8). The key is
-compared with the entries of these two stages only, and copies merge only into
-them. The outcome and write-back stages need no compare, because a write-back
-has priority at the bank port and holds back a read of the same bank for one
-cycle, so every later read sees the written word. The first matching rule in
-the following table applies.
+compared with the lookups and demotions of these two stages only, and copies
+join only them. Markers and followers never write the bank and are not
+compared. The outcome and write-back stages need no compare, because a
+write-back has priority at the bank port and holds back a read of the same
+bank for one cycle, so every later read sees the written word. The first
+matching rule in the following table applies.
 
-=========================================  ===================================
+=========================================  =====================================
 Tracker holds                              Outcome for the arriving key
-=========================================  ===================================
+=========================================  =====================================
 the same key, from the same batch          count joins the entry, key dropped
 the same key, as a demotion entry          count joins the entry, key dropped
-the same key, from an older batch          waits until that entry is written
+the same key, from an older batch          count joins the entry, key follows it
 another key with the same bank and row     waits until that entry is written
 none of these                              enters the tracker, reads the bank
-=========================================  ===================================
+=========================================  =====================================
+
+A follower reads the bank like a lookup, but never writes and never promotes.
+It gives an overflow result in its own batch when its read shows the bucket
+full without its key, and it is dropped otherwise. Its read may come before
+the write of the lookup ahead of it. Slots are freed only by a clear, and no
+other key writes the bucket in between, so a full bucket without the key
+means that the lookup ahead overflowed as well, and any other word means that
+the key is held or is being inserted. A copy of a hot key from a later batch
+therefore never waits, and an overflow key gets its own result in every batch
+in which it arrives.
 
 Tracker entries carry a 4-bit batch tag. At most 14 batch ends separate two
 entries that are in the slice together, so the tag never wraps onto a live
-entry. Because a copy from a later batch waits instead of merging, an overflow
-key gets its own result in every batch in which it arrives. Because two
-accesses to one bucket never overlap, no write starts from a stale word. Keys
-of one slice are judged in queue order, so when two new keys compete for the
-last free slot of a bucket, the earlier one (by beat, then by lane) takes it.
+entry. Because accesses of two keys to one bucket never overlap, no write
+starts from a stale word. Keys of one slice are judged in queue order, so when
+two new keys compete for the last free slot of a bucket, the earlier one (by
+beat, then by lane) takes it.
 
 3.6 Bank outcome
 ----------------
@@ -312,8 +328,8 @@ count that reached the threshold.
 
 The evicted key is demoted by a read-modify-write of its own reserved slot.
 The demotion enters the tracker in place of the lookup that the install
-displaced, and it waits only on entries of other keys in its bucket, because
-the slot that it writes is reserved for its key. It writes a count of 1 plus
+displaced, and it waits while a lookup or demotion of its bucket is in the
+tracker, its own key included. It writes a count of 1 plus
 the counts of the copies that merged into it, and it never promotes. With
 T = 1, a demotion that promoted would install its key again without end.
 
@@ -327,7 +343,7 @@ by a full bucket.
 -----------------
 
 Every slice writes its results into its own output queue in the top, which
-holds 16 entries. The slice keeps a credit for each free entry, so a result
+holds 32 entries. The slice keeps a credit for each free entry, so a result
 never waits for room (see *Distinct-key deduplicator interface*, section 4).
 
 The merger keeps a copy of the flags of every output-queue entry and a
@@ -359,40 +375,68 @@ three keys per cycle when one key carries half the traffic. Neither depends on
 every TKEEP bit held high and ``m_axis_tready`` held high, as accepted keys
 divided by cycles.
 
-Uniform new keys fill the banks, and a key that overflows writes nothing, so a
-long run would measure mostly without inserts. The uniform figure is
-therefore measured in windows of the first 1,000 full-rate cycles after a
-clear, with the sweeps excluded and at least three clears, for batches of 1,
-16 and 64 beats. The figure ``uniform_keys_per_cycle`` is the lowest of the
-three window rates, and it must be 4.0. In such a window about 4,000 keys meet
+Every uniform new key gives a result, new or overflow, and the input brings
+four a cycle, so the output has no spare beat. A beat that leaves with fewer
+than four keys is lost for good, and the results that it could have carried
+wait in the queues. Such beats come at batch ends, when the last slice to
+finish a batch gives its results one a cycle, or when a batch end reaches the
+merger after the batch's last result and leaves in an empty TLAST beat. The
+32-entry output queues and the marker join of section 3.3 hold these losses
+within the queues. The figure ``uniform_keys_per_cycle`` is therefore taken
+from long runs. Each run starts with a ring clear of every slice and lasts
+20,000 full-rate cycles, for batches of 1, 16, 32, 64 and 128 beats, on three
+key streams (testbench run ``sustained``, seeds 1 to 3). The figure is the
+lowest of the fifteen rates, and it must be 4.0 with no cycle in which
+``s_axis_tready`` is low. Every run fails on its own below 4.0.
+
+The workload run keeps windows of the first 1,000 full-rate cycles after each
+of three clears, for batches of 16, 64 and 1 beat, because the peak-power
+workload has every bank inserting. In such a window about 4,000 keys meet
 8,192 empty buckets, and a Poisson estimate gives about 97% of them inserted.
-The run requires an insert rate of at least 95% in every window.
+The run requires an insert rate of at least 95% in every window, and the
+power run takes its activity from the first window.
 
 For the hot workload, every lane independently carries one fixed key with
-probability one half and a uniform new key otherwise. Its figure
-``hot_keys_per_cycle`` must be at least 3.0. The rate holds for every batch
-length, one-beat batches included, and for a hot key that has been evicted
-from the front table and promoted again.
+probability one half and a uniform new key otherwise. The figure
+``hot_keys_per_cycle`` is the lowest of these cases, at the default
+threshold: a new hot key with 16-beat batches, keys that are promoted again
+after eviction with one-beat batches, and an overflow hot key, whose bucket is
+filled by two other keys before its first copy, with batches of 1, 2, 4 and
+16 beats for 3,000 cycles each. It must be at least 3.0. An overflow key is
+never promoted, so every copy goes through the tracker, and copies from later
+batches follow the lookup of their key (section 3.5). The figure is measured
+at the default threshold T = 8. A hot key that is held in its bank is promoted
+once its count reaches T and is then answered by the front table, so T sets
+only how soon that happens. With promotion off (T = 0) such a key writes its
+count on every lookup, and the one-beat rate falls below 3.0, so the figure
+holds only with promotion on (T from 1 to 127), which was not measured beyond
+T = 8.
 
 The measured figures are given in the following table. They come from the
-workload and hot runs of the testbench, seeds 1 to 4, with 16-entry ingress
-queues (the commit that set them).
+testbench runs ``sustained``, ``workload``, ``hot`` and ``latency`` on the RTL
+that set 32-entry output queues and the follower and marker-join rules, with
+16-entry ingress queues (seed 1 unless stated).
 
-================================  ========  ==========  ==============
-Figure                            Target    Measured    Status
-================================  ========  ==========  ==============
-Uniform, 16-beat batches          4.0       4.000       met
-Uniform, 64-beat batches          4.0       4.000       met
-Uniform, one-beat batches         4.0       4.000       met 
-Insert rate in the windows        >= 0.95   0.96-0.97   met
-Hot key                           >= 3.0    4.000       met
-Miss latency (latency run)        <= 14     13          met
-================================  ========  ==========  ==============
+======================================  ========  ===============  ==========
+Figure                                  Target    Measured         Status
+======================================  ========  ===============  ==========
+Uniform, 20,000 cycles, every length    4.0       4.0000           met
+Input stall cycles in those runs        0         0                met
+Uniform windows after a clear           4.0       4.000            met
+Insert rate in the windows              >= 0.95   0.96-0.97        met
+Hot key, lowest case                    >= 3.0    3.16 to 3.26     met
+Overflow hot key, one-beat batches      >= 3.0    3.16 to 3.26     met
+Overflow hot key, two-beat batches      >= 3.0    4.000            met
+Hot key held in its bank, T = 0         none      2.54 to 2.67     below 3.0
+Miss latency (latency run)              <= 14     13               met
+======================================  ========  ===============  ==========
 
-With 8-entry ingress queues the one-beat windows gave 3.988 to 3.996 (commit
-ffda329): one to three input stall cycles in 1,000, from the lag between a
-slice's read of an ingress queue and the return of that place to the accept
-decision. With 16 entries no window has a cycle with ``s_axis_tready`` low.
+The ranges are over seeds 1 to 4 of the hot run. With 16-entry output queues
+and no marker join (commit 2fbb300) the long runs gave 3.9618 to 3.9724 keys
+per cycle at 64-beat batches, with 10 to 191 input stall cycles, and the
+overflow hot key 1.441 keys per cycle with one-beat batches. With 32-entry
+output queues alone, some 16-, 32- and 64-beat runs still missed by one to
+four stall cycles.
 
 4 Clear and BIST
 ================
@@ -555,15 +599,16 @@ status bits are final when a capture reads busy = 0.
 After a core reset the core's copy returns to the defaults and the core
 requests a resend through a synchronizer. The segment answers with a transfer
 of enable, threshold and aging exponent, without commands unless an update
-waits. A request that is already high when the core reset ends is taken with
-its command bits cleared, because the core may already have carried them out
+waits. A request whose synchronized value is high at the first ``core_clk`` edge at
+which the segment's core side is out of reset (for a slice segment, the
+slice's ``core_rst_n`` port) is taken with its command bits cleared, because the core may already have carried them out
 before the reset. A command is therefore delivered at most once, and a command
 in flight at a core reset may be lost. The resend is taken within 13 ring
 cycles, 117 core cycles, well inside the 256-cycle sweep, so the restored
 configuration is in force before the first key.
 
 A ring reset never causes the core to take a word. A transfer whose request
-had already risen still completes, so the core's copy either stays as it was
+had risen before the segment entered reset (section 6.2) still completes, so the core's copy either stays as it was
 or becomes the word in flight, and never a default or mixed value. This relies
 on ``core_clk`` being more than three times faster than ``cfg_clk``, which
 holds in func mode. While the ring is itself in reset, the core keeps the
@@ -669,7 +714,7 @@ A ring reset alone loads the defaults into every segment's configuration
 and shift registers and returns the handshake to idle. It does not disturb
 the core, which keeps the configuration it last took, so the segment and the
 core can differ until the host's next update. A transfer whose request had
-risen before the reset completes, and one whose request had not risen is lost
+risen before the segment entered reset (section 6.2) completes, and one whose request had not risen is lost
 (section 5.3).
 
 When both resets are asserted together, each domain acts as above. The core
@@ -1207,9 +1252,10 @@ bist        BIST started through the ring with status read back, with           
 ==========  ================================================================  ========================  ==================
 
 A key's place in the front table is seen at the ports through a third key
-of the same bucket that always overflows. That key waits for a bank read of
-its bucket in the tracker (section 3.5) but not for a front-table hit, so its
-latency behind the probed key is 14 cycles when the key is held in the table
+of the same bucket that always overflows, sent in lane 1 of the probed key's
+beat. That key waits for a bank read of its bucket in the tracker (section
+3.5) but not for a front-table hit, so its latency, counted from the input
+handshake of that beat, is 14 cycles when the key is held in the table
 and 16 or 17 when the key reads its bank, against 13 alone. A probe of the
 threshold after a core reset alone read 15 cycles in one build and passed in
 another, so it is not part of the bench until that latency is explained.
@@ -1266,7 +1312,4 @@ unit is model-checked in Murphi, in one model of the messages and one of the
 slice pipeline cycle by cycle. Their sizes, properties, results and
 counterexamples, and what they leave out, are given in *Distinct-key
 deduplicator protocol models*. The decisions that their writing required are
-stated in sections 3.5 to 3.7 of this document, with one difference. The
-models let a demotion whose joined count reaches T promote its key again,
-while the design never promotes on a demotion (section 3.7). The models have
-not been run with the design's rule, and this is listed as open.
+stated in sections 3.3 and 3.5 to 3.7 of this document.

@@ -4,9 +4,12 @@
 
 BENCH_DIR      ?= build/bench
 BENCH_THREADS  ?= 2
-BENCH_RUNS     ?= workload hot latency promotion batches resets ring bist
+BENCH_RUNS     ?= workload hot latency promotion batches resets ring bist sustained:1 sustained:2 sustained:3
 BENCH_PERIOD   ?= 1.111
 BENCH_PLUSARGS ?=
+# The testbench's main process compiles to one very large coroutine, which
+# gcc had not built after 50 minutes at -O1 and builds in two minutes at -O0
+BENCH_CFLAGS   ?= -O0
 PYTHON3        ?= python3
 
 BENCH_RTL ?= rtl/ddu_pkg.sv $(filter-out rtl/ddu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -39,7 +42,7 @@ $(BENCH_DIR)/obj/Vddu_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/icg_model.v
 	@verilator --binary --timing --top-module ddu_tb --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  --x-initial unique --x-assign unique \
-	  --build-jobs $(BENCH_THREADS) -CFLAGS -O1 \
+	  --build-jobs $(BENCH_THREADS) -CFLAGS '$(BENCH_CFLAGS)' \
 	  --Mdir $(BENCH_DIR)/obj -o Vddu_tb \
 	  $(BENCH_DIR)/icg_model.v $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
@@ -52,25 +55,28 @@ $(BENCH_DIR)/obj/Vddu_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/icg_model.v
 
 bench-build: $(BENCH_DIR)/obj/Vddu_tb
 
+# A run is a test name, or a test name and a seed as NAME:SEED
 bench: bench-model $(BENCH_DIR)/obj/Vddu_tb
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/run.$$run.log; \
+	  log=$(BENCH_DIR)/run.$$(echo $$run | tr : -).log; \
+	  args="+test=$${run%%:*}"; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/Vddu_tb +test=$$run $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_DIR)/obj/Vddu_tb $$args $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(echo "$$end - $$start" | bc); \
 	  verdict=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    printf '%-10s pass %6.2f s\n' $$run $$seconds; \
+	    printf '%-12s pass %6.2f s\n' $$run $$seconds; \
 	  else \
-	    printf '%-10s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 'ERROR\|timeout\|%Error' $$log)"; \
+	    printf '%-12s FAIL %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 'ERROR\|timeout\|%Error' $$log)"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
-	  grep '^FIGURE ' $$log | sed 's/^/           /'; \
+	  grep '^FIGURE ' $$log | sed 's/^/             /'; \
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	done; \
-	printf 'all runs   %6.2f s, %d failed\n' $$total $$failed; \
+	printf 'all runs     %6.2f s, %d failed\n' $$total $$failed; \
 	test $$failed -eq 0
 
 bench-model:

@@ -54,6 +54,10 @@ PROTOCOL_TWO_BUCKETS := -e 's/^  BUCKET_COUNT  : 1;/  BUCKET_COUNT  : 2;/' \
 # per entry is enough, because every count saturates at the threshold.
 THRESHOLD_ONE := -e 's/^  THRESHOLD\( *\): 2;/  THRESHOLD\1: 1;/' \
                  -e 's/^  MAX_COPIES\( *\): 2;/  MAX_COPIES\1: 1;/'
+# The design's ends field holds up to 7.  Two batches fill the model's field
+# only when it is cut to 1, the case in which a marker cannot join the entry
+# ahead of it.
+ENDS_ONE := -e 's/^  ENDS_MAX     : 2;/  ENDS_MAX     : 1;/'
 pipeline_variant = -e 's/^  VARIANT      : 0;/  VARIANT      : $(1);/'
 protocol_variant = -e 's/^  VARIANT       : 0;/  VARIANT       : $(1);/'
 
@@ -67,6 +71,7 @@ model:
 	$(call model_run,ddu_protocol,ddu_protocol,-e '',)
 	$(call model_run,ddu_protocol_b2,ddu_protocol,$(PROTOCOL_TWO_BUCKETS),)
 	$(call model_run,ddu_pipeline_t1,ddu_pipeline,$(THRESHOLD_ONE),)
+	$(call model_run,ddu_pipeline_e1,ddu_pipeline,$(ENDS_ONE),)
 	$(call model_run,ddu_protocol_t1,ddu_protocol,$(THRESHOLD_ONE),)
 
 	$(call model_run,ddu_pipeline_v1_b2,ddu_pipeline,$(call pipeline_variant,1) $(PIPELINE_TWO_BUCKETS),two writes to one bucket started from the same old word)
@@ -76,9 +81,14 @@ model:
 	$(call model_run,ddu_pipeline_v5,ddu_pipeline,$(call pipeline_variant,5),invariant "count 0 marks a front-table key" failed)
 	$(call model_run,ddu_pipeline_v6_b2,ddu_pipeline,$(call pipeline_variant,6) $(PIPELINE_TWO_BUCKETS),deadlock)
 	$(call model_run,ddu_pipeline_v8_t1,ddu_pipeline,$(call pipeline_variant,8) $(THRESHOLD_ONE),liveness property "every key and batch end leaves" violated)
+	$(call model_run,ddu_pipeline_v9,ddu_pipeline,$(call pipeline_variant,9),key missing from the batch in which it arrived)
+	$(call model_run,ddu_pipeline_v10,ddu_pipeline,$(call pipeline_variant,10),batch end on a demotion without an output credit)
+	$(call model_run,ddu_pipeline_v11,ddu_pipeline,$(call pipeline_variant,11),key missing from the batch in which it arrived|result after the end of its batch)
 
 	$(call model_run,ddu_protocol_v1_b2,ddu_protocol,$(call protocol_variant,1) $(PROTOCOL_TWO_BUCKETS),two writes to one bucket started from the same old word)
 	$(call model_run,ddu_protocol_v2,ddu_protocol,$(call protocol_variant,2),key left again after leaving as new|key left as new after leaving as overflow)
 	$(call model_run,ddu_protocol_v3,ddu_protocol,$(call protocol_variant,3),invariant "no merged count lost" failed)
 	$(call model_run,ddu_protocol_v7,ddu_protocol,$(call protocol_variant,7),key left again after leaving as new|two writes to one bucket started from the same old word)
 	$(call model_run,ddu_protocol_v8_t1,ddu_protocol,$(call protocol_variant,8) $(THRESHOLD_ONE),liveness property "every key and batch end leaves" violated)
+	$(call model_run,ddu_protocol_v9,ddu_protocol,$(call protocol_variant,9),key missing from the batch in which it arrived)
+	$(call model_run,ddu_protocol_v10,ddu_protocol,$(call protocol_variant,10),batch end on a demotion without an output credit)

@@ -8,7 +8,8 @@
 -- Left out: hit counters and aging (the victim is the only entry), the
 -- ingress queue and the output credits (an idle input cycle stands for both),
 -- clear and BIST except the clear taken once every batch has drained, and the
--- ring.
+-- ring.  The ends field holds at most ENDS_MAX, 7 in the design.  Two
+-- batches fill it only when ENDS_MAX is cut to 1.
 --
 -- VARIANT selects the design under test:
 --   0  specification
@@ -19,6 +20,9 @@
 --   5  count 0 means held in the front table, strictly
 --   6  stage 9 waits while the promotion queue is full
 --   8  demotion promotes when its joined count reaches the threshold
+--   9  copy from a later batch joins as a marker, not as a follower
+--  10  marker ends also join a demotion
+--  11  marker ends join stage 8 past an entry in stage 7
 
 const
   KEY_COUNT    : 3;
@@ -30,6 +34,7 @@ const
   KEY_LIMIT    : 5;
   BATCH_LIMIT  : 2;
   MAX_COPIES   : 2;
+  ENDS_MAX     : 2;
   VARIANT      : 0;
 
 type
@@ -51,7 +56,7 @@ type
 
   word_t : array [slot_t] of slot_word_t;
 
-  kind_t : enum { LOOKUP, DEMOTE, MARKER };
+  kind_t : enum { LOOKUP, DEMOTE, FOLLOW, MARKER };
 
   item_t : record
     full  : boolean;
@@ -223,6 +228,15 @@ begin
   endif;
   slot := find_key(item.word, item.key);
 
+  -- follower, overflow only on a full bucket without its key
+  if item.kind = FOLLOW then
+    if slot = SLOT_COUNT & find_free(item.word) = SLOT_COUNT then
+      out.result := true;
+      out.overflow := true;
+    endif;
+    return out;
+  endif;
+
   -- demotion into its reserved slot
   if item.kind = DEMOTE then
     if slot = SLOT_COUNT then
@@ -304,7 +318,8 @@ end;
 
 procedure emit_result(key : key_t; batch : batch_t; overflow : boolean);
 begin
-  assert batch = batch_out "result of a later batch before the end of an earlier one";
+  assert batch <= batch_out "result of a later batch before the end of an earlier one";
+  assert batch >= batch_out "result after the end of its batch";
   assert arrived[batch][key] "key left in a batch it did not arrive in";
   assert !left_new[key] "key left again after leaving as new";
   cover BUCKET_COUNT = 2 | (overflow & overflowed[0][key] & batch = 1) "overflow key again in the next batch";
@@ -337,48 +352,57 @@ end;
 -- Tracker compare
 -- ============================================================================
 
+-- Only lookups and demotions write the bank, so markers and followers are
+-- never compared.
 function tracked(entry : item_t; item : item_t) : boolean;
 begin
   if !entry.full then
     return false;
   endif;
-  if entry.kind = MARKER then
+  if entry.kind != LOOKUP & entry.kind != DEMOTE then
     return false;
   endif;
   if VARIANT = 1 & (entry.kind = DEMOTE | item.kind = DEMOTE) then
     return false;
   endif;
-  return true;
+  return bucket_of(entry.key) = bucket_of(item.key);
 end;
 
-function other_key_hazard(entry : item_t; item : item_t) : boolean;
+-- A demotion waits on every entry of its bucket, a lookup only on other keys.
+function bucket_hazard(entry : item_t; item : item_t) : boolean;
 begin
   if !tracked(entry, item) then
     return false;
   endif;
-  return entry.key != item.key & bucket_of(entry.key) = bucket_of(item.key);
+  return entry.key != item.key | item.kind = DEMOTE;
 end;
 
-function merges_into(entry : item_t; item : item_t) : boolean;
+function joins(entry : item_t; item : item_t) : boolean;
 begin
   if !tracked(entry, item) | item.kind != LOOKUP then
     return false;
   endif;
-  if entry.key != item.key then
-    return false;
-  endif;
-  if entry.kind = DEMOTE then
-    return true;
-  endif;
-  return entry.batch = item.batch;
+  return entry.key = item.key;
 end;
 
-function older_batch(entry : item_t; item : item_t) : boolean;
+-- A copy of the same batch, or one that joins a demotion, keeps only its
+-- batch ends. A copy of a later batch follows the entry as a follower.
+function joins_as_marker(entry : item_t; item : item_t) : boolean;
 begin
-  if !tracked(entry, item) | item.kind != LOOKUP then
+  return entry.kind = DEMOTE | entry.batch = item.batch | VARIANT = 9;
+end;
+
+-- A marker's ends join the entry just ahead of it when that entry holds an
+-- output credit and the sum fits. Demotions hold no credit.
+function takes_ends(entry : item_t; marker : item_t) : boolean;
+begin
+  if !entry.full then
     return false;
   endif;
-  return entry.kind = LOOKUP & entry.key = item.key & entry.batch != item.batch;
+  if entry.kind = DEMOTE & VARIANT != 10 then
+    return false;
+  endif;
+  return entry.ends + marker.ends <= ENDS_MAX;
 end;
 
 -- ============================================================================
@@ -390,9 +414,13 @@ var
   outcome      : outcome_t;
   stall9       : boolean;
   write_now    : boolean;
+  stage7_free  : boolean;
   watch9       : boolean;
   hazard       : boolean;
   merge_stage  : 0..9;
+  as_marker    : boolean;
+  end_stage    : 0..9;
+  ahead        : item_t;
   queued_start : depth_t;
   demotion     : item_t;
   free_entry   : 0..FT_ENTRIES;
@@ -406,35 +434,76 @@ begin
 
   -- stage 9 decision
   stall9 := false;
+  write_now := false;
   if stage9.full then
     outcome := outcome_of(stage9);
     if outcome.promote & queued = PROMO_DEPTH & VARIANT = 6 then
       stall9 := true;
     endif;
+    write_now := outcome.write & !stall9;
   endif;
+
+  -- A copy joins an entry only in a cycle in which stage 7 takes it, as the
+  -- bank request register does, so a follower never waits behind its entry.
+  stage7_free := !stage7.full
+               | ((!stage8.full | !stall9) & (stage7.kind = MARKER | !write_now));
+
+  -- marker join, stage 7 as it advances or stage 8 behind an empty stage 7
+  end_stage := 0;
+  if stage6.full & stage6.kind = MARKER & stage7_free then
+    if stage7.full then
+      ahead := stage7;
+    else
+      ahead := stage8;
+    endif;
+    if VARIANT = 11 & takes_ends(stage8, stage6) then
+      end_stage := 8;
+    elsif takes_ends(ahead, stage6) then
+      end_stage := stage7.full ? 7 : 8;
+    endif;
+    cover end_stage = 0 & ahead.full & ahead.kind = DEMOTE
+          "marker behind a demotion enters stage 7";
+    cover ENDS_MAX >= BATCH_LIMIT | (end_stage = 0 & ahead.full & ahead.kind != DEMOTE)
+          "marker join refused, ends field full";
+  endif;
+  if end_stage = 7 then
+    cover stage7.kind = FOLLOW "marker ends join a follower";
+    cover ENDS_MAX < BATCH_LIMIT | stage7.ends > 0
+          "marker ends join an entry that carries ends";
+    stage7.ends := stage7.ends + stage6.ends;
+    empty_item(stage6);
+  elsif end_stage = 8 then
+    cover ENDS_MAX < BATCH_LIMIT | stage8.kind = MARKER
+          "marker ends join a marker";
+    stage8.ends := stage8.ends + stage6.ends;
+    empty_item(stage6);
+  endif;
+  cover end_stage = 7 "marker ends join stage 7";
+  cover end_stage = 8 "marker ends join stage 8";
 
   -- stage 6 tracker compare, on the entries of the cycle start
   watch9 := stall9 | VARIANT = 3;
   hazard := false;
   merge_stage := 0;
-  if stage6.full & stage6.kind != MARKER then
-    hazard := other_key_hazard(stage7, stage6) | other_key_hazard(stage8, stage6)
-            | (watch9 & other_key_hazard(stage9, stage6));
-    if !hazard then
-      if merges_into(stage7, stage6) then
+  as_marker := false;
+  if stage6.full & (stage6.kind = LOOKUP | stage6.kind = DEMOTE) then
+    hazard := bucket_hazard(stage7, stage6) | bucket_hazard(stage8, stage6)
+            | (watch9 & bucket_hazard(stage9, stage6));
+    if !hazard & stage7_free then
+      if joins(stage7, stage6) then
         merge_stage := 7;
-      elsif merges_into(stage8, stage6) then
+        as_marker := joins_as_marker(stage7, stage6);
+      elsif joins(stage8, stage6) then
         merge_stage := 8;
-      elsif watch9 & merges_into(stage9, stage6) then
+        as_marker := joins_as_marker(stage8, stage6);
+      elsif watch9 & joins(stage9, stage6) then
         merge_stage := 9;
-      elsif older_batch(stage7, stage6) | older_batch(stage8, stage6)
-          | (watch9 & older_batch(stage9, stage6)) then
-        hazard := true;
+        as_marker := joins_as_marker(stage9, stage6);
       endif;
     endif;
   endif;
 
-  -- same-batch merge
+  -- join, as a marker or a follower
   if merge_stage != 0 then
     switch merge_stage
     case 7:
@@ -448,7 +517,10 @@ begin
         count_lost := true;
       endif;
     endswitch;
-    if stage6.ends = 0 then
+    if !as_marker then
+      stage6.kind := FOLLOW;
+      undefine stage6.count;
+    elsif stage6.ends = 0 then
       empty_item(stage6);
     else
       stage6.kind := MARKER;
@@ -458,12 +530,19 @@ begin
     endif;
   endif;
 
-  cover hazard & stage6.kind = DEMOTE "demotion waits on another key";
-  cover hazard & stage6.kind = LOOKUP & merge_stage = 0 "lookup waits in the tracker";
+  cover hazard & stage6.kind = DEMOTE
+        & !(bucket_hazard(stage7, stage6) & stage7.key = stage6.key)
+        & !(bucket_hazard(stage8, stage6) & stage8.key = stage6.key)
+        "demotion waits on another key";
+  cover stage6.full & stage6.kind = DEMOTE
+        & ((bucket_hazard(stage7, stage6) & stage7.key = stage6.key)
+           | (bucket_hazard(stage8, stage6) & stage8.key = stage6.key))
+        "demotion waits on an entry of its own key";
+  cover hazard & stage6.kind = LOOKUP "lookup waits in the tracker";
   cover merge_stage != 0 "copy merged in the tracker";
+  cover merge_stage != 0 & !as_marker "copy joins as a follower";
 
   -- stage 9 outcome and write-back
-  write_now := false;
   if stage9.full & !stall9 then
     outcome := outcome_of(stage9);
 
@@ -485,7 +564,6 @@ begin
           free_promoted(outcome.word, stage9.key);
         endif;
         bank[bucket_of(stage9.key)] := outcome.word;
-        write_now := true;
       endif;
       cover outcome.promote & outcome.result "insert promoted at once";
       cover outcome.write & stage9.kind = DEMOTE "demotion written";
@@ -511,9 +589,13 @@ begin
       if outcome.result then
         emit_result(stage9.key, stage9.batch, outcome.overflow);
       endif;
-      if stage9.kind = LOOKUP then
-        emit_ends(stage9.ends);
-      endif;
+      cover BUCKET_COUNT = 2 | (stage9.kind = FOLLOW & outcome.overflow)
+            "follower overflows in its own batch";
+      cover stage9.kind = FOLLOW & find_key(stage9.word, stage9.key) = SLOT_COUNT
+            & !outcome.result "follower reads ahead of the insert of its key";
+      assert stage9.kind != DEMOTE | stage9.ends = 0
+             "batch end on a demotion without an output credit";
+      emit_ends(stage9.ends);
     endif;
     empty_item(stage9);
   endif;

@@ -9,8 +9,9 @@
 -- most four key entries (three with two buckets).  Left out: cycle timing
 -- (see the pipeline model), hit counters and aging (the victim is the only
 -- entry), output credits, clear and BIST except the clear taken once every
--- batch has drained.  A batch end waits at the tracker input until every
--- older key has its result.
+-- batch has drained.  A batch end joins the youngest tracker entry that is
+-- still reading, unless that entry is a demotion.  Otherwise it waits at the
+-- tracker input until every older key has its result.
 --
 -- VARIANT selects the design under test:
 --   0  specification
@@ -20,6 +21,8 @@
 --   6  the outcome waits while the promotion queue is full
 --   7  entry freed when its write-back is sent, reads ahead of writes
 --   8  demotion promotes when its joined count reaches the threshold
+--   9  copy from a later batch joins as a marker, not as a follower
+--  10  batch ends also join a demotion
 
 const
   KEY_COUNT     : 3;
@@ -56,7 +59,7 @@ type
 
   word_t : array [slot_t] of slot_word_t;
 
-  kind_t : enum { LOOKUP, DEMOTE, MARKER };
+  kind_t : enum { LOOKUP, DEMOTE, FOLLOW, MARKER };
 
   -- one message format for every channel
   message_t : record
@@ -286,7 +289,22 @@ end;
 
 function results_pending() : boolean;
 begin
-  return exists t : tracker_t do tracker[t].state = READING & tracker[t].kind = LOOKUP end;
+  return exists t : tracker_t do
+    tracker[t].state = READING & (tracker[t].kind = LOOKUP | tracker[t].kind = FOLLOW)
+  end;
+end;
+
+-- Reads and results keep their order, so the last of them belongs to the
+-- youngest entry that is still reading.
+function youngest_reading() : 0..TRACKER_COUNT;
+begin
+  if waiting(reads) then
+    return reads.slot[reads.fill-1].entry;
+  endif;
+  if waiting(results) then
+    return results.slot[results.fill-1].entry;
+  endif;
+  return TRACKER_COUNT;
 end;
 
 procedure free_entry(t : tracker_t);
@@ -301,7 +319,8 @@ end;
 
 procedure emit_result(key : key_t; batch : batch_t; overflow : boolean);
 begin
-  assert batch = batch_out "result of a later batch before the end of an earlier one";
+  assert batch <= batch_out "result of a later batch before the end of an earlier one";
+  assert batch >= batch_out "result after the end of its batch";
   assert arrived[batch][key] "key left in a batch it did not arrive in";
   assert !left_new[key] "key left again after leaving as new";
   cover BUCKET_COUNT = 2 | (overflow & overflowed[0][key] & batch = 1) "overflow key again in the next batch";
@@ -346,6 +365,15 @@ begin
   out.overflow := false;
   out.word := entry.word;
   slot := find_key(entry.word, entry.key);
+
+  -- follower, overflow only on a full bucket without its key
+  if entry.kind = FOLLOW then
+    if slot = SLOT_COUNT & find_free(entry.word) = SLOT_COUNT then
+      out.result := true;
+      out.overflow := true;
+    endif;
+    return out;
+  endif;
 
   -- demotion into its reserved slot
   if entry.kind = DEMOTE then
@@ -412,9 +440,11 @@ end;
 -- Tracker compare
 -- ============================================================================
 
+-- Only lookups and demotions write the bank, so followers are never
+-- compared.
 function tracked(entry : entry_t; kind : kind_t) : boolean;
 begin
-  if entry.state = FREE then
+  if entry.state = FREE | entry.kind = FOLLOW then
     return false;
   endif;
   if VARIANT = 1 & (entry.kind = DEMOTE | kind = DEMOTE) then
@@ -450,8 +480,10 @@ begin
   tracker[t].state := READING;
   tracker[t].kind := message.kind;
   tracker[t].key := message.key;
-  tracker[t].count := message.count;
-  if message.kind = LOOKUP then
+  if message.kind != FOLLOW then
+    tracker[t].count := message.count;
+  endif;
+  if message.kind != DEMOTE then
     tracker[t].batch := message.batch;
   endif;
   tracker[t].ends := message.ends;
@@ -660,13 +692,26 @@ rule "tracker takes a miss"
 ==>
 var
   message : message_t;
+  young   : 0..TRACKER_COUNT;
+  leader  : 0..TRACKER_COUNT;
   merged  : boolean;
   blocked : boolean;
 begin
   message := misses.slot[0];
 
-  -- batch end after every older result
+  -- batch end, into the entry just ahead or after every older result
   if message.kind = MARKER then
+    young := youngest_reading();
+    if young != TRACKER_COUNT then
+      if tracker[young].kind != DEMOTE | VARIANT = 10 then
+        cover tracker[young].kind = FOLLOW "marker ends join a follower";
+        cover tracker[young].ends > 0 "marker ends join an entry that carries ends";
+        tracker[young].ends := tracker[young].ends + message.ends;
+        pop(misses);
+        return;
+      endif;
+      cover true "marker behind a demotion waits";
+    endif;
     if !results_pending() then
       pop(misses);
       emit_ends(message.ends);
@@ -678,16 +723,19 @@ begin
     return;
   endif;
 
-  -- same key: merge, or wait on an older batch or a finished outcome
+  -- same key: join as a marker or a follower, or wait on a finished outcome
   merged := false;
   blocked := false;
+  leader := TRACKER_COUNT;
   for t : tracker_t do
     if tracked(tracker[t], LOOKUP) & tracker[t].key = message.key & !merged then
       if tracker[t].state = READING
-         & (tracker[t].kind = DEMOTE | tracker[t].batch = message.batch) then
+         & (tracker[t].kind = DEMOTE | tracker[t].batch = message.batch | VARIANT = 9) then
         cover tracker[t].kind = DEMOTE "copy merged into a demotion";
         tracker[t].count := add_count(tracker[t].count, message.count);
         merged := true;
+      elsif tracker[t].state = READING then
+        leader := t;
       elsif tracker[t].state = WRITING & VARIANT = 3
          & (tracker[t].kind = DEMOTE | tracker[t].batch = message.batch) then
         count_lost := true;
@@ -712,6 +760,14 @@ begin
     return;
   endif;
   pop(misses);
+
+  -- A copy of a later batch adds its count to the lookup ahead and reads the
+  -- bucket only to learn whether the key overflows in its own batch.
+  if leader != TRACKER_COUNT then
+    cover true "copy joins as a follower";
+    tracker[leader].count := add_count(tracker[leader].count, message.count);
+    message.kind := FOLLOW;
+  endif;
   allocate(message);
 end;
 
@@ -786,9 +842,13 @@ begin
   if outcome.result then
     emit_result(tracker[t].key, tracker[t].batch, outcome.overflow);
   endif;
-  if tracker[t].kind = LOOKUP then
-    emit_ends(tracker[t].ends);
-  endif;
+  cover BUCKET_COUNT = 2 | (tracker[t].kind = FOLLOW & outcome.overflow)
+        "follower overflows in its own batch";
+  cover tracker[t].kind = FOLLOW & find_key(tracker[t].word, tracker[t].key) = SLOT_COUNT
+        & !outcome.result "follower reads ahead of the insert of its key";
+  assert tracker[t].kind != DEMOTE | tracker[t].ends = 0
+         "batch end on a demotion without an output credit";
+  emit_ends(tracker[t].ends);
   if outcome.write then
     undefine write;
     write.entry := t;

@@ -27,6 +27,9 @@ module ddu_bank_pipeline
   input  logic                              merge_request,
   input  logic                              merge_read,
   input  logic [COUNT_WIDTH-1:0]            merge_count,
+  input  logic                              end_request,
+  input  logic                              end_read,
+  input  logic [ENDS_WIDTH-1:0]             merge_ends,
   output logic                              request_valid,
   output entry_t                            request,
   output logic                              read_valid,
@@ -100,6 +103,9 @@ module ddu_bank_pipeline
     if (merge_request) begin
       request_passed.count = count_add(request.count, merge_count);
     end
+    if (end_request) begin
+      request_passed.ends = request.ends + merge_ends;
+    end
   end
 
   // ==========================================================================
@@ -155,6 +161,9 @@ module ddu_bank_pipeline
     read_passed = read;
     if (merge_read) begin
       read_passed.count = count_add(read.count, merge_count);
+    end
+    if (end_read) begin
+      read_passed.ends = read.ends + merge_ends;
     end
   end
 

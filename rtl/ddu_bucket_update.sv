@@ -62,7 +62,10 @@ module ddu_bucket_update
   assign promote         = promote_enabled && new_count >= threshold;
   assign promote_count   = new_count;
 
-  assign result   = kind == KIND_KEY && !found;
+  // A follower's read may come before the write of the lookup ahead of it.
+  // Slots are freed only by a clear and no other key writes the bucket in
+  // between, so a full bucket without the key still means overflow.
+  assign result   = (kind == KIND_KEY && !found) || (kind == KIND_FOLLOW && !found && !free);
   assign overflow = !free;
 
   always_comb begin

@@ -40,8 +40,8 @@ package ddu_pkg;
   // ==========================================================================
 
   localparam int INGRESS_DEPTH  = 16;
-  localparam int OUT_DEPTH      = 16;
-  localparam int CREDIT_WIDTH   = 5;
+  localparam int OUT_DEPTH      = 32;
+  localparam int CREDIT_WIDTH   = 6;
 
   // ==========================================================================
   // Bank word
@@ -114,11 +114,14 @@ package ddu_pkg;
   // ==========================================================================
 
   // A marker carries only batch ends. A demotion rewrites the reserved slot
-  // of a key evicted from the front table.
+  // of a key evicted from the front table. A follower is a copy of a key
+  // from a later batch than the lookup of that key ahead of it. It reads
+  // the bank only to learn whether the key overflows, and never writes.
   typedef enum logic [1:0] {
     KIND_MARKER = 2'd0,
     KIND_KEY    = 2'd1,
-    KIND_DEMOTE = 2'd2
+    KIND_DEMOTE = 2'd2,
+    KIND_FOLLOW = 2'd3
   } entry_kind_t;
 
   localparam int BATCH_WIDTH = 4;

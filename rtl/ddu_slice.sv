@@ -100,6 +100,8 @@ module ddu_slice
   entry_t                                 load_entry;
   logic                                   merge_request;
   logic                                   merge_read;
+  logic                                   end_request;
+  logic                                   end_read;
   logic                                   tracker_return;
   logic                                   request_valid;
   entry_t                                 request;
@@ -335,6 +337,8 @@ module ddu_slice
     .load_entry    (load_entry),
     .merge_request (merge_request),
     .merge_read    (merge_read),
+    .end_request   (end_request),
+    .end_read      (end_read),
     .credit_return (tracker_return)
   );
 
@@ -362,6 +366,9 @@ module ddu_slice
     .merge_request   (merge_request),
     .merge_read      (merge_read),
     .merge_count     (tracker_head.count),
+    .end_request     (end_request),
+    .end_read        (end_read),
+    .merge_ends      (tracker_head.ends),
     .request_valid   (request_valid),
     .request         (request),
     .read_valid      (read_valid),

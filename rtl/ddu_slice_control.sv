@@ -46,11 +46,13 @@ module ddu_slice_control
   // ==========================================================================
 
   // Commands wait until the pipeline is empty. A BIST start also stands for
-  // a clear, since every BIST run ends with a sweep.
+  // a clear, since every BIST run ends with a sweep. A BIST start taken
+  // while BIST runs is dropped, and one taken in the sweep after it runs
+  // again.
   always_comb begin
     state_next         = state;
     clear_pending_next = clear_pending || clear_command;
-    bist_pending_next  = bist_pending || bist_command;
+    bist_pending_next  = bist_pending || (bist_command && state != STATE_BIST);
     case (state)
       STATE_SWEEP: begin
         if (sweep_last) begin

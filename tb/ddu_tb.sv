@@ -30,12 +30,16 @@ module ddu_tb;
   localparam bit [135:0] RESET_RING_IMAGE = {8'h01, {8{16'h0A11}}};
 
   localparam int  BIST_HOLD_CYCLES  = BIST_CYCLES + SWEEP_CYCLES;
+  localparam int  BIST_BUSY_CYCLES  = 2563;
   localparam int  BUCKETS           = 8192;
   localparam int  HOT_WINDOW_CYCLES = 400;
   localparam int  FILL_KEYS         = 28;
 
   localparam int  READY_AFTER_RESET_LIMIT = 300;
   localparam int  WINDOW_CYCLES           = 1000;
+  localparam int  SUSTAINED_CYCLES        = 20000;
+  localparam int  HOT_OVERFLOW_CYCLES     = 3000;
+  localparam int  HOT_INFO_CYCLES         = 1000;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -208,6 +212,8 @@ module ddu_tb;
   longint window_end     = 0;
   longint window_keys    = 0;
   longint window_stalls  = 0;
+  longint window_first_stall = 0;
+  longint window_last_stall  = 0;
   longint window_beats [5] = '{0, 0, 0, 0, 0};
   real    window_from_ns = 0.0;
   real    window_to_ns   = 0.0;
@@ -230,8 +236,12 @@ module ddu_tb;
         window_keys += $countones(s_axis_tkeep);
     end
     if (!window_arm && cycle >= window_start && cycle < window_end) begin
-      if (!s_axis_tready)
+      if (!s_axis_tready) begin
+        if (window_stalls == 0)
+          window_first_stall = cycle - window_start;
+        window_last_stall = cycle - window_start;
         window_stalls++;
+      end
       if (m_axis_tvalid && m_axis_tready)
         window_beats[$countones(m_axis_tkeep)]++;
     end
@@ -263,11 +273,11 @@ module ddu_tb;
 
   bit bucket_taken [8192];
 
+  // Hash bit j folds key bits j, j + 13, j + 26, j + 39 and j + 52. Written
+  // as one expression because Verilator unrolls a bit loop at every call
+  // that it inlines, which tripled the C++ of the testbench's main process.
   function automatic bit [12:0] hash13(bit [55:0] key);
-    bit [12:0] value = '0;
-    for (int i = 0; i < 56; i++)
-      value[i % 13] ^= key[i];
-    return value;
+    return key[12:0] ^ key[25:13] ^ key[38:26] ^ key[51:39] ^ {9'b0, key[55:52]};
   endfunction
 
   function automatic bit [12:0] bucket_hash(int slice_index, int bank, int row);
@@ -498,12 +508,16 @@ module ddu_tb;
     cfg_si    = 1'b0;
   endtask
 
-  // Core cycle of the last cfg_clk edge with cfg_update high
-  longint update_cycle = 0;
+  // Core cycle of the last cfg_clk edge with cfg_update, and with cfg_capture, high
+  longint update_cycle  = 0;
+  longint capture_cycle = 0;
 
-  always @(posedge cfg_clk)
+  always @(posedge cfg_clk) begin
     if (cfg_update)
       update_cycle = cycle;
+    if (cfg_capture)
+      capture_cycle = cycle;
+  end
 
   task automatic ring_pulse_update();
     @(negedge cfg_clk);
@@ -665,14 +679,67 @@ module ddu_tb;
       wait_drain(20000);
     end
 
-    $display("FIGURE uniform_keys_per_cycle %0.3f", lowest);
+    $display("FIGURE uniform_window_keys_per_cycle %0.3f", lowest);
     $display("FIGURE power_from_ns %0.1f", first_from_ns);
     $display("FIGURE power_to_ns %0.1f", first_to_ns);
   endtask
 
   // ==========================================================================
+  // sustained: uniform new keys at full rate in long runs
+  // ==========================================================================
+
+  // The windows of the workload run start with every queue empty. These runs
+  // last long enough for the output queues and the merger to settle, so a
+  // stall that recurs only once the queues have filled shows here.
+  task automatic test_sustained();
+    int  batch_lengths [5] = '{1, 16, 32, 64, 128};
+    real rate;
+    real lowest = 1.0e9;
+
+    start_unit();
+    valid_percent = 100;
+    ready_percent = 100;
+
+    foreach (batch_lengths[i]) begin
+      clear_tables(DEFAULT_THRESHOLD);
+      wait_ready(4000, "s_axis_tready after the clear");
+
+      window_length = SUSTAINED_CYCLES;
+      window_arm    = 1'b1;
+      push_uniform(SUSTAINED_CYCLES + 2 * batch_lengths[i] + 64, batch_lengths[i]);
+      while (window_arm || cycle < window_end)
+        @(posedge core_clk);
+      window_length = WINDOW_CYCLES;
+
+      rate = real'(window_keys) / SUSTAINED_CYCLES;
+      $display("seed %0d, batches of %0d beats: %0.4f keys per cycle over %0d cycles, %0d cycles with s_axis_tready low",
+               seed, batch_lengths[i], rate, SUSTAINED_CYCLES, window_stalls);
+      if (window_stalls > 0)
+        $display("seed %0d, batches of %0d beats: s_axis_tready low from cycle %0d to cycle %0d of the run", seed,
+                 batch_lengths[i], window_first_stall, window_last_stall);
+      $display("seed %0d, batches of %0d beats: output beats with 4, 3, 2, 1, 0 keys: %0d %0d %0d %0d %0d", seed,
+               batch_lengths[i], window_beats[4], window_beats[3], window_beats[2], window_beats[1], window_beats[0]);
+      if (rate < lowest)
+        lowest = rate;
+      if (rate < UNIFORM_MIN_RATE)
+        fail($sformatf("batches of %0d beats: %0.4f keys per cycle, below %0.1f", batch_lengths[i], rate,
+                       UNIFORM_MIN_RATE));
+      wait_drain(40000);
+    end
+
+    $display("FIGURE uniform_keys_per_cycle %0.4f", lowest);
+  endtask
+
+  // ==========================================================================
   // hot: one key carries half the traffic
   // ==========================================================================
+
+  real hot_lowest = 1.0e9;
+
+  function automatic void hot_rate(real rate);
+    if (rate < hot_lowest)
+      hot_lowest = rate;
+  endfunction
 
   task automatic test_hot();
     bit [55:0] hot_key;
@@ -701,9 +768,76 @@ module ddu_tb;
     wait_drain(20000);
     if (u_scoreboard.held_state(hot_key) != 2'd1)
       fail("the hot key did not leave as new");
-    $display("FIGURE hot_keys_per_cycle %0.3f", rate);
+    hot_rate(rate);
 
+    hot_overflow_key();
+    hot_without_promotion();
     hot_after_promotion();
+    $display("FIGURE hot_keys_per_cycle %0.3f", hot_lowest);
+  endtask
+
+  // Hot workload at full rate, TLAST every batch_beats beats, measured from
+  // the first beat over the given number of cycles
+  task automatic hot_batches(bit [55:0] hot_key, int batch_beats, int length, output real rate);
+    bit [55:0] lanes [4];
+    int        count = length + 2 * batch_beats + 64;
+    for (int beat = 0; beat < count; beat++) begin
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane] = $urandom_range(1) ? hot_key : random_key();
+      push_beat(lanes[0], lanes[1], lanes[2], lanes[3], 4'b1111, (beat + 1) % batch_beats == 0 || beat == count - 1);
+    end
+    window_length = length;
+    window_arm    = 1'b1;
+    while (window_arm || cycle < window_end)
+      @(posedge core_clk);
+    window_length = WINDOW_CYCLES;
+    rate = real'(window_keys) / length;
+    wait_drain(20000);
+  endtask
+
+  // The hot key's bucket is filled by two other keys first, so the hot key
+  // overflows from its first copy on. It never gets a slot, so it is never
+  // promoted, and every batch needs a bank read of its own for it.
+  task automatic hot_overflow_key();
+    bit [55:0] hot_key;
+    bit [55:0] mate_one;
+    bit [55:0] mate_two;
+    int        batch_lengths [4] = '{1, 2, 4, 16};
+    real       rate;
+
+    clear_tables(DEFAULT_THRESHOLD);
+    hot_key  = random_key();
+    mate_one = hot_key ^ (56'h1 << 14) ^ (56'h1 << 27);
+    mate_two = hot_key ^ (56'h1 << 15) ^ (56'h1 << 28);
+    push_beat(mate_one, mate_two, 56'h0, 56'h0, 4'b0011, 1'b1);
+    wait_drain(4000);
+
+    foreach (batch_lengths[i]) begin
+      hot_batches(hot_key, batch_lengths[i], HOT_OVERFLOW_CYCLES, rate);
+      $display("overflow hot key %014h, batches of %0d beats: %0d keys in %0d cycles, %0.3f keys per cycle, %0d cycles with s_axis_tready low",
+               hot_key, batch_lengths[i], window_keys, HOT_OVERFLOW_CYCLES, rate, window_stalls);
+      if (rate < HOT_MIN_RATE)
+        fail($sformatf("overflow hot key, batches of %0d beats: %0.3f keys per cycle, below %0.1f", batch_lengths[i],
+                       rate, HOT_MIN_RATE));
+      hot_rate(rate);
+    end
+    expect_held(hot_key, 2'd2, "overflow hot key");
+  endtask
+
+  // With promotion off every copy of a held hot key reads and writes its
+  // bank. The rate is printed for the record and is not judged.
+  task automatic hot_without_promotion();
+    bit [55:0] hot_key;
+    int        batch_lengths [2] = '{1, 2};
+    real       rate;
+
+    clear_tables(0);
+    hot_key = random_key();
+    foreach (batch_lengths[i]) begin
+      hot_batches(hot_key, batch_lengths[i], HOT_INFO_CYCLES, rate);
+      $display("hot key at threshold 0, batches of %0d beats: %0.3f keys per cycle (not judged)", batch_lengths[i],
+               rate);
+    end
   endtask
 
   // One hot key in one-beat batches, measured once the unit has settled
@@ -730,6 +864,7 @@ module ddu_tb;
     if (rate < HOT_MIN_RATE)
       fail($sformatf("%s: %0.3f keys per cycle with one key at half the traffic, below %0.1f", what, rate,
                      HOT_MIN_RATE));
+    hot_rate(rate);
     wait_drain(20000);
   endtask
 
@@ -1207,7 +1342,7 @@ module ddu_tb;
     send_again('{k1, k2}, "model-checking case 4");
 
     // Model-checking case 6: stage 9 waiting on a full promotion queue.
-    // K2's install evicts K1 while K3 of batch 1 waits behind the older K3.
+    // K2's install evicts K1 while K3 of batch 1 follows the older K3.
     $display("model-checking case 6: outcome waiting on a full promotion queue");
     bucket = free_bucket(6);
     k1 = key_in(bucket);
@@ -2628,6 +2763,89 @@ module ddu_tb;
     bist_fault_check(what, -1, 4'b0);
   endtask
 
+  // Slice 7's busy bit is ring bit 0, which cfg_so shows right after a
+  // capture, so a capture on every cfg_clk edge reads it every ring cycle.
+  // Returns the core cycle of the first capture that reads busy = 0.
+  task automatic capture_until_idle(int limit, string what, output longint idle_cycle);
+    bit busy = 1'b1;
+    @(negedge cfg_clk);
+    cfg_capture = 1'b1;
+    for (int edges = 0; busy && edges < limit; edges++) begin
+      @(negedge cfg_clk);
+      busy = cfg_so;
+    end
+    cfg_capture = 1'b0;
+    idle_cycle  = capture_cycle;
+    if (busy) begin
+      fail($sformatf("%s: slice 7 still busy after %0d captures", what, limit));
+      finish_run();
+    end
+  endtask
+
+  // A second BIST start that the core takes while BIST runs is dropped, so
+  // slice 7 is busy for one BIST and one sweep. One that the core takes in
+  // the sweep after BIST runs BIST once more. An update leaves the shift
+  // registers as they are, so a bare update sends the start again.
+  task automatic bist_start_repeated();
+    bit [RING_BITS-1:0] image;
+    bit [RING_BITS-1:0] seen;
+    longint first_update;
+    longint idle_cycle;
+    int     floor_cycles;
+    int     limit_cycles;
+
+    image = ring_image(1'b0, 1'b0);
+    image[13] = 1'b1;
+
+    // The word is taken within 3 ring cycles of its update edge, an empty
+    // pipeline drains well within the miss latency, and busy falling is
+    // loaded by a capture at the fifth ring edge at worst
+    floor_cycles = BIST_BUSY_CYCLES + SWEEP_CYCLES;
+    limit_cycles = BIST_BUSY_CYCLES + SWEEP_CYCLES + LATENCY_LIMIT + int'($ceil(8.0 * cfg_period_ns / period_ns)) + 1;
+
+    ring_shift(image, seen);
+    ring_pulse_update();
+    first_update = update_cycle;
+    while (cycle < first_update + 1200)
+      @(posedge core_clk);
+    ring_pulse_update();
+    $display("BIST start again %0d cycles after the first, while BIST runs", update_cycle - first_update);
+    capture_until_idle(1000, "BIST start during BIST", idle_cycle);
+    $display("BIST start during BIST: slice 7 busy 0 at the capture %0d cycles after the first update, expected %0d to %0d",
+             idle_cycle - first_update, floor_cycles, limit_cycles);
+    if (idle_cycle - first_update < floor_cycles)
+      fail($sformatf("BIST start during BIST: slice 7 idle %0d cycles after the first update, under one BIST and sweep",
+                     idle_cycle - first_update));
+    if (idle_cycle - first_update > limit_cycles)
+      fail($sformatf("BIST start during BIST: slice 7 idle %0d cycles after the first update, over %0d, so BIST ran again",
+                     idle_cycle - first_update, limit_cycles));
+    ring_read_status();
+    if (status_busy_any())
+      fail($sformatf("BIST start during BIST: a segment is busy after slice 7 went idle: %h", status_image));
+    for (int s = 0; s < SLICES; s++)
+      if (slice_done(s) != (s == 7) || slice_fail(s) != 4'b0)
+        fail($sformatf("BIST start during BIST: slice %0d done %b fail %b", s, slice_done(s), slice_fail(s)));
+
+    // The sweep after BIST starts about BIST_BUSY_CYCLES after the word is
+    // taken, so an update this far after the first lands mid-sweep
+    ring_shift(image, seen);
+    ring_pulse_update();
+    first_update = update_cycle;
+    while (cycle < first_update + BIST_BUSY_CYCLES + SWEEP_CYCLES / 2)
+      @(posedge core_clk);
+    ring_pulse_update();
+    $display("BIST start again %0d cycles after the first, during the sweep", update_cycle - first_update);
+    capture_until_idle(1000, "BIST start during the sweep", idle_cycle);
+    $display("BIST start during the sweep: slice 7 busy 0 at the capture %0d cycles after the second update",
+             idle_cycle - update_cycle);
+    if (idle_cycle - update_cycle < floor_cycles)
+      fail($sformatf("BIST start during the sweep: slice 7 idle %0d cycles after the second update, so BIST did not run again",
+                     idle_cycle - update_cycle));
+    ring_read_status();
+    if (!slice_done(7) || slice_fail(7) != 4'b0)
+      fail($sformatf("BIST start during the sweep: slice 7 done %b fail %b", slice_done(7), slice_fail(7)));
+  endtask
+
   task automatic test_bist();
     bit [RING_BITS-1:0] seen;
     bit [55:0] keys [$];
@@ -2636,7 +2854,9 @@ module ddu_tb;
     longint    started;
     longint    left;
 
-    start_exact();
+    start_unit();
+    bist_start_repeated();
+    configure(0, DEFAULT_AGING, 1'b0);
     valid_percent = 100;
     ready_percent = 100;
     for (int i = 0; i < 64; i++)
@@ -2828,6 +3048,7 @@ module ddu_tb;
       "resets":    test_resets();
       "ring":      test_ring();
       "bist":      test_bist();
+      "sustained": test_sustained();
       default:     fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_drain(40000);
