@@ -1128,8 +1128,10 @@ plan. The ingress queue that works out its next state for both values of the
 slice's read and lets the read select at the registers (design review F9)
 costs about 2,100 um\ :sup:`2` over the eight queues. With it the flow's
 synthesis gives 112,155 cells (14,785 um\ :sup:`2`) for the top's logic (top
-run 18, commit 6bfed29), within the ceiling. The slice lies within its
-ceiling of 48,000 cells.
+run 18, commit 6bfed29). The 32-entry output queues of design review F21
+bring the flow's synthesis to 138,869 cells (18,709 um\ :sup:`2`, top run 23),
+still within the ceiling. The slice, at 19,310 cells in synthesis (slice run
+018), lies within its ceiling of 48,000 cells.
 
 12 Timing targets
 =================
