@@ -1212,19 +1212,21 @@ independently of the RTL, with its own model of ``fakeram_256x128``. Every
 run checks the rules of section 2.2, the stream rules of *Distinct-key
 deduplicator interface*, section 2, and that no key leaves in a batch that it
 did not arrive in. The runs are selected by ``+test=NAME``. They are listed in
-the following table with their state at the commit that added the slice
-timing comparison, seeds 1 to 4, except the promotion, resets, ring and bist
-runs, whose state is that of the commit that last extended them (seeds 1 to
-4, and sign-off's bench check).
+the following table with their state at the commit that set 32-entry output
+queues (seeds 1 to 4 of the workload and hot runs, seeds 1 to 3 of the
+sustained run, and sign-off's bench check).
 
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State
 ==========  ================================================================  ========================  ==================
-workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_keys_per_cycle    passes
-            windows after at least three clears, insert rate, power window
+workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_window_keys\_     passes
+            windows after three clears, insert rate, power window             per_cycle
+sustained   uniform new keys at full rate for 20,000 cycles after a clear,    uniform_keys_per_cycle    passes
+            batches of 1, 16, 32, 64 and 128 beats, one key stream a seed
 hot         one key carrying half the traffic, also in one-beat batches,      hot_keys_per_cycle        passes
-            after eviction and promotion again, and for a key first seen
-            alone in lane 3
+            after eviction and promotion again, for a key first seen alone
+            in lane 3, and for an overflow key with batches of 1, 2, 4 and
+            16 beats; one-beat and two-beat rates at T = 0 printed only
 latency     single misses without contention, a batch ended by a later beat   miss_latency_cycles       passes
 promotion   directed promotion and demotion cases, full front table,                                    passes
             promotion storm at threshold 1 under output stalls, one
@@ -1246,11 +1248,12 @@ resets      each reset alone in mid-traffic, at minimum length, together,       
 ring        configuration, clear while keys are in flight, resend after a                               passes
             core reset (top and slice enables), one-shot commands, update
             while a transfer is in flight
-bist        BIST started through the ring with status read back, with                                   passes
-            faults forced into chosen banks, BIST while keys are in flight,
-            a core reset alone after BIST, no SRAM access in shift mode
-            across a core reset, then a ring reset, a core reset and the
-            configuration written again
+bist        BIST started through the ring with status read back, a second                               passes
+            start during BIST that must be dropped and one in the sweep
+            after it that must run, faults forced into chosen banks, BIST
+            while keys are in flight, a core reset alone after BIST, no SRAM
+            access in shift mode across a core reset, then a ring reset, a
+            core reset and the configuration written again
 ==========  ================================================================  ========================  ==================
 
 A key's place in the front table is seen at the ports through a third key

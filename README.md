@@ -10,97 +10,84 @@ their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
 0.63 V, 100 C, as a top level (`ddu_top`, 649.44 x 324.72 um) holding eight
 copies of one hardened slice (`ddu_slice`, 130.68 um square), 32 SRAMs in all.
 
-![Routed top of run top-22: eight slices, the monitor keep-out and the top logic in the spine](runs/top-22-final.png)
+![Placed top of run top-23: eight slices, the monitor keep-out and the top logic in the spine](runs/top-23-place.png)
 
-The picture is the top's final database of run top-22 (slices in blue, the
-monitor keep-out in red, top cells in orange, hold cells in teal, pins in
-green). The routed slice of run 014 is in `runs/014-slice-final.png`.
+The picture is the top's placement of run top-23 on the present RTL (slices
+in blue, the monitor keep-out in red, top cells in orange, pins in green).
+The routed slice of run 018 is in `runs/018-slice-final.png`, and the last
+routed top, run top-22 on the RTL before commit 83aa0b7, in
+`runs/top-22-final.png`.
 
-**State: both levels signed off on the present databases; the
-clean-checkout repeat and release 1.0 are still to come.** The slice's
-whole sign-off run gives **SIGNOFF PASS** (27 checks, setup +63.8 ps, hold
-+3.5 ps, routed utilization 54.4%), first at commit c593d42 (run 015),
-again at commit 6bfed29 after a rebuild from an empty build folder (run
-016, the same figures), and again on the present RTL at commit 400b51e
-(run 017, the same figures). The top's whole sign-off run on run top-22's
-final top (`signoff run signoff/ddu_top.toml -j 13 --record`, commit
-2195597, 3 h 47 min) gives **SIGNOFF PASS** with 29 checks passed, among
-them slack in every mode and corner (setup **+21.3 ps** at SS, hold
-+5.0 ps), clocks (16 of 16), electrical, routing, sdc, constrained,
-exceptions, ir (VDD 1.68%, VSS 1.37%), power, drc, lvs, crossings,
-gatesim with the memory BIST, mutants, bench, coverage, equivalence,
-levels and goals. `signoff/pending` is empty. `make signoff` from a clean
-checkout has not yet run to its end (see the open items below).
-
-The top on the F9 RTL (run top-22, flow of commit 2195597, record
-`runs/top-22-clock-pin.rst`) takes run top-19's routed database through
-three ECO rounds; rounds 1 and 2 are those of run top-21 (record
-`runs/top-21-eco-layers.rst`). Its final report reads **+21.3 ps**
-functional setup at SS and **+5.2 ps** hold with no failing endpoint, with
-no slew or capacitance miss, and sign-off reads the same setup. Run
-top-20's rounds had lost 72 to 74 ps between their own view and the routed
-top, because the incremental route laid the crossbar's long key nets again
-on M2 and M3 (design review F17). Since run top-21 every changed net that
-spans 30 um or more is globally routed on M4 to M7, and the last round
-resizes no cell on a net of 8 pins or more spanning 60 um or more, so that
-those nets keep their wires. Run top-21's final top missed the clock slew
-limit on one register clock pin, 80 um from the driver of its leaf net
-(design review F18); the last round now moves such a pin to a near leaf
-net of the same clock gate, and no register clock pin of run top-22 reads
-over 50 ps at TT. The worst functional path runs from a slice's
-`in_ready` to a crossbar queue's key gate.
+**State: the RTL changed at commit 83aa0b7 (design review F19 to F21), the
+slice is laid out again and signed off on it, and the top is being laid out
+again; the top is not signed off on the present RTL.** The change drops a
+BIST start that a slice takes while BIST runs, lets a copy of a key from a
+later batch follow the lookup of its key at the tracker instead of waiting
+(an overflow hot key with one-beat batches went from 1.441 to 3.163 keys per
+cycle), joins a marker's batch ends to the entry ahead of it, and doubles
+the output queues to 32 entries (uniform keys over 20,000 full-rate cycles
+went from 3.9618 to 4.0000). The slice of run 018 (flow at commit 83aa0b7's
+RTL) gives **SIGNOFF PASS** in its whole sign-off run at commit 83aa0b7
+(27 checks, setup +96.8 ps, hold +3.5 ps). The top of run top-23 runs from
+synthesis on the same RTL: 138,869 cells at synthesis (112,155 before,
+the difference being the output queues), placed at -26.0 ps setup in its
+placement report, and its record is `runs/top-23-rtl-mend.rst`. Its whole
+sign-off run, the own checks on it and the release run are still to come.
+The top's earlier sign-off (run top-22, commit 2195597, SIGNOFF PASS with
+setup +21.3 ps) was of the RTL before the change and no longer stands for
+the design.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
-(commit c330d69, the busy register) and for finding F9 (commit 4a4339e, the
-ingress queue's late read, behaviour unchanged and proven equal). From
-commit 2e7a2cd the queue writes each outcome as a concatenation, because
-Icarus rejected the named assignment pattern; `make queue-equiv` proves
-that text equal to the reference too. Three mutants of the new queue
-survived the testbench at first; commit a9518ae adds three testbench cases
-that fail on each of them.
+(commit c330d69, the busy register), for finding F9 (commit 4a4339e, the
+ingress queue's late read, behaviour unchanged and proven equal) and for
+findings F19 to F21 (commit 83aa0b7, behaviour changed as the specification
+now states in sections 3.3, 3.5, 3.8, 3.9 and 4). From commit 2e7a2cd the
+queue writes each outcome as a concatenation, because Icarus rejected the
+named assignment pattern; `make queue-equiv` proves that text equal to the
+reference too.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement, with the run and commit that made it. The top's rows come
-from its whole sign-off run on run top-22's final top (commit 2195597, on
-the F9 RTL), recorded in `runs/signoff.csv`, and the own checks ran on the
-same databases at the same commit. The slice's rows come from its
-whole runs at commit c593d42 (run 015) and commit 6bfed29 (run 016),
-which gave the same figures, as did run 017 on the present RTL (commit
-400b51e). CI of commit 2195597 passed in 944 s in a clean worktree with
-an empty HOME, beside the top's whole run.
+measurement on the present RTL (commit 83aa0b7), with the run and commit
+that made it. The throughput rows come from the testbench
+(`signoff run signoff/ddu_top.toml --only lock,design,bench` at commit
+83aa0b7, 15 of 15 runs passing, and the testbench's own builds for the
+seed ranges). The slice's rows come from run 018 and its whole sign-off run
+at commit 83aa0b7. The top's layout rows are open until run top-23 has been
+routed and signed off; each gives the figure of run top-22, on the RTL
+before commit 83aa0b7, only for comparison.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle | 4.000 (16-, 64- and one-beat batches) | bench `workload`, goals of the top whole run of run top-22, commit 2195597 | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 4.000 | bench `hot`, goals of the top whole run of run top-22, commit 2195597 | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, goals of the top whole run of run top-22, commit 2195597 | met |
-| Slice setup at SS | slack >= 0, routed | +37.4 ps (sign-off: +63.8 ps) | run 014 flow at commit 0c27c3c; sign-off run 015, commit c593d42 | met |
-| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 014 flow; sign-off run 015, commit c593d42 | met |
-| Slice utilization | 54% routed, within a point | 54.4% | floorplan check on run 014, commit 0c27c3c | met |
-| Slice clock skew | 40 ps at SS (own target) | 38.2 ps at the tree stage, 54.8 ps routed | run 014, commit 0c27c3c | open |
-| Plain channels | at most 12 um | 7.56 um (run top-17's floorplan, unchanged since); every plain gap at most 12 um in the floorplan check, which reads the placed databases of both levels (the top's of run top-18, kept through run top-22) | floorplan check, commits b171075 and 2195597 | met |
-| Die area | at most 220,000 um2 | 210,886 um2 | goals of the top whole run of run top-22, commit 2195597 | met |
-| Top setup at SS | slack >= 0 | +21.3 ps, worst from `u_slice_3/in_ready` to queue 3's entry-2 key gate; the flow's final report +21.3 ps. Run top-20: -37.221 ps behind the crossbar's key nets (design review F17) | top whole run of run top-22, commit 2195597 | met |
-| Top hold | slack >= 0 | passes in every mode and corner, worst +5.0 ps at SS, +8.1 ps at TT and +5.2 ps at FF; the flow's final report +5.2 ps with no failing endpoint | top whole run of run top-22, commit 2195597 | met |
-| Top slew and capacitance | within Liberty's limits | electrical passes (13 of 13 items); worst data slew 319.9 ps at SS against 320 ps. Run top-20: 11 data pins over the 320 ps slew limit | top whole run of run top-22, commit 2195597 | met |
-| Top routing rules | no marker, no open or short | routing passes (6 of 6 items) | top whole run of run top-22, commit 2195597 | met |
-| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | clocks passes (16 of 16 items) in both modes; no register clock pin over 50 ps at TT on the final stage's wires, worst 58.4 ps at SS. Run top-21: 63.452 ps at TT on `u_beat_merge.merged_last` (design review F18) | top whole run of run top-22, commit 2195597 | met |
-| Top clock tree | 40 ps skew at SS over the top's registers and the slices' leaves (own target) | run top-22's final top: top registers 716.3 to 828.8 ps at SS (mean 768.8), slices' core_clk pins 585.8 to 590.3 ps; run top-19 tree stage (commit 7c103f9): 82.1 ps | run top-22 final report, commit 2195597; run top-19 tree stage | open |
-| Flat timing across levels | slack >= 0 | func/SS setup +22.2 ps; hold +5.0 ps at SS and +2.4 ps at FF; shift met (setup +889.2 ps at SS and +992.3 ps at FF, hold +2.4 ps at FF) | `make flat-timing` on run top-22, commit 2195597 | met |
-| SLVT share | at most 25% | top 8.79%, slice 8.75%, whole design 8.77% | `make slvt-share` on run top-22, commit 2195597 | met |
-| Slice size | about 24,000 cells, ceiling 48,000 | 19,336 cells (sign-off's count) | run 015, commit c593d42 | met |
-| Top size | corrected plan 88,000 cells, ceiling 176,000 | size passes in sign-off (2 of 2 items; cells inside the slices are not counted); 112,155 cells at synthesis, 137,169 in run top-22's final top (flow count, with taps and buffers) | top whole run of run top-22, commit 2195597; run top-18 synthesis | met |
-| Static IR drop, slice | 0.5% at the workload's power | passes sign-off's ir (2 of 2), 22 VDD and 23 VSS M6 pins; `make ir-own` at 1.25 times the workload: VDD 0.341%, VSS 0.357% (limit 0.625%). Estimates: typical-only SRAM view | run 015, commit c593d42; `make ir-own`, commit 2195597 | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | `make ir-own` at 1.25 times the workload (243.4 mW): VDD 1.971%, VSS 1.571% in the top (its share 2.375%), with the slice's own drop VDD 2.313%, VSS 1.929%; sign-off's ir at the workload passes, VDD 1.68%, VSS 1.37%. Estimates: typical-only SRAM view | `make ir-own` and the top whole run of run top-22, commit 2195597 | met |
-| Power | recorded | top 202.7 mW at TT (202.726 mW), with the slices at the 19.43 mW of their own run; slice 19.43 mW (estimates: typical-only SRAM view) | top whole run of run top-22, commit 2195597; run 015 | recorded |
-| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | top whole run of run top-22, commit 2195597 | met |
-| Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (run 015 at commit c593d42, before the testbench of commit 5811604: 28 of 30) | slice whole run 016, commit 6bfed29 | met |
-| Coverage | 90% of lines and branches | pass at both levels (3 of 3 items at the top) | top whole run of run top-22, commit 2195597; run 015 | met |
-| Memory BIST | passes in simulation on the final netlist | passes on the top's final netlist (gatesim, 16 of 16 items) and the slice's | top whole run of run top-22, commit 2195597; run 015 | met |
-| Scan shift | every chain | 27 of 27 chains at the top, 3 of 3 in the slice | `make scan-shift` on run top-22, commit 2195597 | met |
-| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of both levels (the top's of run top-18, which the later runs kept) | `make check-floorplan`, commit 2195597 | met |
+| Uniform throughput | 4.0 keys/cycle sustained | 4.0000, no input stall, in 20,000-cycle runs after a clear for batches of 1, 16, 32, 64 and 128 beats on three key streams (3.9618 at 64-beat batches before commit 83aa0b7) | bench `sustained` (seeds 1 to 3), commit 83aa0b7 | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 3.21 in signoff's bench run, 3.16 to 3.26 over seeds 1 to 4: lowest case an overflow hot key with one-beat batches (1.441 before commit 83aa0b7); holds with promotion on, at T = 0 a key held in its bank gives 2.54 to 2.67 | bench `hot`, commit 83aa0b7 | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, commit 83aa0b7 | met |
+| Slice setup at SS | slack >= 0, routed | +34.8 ps (sign-off: +96.8 ps) | run 018 flow and whole sign-off run, commit 83aa0b7 | met |
+| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 018 flow and whole sign-off run, commit 83aa0b7 | met |
+| Slice utilization | 54% routed, within a point | 52.5% placed, inside the floorplan check's band for a routed 54% (54.4% routed in run 014 on the same floorplan); the routed figure of run 018 was not taken | `make check-floorplan` on run 018, commit 83aa0b7 | open |
+| Slice clock skew | 40 ps at SS (own target) | not measured on run 018; 54.8 ps routed in run 014 | run 014, commit 0c27c3c | open |
+| Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-23 | `make check-floorplan`, commit 83aa0b7 | met |
+| Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-23 | met |
+| Top setup at SS | slack >= 0 | run top-23 in progress (placement report -26.0 ps); run top-22: +21.3 ps | run top-23 | open |
+| Top hold | slack >= 0 | run top-23 in progress; run top-22: +5.0 ps at SS, +5.2 ps at FF | run top-23 | open |
+| Top slew and capacitance | within Liberty's limits | run top-23 in progress; run top-22: electrical 13 of 13 | run top-23 | open |
+| Top routing rules | no marker, no open or short | run top-23 in progress; run top-22: routing 6 of 6 | run top-23 | open |
+| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-23 in progress; run top-22: clocks 16 of 16 | run top-23 | open |
+| Top clock tree | 40 ps skew at SS (own target) | run top-23 in progress; run top-22: top registers 716.3 to 828.8 ps at SS | run top-23 | open |
+| Flat timing across levels | slack >= 0 | run top-23 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
+| SLVT share | at most 25% | slice 5.14% (run 018 final report), top 5.46% at placement (run top-23); the whole design not yet measured | run 018, run top-23 placement report | open |
+| Slice size | about 24,000 cells, ceiling 48,000 | 19,306 cells (sign-off's count) | run 018 whole sign-off run, commit 83aa0b7 | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | 138,869 cells at synthesis with the 32-entry output queues (112,155 before), 140,327 placed (flow count, with taps and buffers) | run top-23 synthesis and placement, commit 83aa0b7 | met |
+| Static IR drop, slice | 0.5% at the workload's power | sign-off's ir: VDD 0.261%, VSS 0.277% (estimates: typical-only SRAM view) | run 018 whole sign-off run, commit 83aa0b7 | met |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-23 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
+| Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 83aa0b7 | open |
+| Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 83aa0b7 | met |
+| Mutants (top) | 85% of all, 70% in control | not yet run on the present RTL and testbench | top whole sign-off run | open |
+| Coverage | 90% of lines and branches | slice passes (3 of 3); top not yet run on the present RTL | run 018 whole sign-off run, commit 83aa0b7 | open |
+| Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); the top's final netlist is not yet built | run 018 whole sign-off run, commit 83aa0b7 | open |
+| Scan shift | every chain | not yet run on the present layout | `make scan-shift` | open |
+| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-23 | `make check-floorplan`, commit 83aa0b7 | met |
 
 `signoff/pending`, the list of open sign-off items, is empty.
 
@@ -112,12 +99,23 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   repair then works to a target that is pessimistic by up to 36 ps at SS
   where launch and capture share clock path, so it changes more cells than
   the timing needs (5,074 endpoints entered the ECO's repair in run top-19).
-- The bench's runs took 60 s in all in run top-22's sign-off, with CI
-  running beside it (advice 40 s; 44 s in run top-21's, 64 s in run
-  top-20's), since the three queue cases of commit
-  a9518ae lengthen the batches and promotion runs.
-- The F9 queue costs about 2,100 um2 over the eight queues, and the top's
-  logic is 112,155 cells at synthesis against 86,832 before it.
+- The bench's runs take 104 s in all in signoff's bench check at commit
+  83aa0b7 (advice 40 s), because the three `sustained` runs of 100,000
+  full-rate cycles each add about 62 s; gate-level simulation and mutants
+  repeat them. The figure `bench_uniform_keys_per_cycle` is read from the
+  first of them (seed 1), and each of the three fails on its own below 4.0.
+- The hot-key figure's margin is about 5% (3.16 to 3.26 over seeds 1 to 4,
+  lowest case an overflow hot key with one-beat batches). With promotion
+  off (T = 0) a hot key held in its bank gives 2.54 to 2.67 keys per cycle,
+  below 3.0, because every lookup of it writes its count; the figure holds
+  only with promotion on, and thresholds other than 8 and 0 were not run.
+- The BIST case's bound (busy falls 2,819 to 2,907 core cycles after the
+  update) allows 14 cycles of drain for an empty slice, which the
+  specification does not state; the case covers slice 7 only.
+- The F9 queue costs about 2,100 um2 over the eight queues, and the
+  32-entry output queues about 3,900 um2 more at synthesis: the top's logic
+  is 138,869 cells at synthesis against 112,155 before commit 83aa0b7 and
+  86,832 before F9.
 - The ECO's detailed route lays again every net whose wires a round
   destroys. A net whose global route is kept is laid inside its old
   guides, on any of their layers (design review F17): the last round
@@ -161,14 +159,13 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   the monitor keep-out, so the monitor's wiring has no path out (open item
   in the integration notes).
 - `make signoff` from a clean checkout has not yet run to its end on the
-  present flow, and the release run of both levels has not been made. A
-  first try from a clean clone of commit 2195597 stopped in its target
-  check, which ran the slice's ORFS synthesis under `make -n` (mended in
-  commit 0d2680d); a clean clone of commit 0d2680d into an empty build
-  folder was started at 02:21 UTC on 2026-12-28 and had not ended at this
-  commit. Both levels from synthesis, both whole sign-off runs and the own
-  checks take longer than one eight-hour session, so its build folder is
-  carried over; each stage is stamped by the content of its inputs.
+  present RTL and flow, and the release run of both levels has not been
+  made. A clean clone of commit 0d2680d was started into an empty build
+  folder on 2026-12-28 and did not finish before the RTL changed. Both
+  levels from synthesis, both whole sign-off runs and the own checks take
+  longer than one eight-hour session, so a build folder is carried over
+  where the machine keeps it; each stage is stamped by the content of its
+  inputs.
 
 ## Building and testing
 
