@@ -1236,7 +1236,10 @@ promotion   directed promotion and demotion cases, full front table,            
             a tie, promotion again after demotion, back-to-back installs,
             install order after a clear, copies merged to T and T - 1, a
             copy of a demoted key in its own and in a later batch, a key
-            tail-merged in every ingress queue slot while the slice reads)
+            tail-merged in every ingress queue slot while the slice reads,
+            a second copy that promotes each of 19 keys at T = 2, written
+            through every slot of one ingress queue while the slice reads,
+            in both bucket slots and alone in lane 3)
 batches     one-beat batches, empty beats, batch ends, random TREADY and                                passes
             TKEEP, an overflow key across TLAST and after an early batch
             end, new keys behind a tail merge in every lane pattern

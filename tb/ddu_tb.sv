@@ -1024,6 +1024,7 @@ module ddu_tb;
     configure(2, 15, 1'b0);
     valid_percent = 100;
     ready_percent = 100;
+    single_copy_promotion();
 
     // R1: a copy of K follows K's promotion while a bucket mate stalls the tracker
     bucket = bucket_hash(1, 0, 10);
@@ -1798,6 +1799,59 @@ module ddu_tb;
     foreach (fill[i])
       expect_front(fill[i], i == FRONT_ENTRIES - 1, $sformatf("install order, fill key %0d after %0d ties", i,
                                                                FRONT_ENTRIES - 1));
+  endtask
+
+  // T = 2 with an empty front table. Seventeen keys of slice 2 arrive one a
+  // cycle in lane 0, with their banks taken in turn so that no write-back
+  // holds a read back. Each key is then written into the ingress queue while
+  // the slice reads the entry ahead of it, and together they pass through
+  // every slot of the queue. Every other key takes the second slot of a
+  // bucket whose first slot holds a mate, and two keys of other slices arrive
+  // alone in lane 3. Every key has been seen once, so one more copy must
+  // promote it.
+  task automatic single_copy_promotion();
+    bit [55:0] keys [$];
+    bit [55:0] mates [$];
+    bit [55:0] lane_three [2];
+    bit [12:0] bucket;
+    int        sweep_keys = 17;
+
+    for (int i = 0; i < sweep_keys; i++) begin
+      do bucket = bucket_hash(2, i % 4, $urandom_range(255)); while (bucket_taken[bucket]);
+      bucket_taken[bucket] = 1'b1;
+      keys.push_back(key_in(bucket));
+      if (i % 2 == 1)
+        mates.push_back(mate_of(keys[i]));
+    end
+    lane_three[0] = lone_key_of_slice(4);
+    lane_three[1] = lone_key_of_slice(6);
+
+    // Mates into the first slots
+    push_keys(mates, 1'b1);
+    wait_drain(4000);
+
+    // One copy of each key
+    for (int i = 0; i < sweep_keys; i++) begin
+      if (i % 8 == 4)
+        push_beat(keys[i], 56'h0, 56'h0, lane_three[i / 8], 4'b1001, 1'b0);
+      else
+        push_one(keys[i], i == sweep_keys - 1);
+    end
+    wait_drain(4000);
+
+    // Second copies, spaced so that the promotion queue never fills
+    foreach (lane_three[i])
+      keys.push_back(lane_three[i]);
+    foreach (keys[i]) begin
+      push_one(keys[i], 1'b0);
+      push_idle(4);
+    end
+    push_end();
+    wait_drain(4000);
+
+    probe_prepare(keys);
+    foreach (keys[i])
+      expect_front(keys[i], 1'b1, $sformatf("key %0d promoted by its second copy at T = 2", i));
   endtask
 
   // T = 40 after a clear, with slices 1 and 2 disabled while their queues
