@@ -83,8 +83,8 @@ before commit 83aa0b7, only for comparison.
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-23 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
 | Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 83aa0b7 | open |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 83aa0b7 | met |
-| Mutants (top) | 85% of all, 70% in control | not yet run on the present RTL and testbench | top whole sign-off run | open |
-| Coverage | 90% of lines and branches | slice passes (3 of 3); top not yet run on the present RTL | run 018 whole sign-off run, commit 83aa0b7 | open |
+| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,mutants,coverage`, commit 4cc0b4f | met |
+| Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | `signoff run --only ...,coverage` at commit 4cc0b4f; run 018 whole sign-off run, commit 83aa0b7 | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); the top's final netlist is not yet built | run 018 whole sign-off run, commit 83aa0b7 | open |
 | Scan shift | every chain | not yet run on the present layout | `make scan-shift` | open |
 | Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-23 | `make check-floorplan`, commit 83aa0b7 | met |
