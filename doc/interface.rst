@@ -261,7 +261,7 @@ out_key              out  56     core_clk  undefined    key
 out_overflow         out  1      core_clk  undefined    0: new, 1: overflow
 out_ends             out  3      core_clk  undefined    batch ends that follow the result
 out_release          in   3      core_clk               entries the top removed from this slice's
-                                                        output queue in the previous cycle, 0 to 4
+                                                        output queue in the previous cycle, 0 to 5
 cfg_clk              in   1                             ring clock
 cfg_rst_n            in   1      cfg_clk                synchronous ring reset, active low, from the
                                                         top's register stage for the slice
@@ -293,7 +293,9 @@ rules:
 2. An entry that gives no result returns its credit inside the slice one
    cycle after this becomes known. A key that is dropped with ``ends`` = 0
    gives no result. A key that is dropped with nonzero ``ends`` gives a
-   marker result.
+   marker result, unless its ends join the result of the entry just ahead
+   of it (*Distinct-key deduplicator specification*, section 3.3). A marker
+   entry's ends can join in the same way.
 3. ``out_release`` returns its count of credits in the cycle in which it
    arrives. The top registers it from the merger's removal count.
 
@@ -359,20 +361,20 @@ copy's count reaches the bank count or the hit counter is free.
 -----------------------------------------
 
 The promotion of K writes K's slot with count 0. The install evicts V, and V's
-demotion reads the same bucket through the tracker, waiting only for entries
-of other keys in that bucket, and writes count 1 into V's reserved slot. Both
-keys keep their slots and neither leaves. A copy of V that arrives during the
-demotion merges into the demotion entry, whatever its batch, or finds V's
-slot, and is dropped.
+demotion reads the same bucket through the tracker, waiting while a lookup or
+demotion of that bucket is in the tracker, V's own key included, and writes
+count 1 into V's reserved slot. Both keys keep their slots and neither leaves.
+A copy of V that arrives during the demotion merges into the demotion entry,
+whatever its batch, or finds V's slot, and is dropped.
 
 5.6 An overflow key in two batches
 ----------------------------------
 
-A copy from a later batch never merges with a tracker entry of an earlier
-batch. It waits for that entry's write, reads the bucket, finds it still full
-and leaves as overflow in its own batch. An overflow key therefore leaves at
-least once in every batch in which it arrives, and never leaves as new before
-the next clear.
+A copy from a later batch joins the tracker entry of the earlier batch with
+its count and follows it without waiting. It reads the bucket, finds it full
+without its key and leaves as overflow in its own batch. An overflow key
+therefore leaves at least once in every batch in which it arrives, and never
+leaves as new before the next clear.
 
 5.7 A third new key for a full bucket
 -------------------------------------

@@ -204,8 +204,9 @@ reserved place that no marker uses is returned as a credit.
 The slice processes its entries in order and passes ``ends`` on in order. A
 key that is dropped while its ``ends`` is nonzero becomes a marker result that
 carries those ends, and a marker entry becomes a marker result. At the tracker
-a marker entry gives its ends to the entry just ahead of it instead, when that
-entry is in the bank-request stage and moves on in the same cycle, or in the
+a marker entry, or a key that the front table drops with nonzero ends, gives
+its ends to the entry just ahead of it instead, when that entry is in the
+bank-request stage and moves on in the same cycle, or in the
 SRAM-read stage with the bank-request stage empty, is not a demotion, and can
 hold the sum (at most 7). The end then leaves with that entry's result rather
 than a cycle or more later, and the marker's output credit returns at once.
@@ -347,17 +348,20 @@ holds 32 entries. The slice keeps a credit for each free entry, so a result
 never waits for room (see *Distinct-key deduplicator interface*, section 4).
 
 The merger keeps a copy of the flags of every output-queue entry and a
-registered window of the four head entries of each queue, and it looks at
-those four entries only. It numbers batches from 0 after a core reset. A queue
+registered window of the five head entries of each queue, and it looks at
+those five entries only. It numbers batches from 0 after a core reset. A queue
 has finished the current batch once a result with nonzero ``ends`` has been
 removed from it, and ends beyond the first count towards later batches. The
 merger builds each output beat from key results of the current batch only, up
 to four a cycle and up to four from any one queue, in round-robin order across
 the slices, and packs them from lane 0. The round-robin start advances by one
 slice on every beat that carries keys. The merger removes marker results
-without using a lane, and a queue gives at most four entries a cycle, markers
-included. The count of entries removed from each queue is registered and sent
-to its slice as ``out_release``.
+without using a lane. A queue gives at most four keys a cycle and at most four
+entries in all, except that a marker that ends the current batch right after
+four keys of that queue leaves with them, so that the queue gives five
+entries. The fifth window entry is read for that marker only. The count of
+entries removed from each queue is registered and sent to its slice as
+``out_release``.
 
 TLAST is set on a beat when, after the entries removed for that beat, all
 eight queues have finished the current batch. When the last results of a

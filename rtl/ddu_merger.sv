@@ -35,6 +35,9 @@ module ddu_merger
   localparam int MEMBERS          = OUT_DEPTH / WINDOW;
   localparam int MEMBER_WIDTH     = $clog2(MEMBERS);
   localparam int FLAG_WIDTH       = 1 + ENDS_WIDTH;
+  localparam int FLAG_WINDOW      = WINDOW + 1;
+  localparam int STEP_MAX         = WINDOW + 1;
+  localparam int ROUNDS           = 2;
 
   typedef struct packed {
     logic [LANES-1:0][KEY_WIDTH-1:0] key;
@@ -128,28 +131,28 @@ module ddu_merger
   // ==========================================================================
 
   // The merger keeps the flags of every queue entry next to itself, with
-  // the queue's head and fill and a registered copy of the WINDOW flags at
-  // the head. The select loop (window, lane allocation, removal, next
+  // the queue's head and fill and a registered copy of the WINDOW + 1 flags
+  // at the head. The select loop (window, lane allocation, removal, next
   // window) therefore stays inside the merger. The queues hold the data
   // only and learn the removal one cycle later from queue_remove.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     logic [POINTER_WIDTH-1:0]                write_slot;
     logic [POINTER_WIDTH-1:0]                head;
     logic [FILL_WIDTH-1:0]                   available;
-    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       window;
-    logic [OUT_DEPTH-1:0][FLAG_WIDTH-1:0]    stored;
-    logic [OUT_DEPTH-1:0]                    flag_clk;
-    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       bank_ahead;
-    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       ahead;
-    logic [2*WINDOW-1:0][FLAG_WIDTH-1:0]     extended;
-    logic [WINDOW-1:0][FLAG_WIDTH-1:0]       window_next;
-    logic [FLAG_WIDTH-1:0]                   incoming;
-    logic [RELEASE_WIDTH-1:0]                step;
-    logic [ENDS_WIDTH-1:0]                   done;
-    logic [WINDOW-1:0]                       in_prefix;
-    logic [WINDOW-1:0]                       has_ends;
-    logic [WINDOW-1:0]                       end_here;
-    logic [WINDOW-1:0][ENDS_WIDTH-1:0]       end_value;
+    logic [FLAG_WINDOW-1:0][FLAG_WIDTH-1:0]         window;
+    logic [OUT_DEPTH-1:0][FLAG_WIDTH-1:0]           stored;
+    logic [OUT_DEPTH-1:0]                           flag_clk;
+    logic [ROUNDS-1:0][WINDOW-1:0][FLAG_WIDTH-1:0]  bank_ahead;
+    logic [ROUNDS*WINDOW-1:0][FLAG_WIDTH-1:0]       ahead;
+    logic [FLAG_WINDOW+STEP_MAX-1:0][FLAG_WIDTH-1:0] extended;
+    logic [FLAG_WINDOW-1:0][FLAG_WIDTH-1:0]         window_next;
+    logic [FLAG_WIDTH-1:0]                          incoming;
+    logic [RELEASE_WIDTH-1:0]                       step;
+    logic [ENDS_WIDTH-1:0]                          done;
+    logic [FLAG_WINDOW-1:0]                         in_prefix;
+    logic [FLAG_WINDOW-1:0]                         has_ends;
+    logic [FLAG_WINDOW-1:0]                         end_here;
+    logic [FLAG_WINDOW-1:0][ENDS_WIDTH-1:0]         end_value;
     logic [ENDS_WIDTH-1:0]                   end_ends;
     logic                                    end_is_marker;
     logic [SLICES-1:0]                       served_before;
@@ -176,42 +179,48 @@ module ddu_merger
 
     assign incoming = {out_is_key[slice], out_ends[slice]};
 
-    // Entries WINDOW to 2*WINDOW-1 behind the head, one per bank
-    for (genvar bank = 0; bank < WINDOW; bank++) begin : g_ahead
-      logic [MEMBERS-1:0][FLAG_WIDTH-1:0] members;
-      logic [MEMBER_WIDTH-1:0]            member;
-      logic [MEMBER_WIDTH:0]              member_sum;
+    // Entries WINDOW to 3*WINDOW-1 behind the head, one per bank in each
+    // round
+    for (genvar round = 0; round < ROUNDS; round++) begin : g_round
+      for (genvar bank = 0; bank < WINDOW; bank++) begin : g_ahead
+        logic [MEMBERS-1:0][FLAG_WIDTH-1:0] members;
+        logic [MEMBER_WIDTH-1:0]            member;
+        logic [MEMBER_WIDTH:0]              member_sum;
 
-      for (genvar index = 0; index < MEMBERS; index++) begin : g_member
-        assign members[index] = stored[index*WINDOW + bank];
+        for (genvar index = 0; index < MEMBERS; index++) begin : g_member
+          assign members[index] = stored[index*WINDOW + bank];
+        end
+
+        assign member_sum = (MEMBER_WIDTH+1)'(head / POINTER_WIDTH'(WINDOW)) + (MEMBER_WIDTH+1)'(1 + round)
+                            + (MEMBER_WIDTH+1)'(bank < int'(BANK_INDEX_WIDTH'(head)));
+        assign member     = member_sum >= (MEMBER_WIDTH+1)'(MEMBERS) ? MEMBER_WIDTH'(member_sum - (MEMBER_WIDTH+1)'(MEMBERS))
+                                                                     : MEMBER_WIDTH'(member_sum);
+        assign bank_ahead[round][bank] = members[member];
       end
 
-      assign member_sum = (MEMBER_WIDTH+1)'(head / POINTER_WIDTH'(WINDOW)) + (MEMBER_WIDTH+1)'(1)
-                          + (MEMBER_WIDTH+1)'(bank < int'(BANK_INDEX_WIDTH'(head)));
-      assign member     = member_sum >= (MEMBER_WIDTH+1)'(MEMBERS) ? MEMBER_WIDTH'(member_sum - (MEMBER_WIDTH+1)'(MEMBERS))
-                                                                   : MEMBER_WIDTH'(member_sum);
-      assign bank_ahead[bank] = members[member];
+      for (genvar bank = 0; bank < WINDOW; bank++) begin : g_order
+        assign ahead[round*WINDOW + bank] = bank_ahead[round][BANK_INDEX_WIDTH'(head) + BANK_INDEX_WIDTH'(bank)];
+      end
     end
 
-    // Window positions 0 to 2*WINDOW-1 in the current cycle; the result
-    // written in this cycle lands at position available
-    for (genvar position = 0; position < 2 * WINDOW; position++) begin : g_extended
-      if (position < WINDOW) begin : g_window
+    // Window positions 0 to FLAG_WINDOW+STEP_MAX-1 in the current cycle; the
+    // result written in this cycle lands at position available
+    for (genvar position = 0; position < FLAG_WINDOW + STEP_MAX; position++) begin : g_extended
+      if (position < FLAG_WINDOW) begin : g_window
         assign extended[position] = out_valid[slice] && available == FILL_WIDTH'(position) ? incoming
                                                                                           : window[position];
       end else begin : g_beyond
-        assign ahead[position-WINDOW]    = bank_ahead[BANK_INDEX_WIDTH'(head) + BANK_INDEX_WIDTH'(position - WINDOW)];
-        assign extended[position]        = out_valid[slice] && available == FILL_WIDTH'(position) ? incoming
-                                                                                                : ahead[position-WINDOW];
+        assign extended[position] = out_valid[slice] && available == FILL_WIDTH'(position) ? incoming
+                                                                                          : ahead[position-WINDOW];
       end
     end
 
     assign step = removal[slice];
 
-    for (genvar offset = 0; offset < WINDOW; offset++) begin : g_next
-      logic [WINDOW:0][FLAG_WIDTH-1:0] candidates;
+    for (genvar offset = 0; offset < FLAG_WINDOW; offset++) begin : g_next
+      logic [STEP_MAX:0][FLAG_WIDTH-1:0] candidates;
 
-      for (genvar shift = 0; shift <= WINDOW; shift++) begin : g_shift
+      for (genvar shift = 0; shift <= STEP_MAX; shift++) begin : g_shift
         assign candidates[shift] = extended[offset + shift];
       end
 
@@ -244,8 +253,11 @@ module ddu_merger
     // A queue that has passed the end of the current batch offers nothing. In
     // the others, the batch runs up to and including the first entry with
     // ends above zero. Markers always carry ends, so the keys come first and
-    // the key count is read straight off the window.
-    for (genvar offset = 0; offset < WINDOW; offset++) begin : g_offset
+    // the key count is read straight off the window. The last window
+    // position is never given a lane. It is read only for a marker that
+    // follows four keys of the batch, which then leaves with them, because
+    // otherwise that batch end would need an empty beat of its own.
+    for (genvar offset = 0; offset < FLAG_WINDOW; offset++) begin : g_offset
       logic [FLAG_WIDTH-1:0] flags;
 
       assign flags = window[offset];
@@ -258,9 +270,14 @@ module ddu_merger
                                    && available > FILL_WIDTH'(offset);
       end
 
-      assign key_count[slice][offset] = in_prefix[offset] && flags[FLAG_WIDTH-1];
-      assign end_here[offset]         = in_prefix[offset] && has_ends[offset];
-      assign end_value[offset]        = end_here[offset] ? flags[ENDS_WIDTH-1:0] : '0;
+      if (offset < WINDOW) begin : g_lane_position
+        assign key_count[slice][offset] = in_prefix[offset] && flags[FLAG_WIDTH-1];
+        assign end_here[offset]         = in_prefix[offset] && has_ends[offset];
+      end else begin : g_marker_position
+        assign end_here[offset]         = in_prefix[offset] && has_ends[offset] && !flags[FLAG_WIDTH-1];
+      end
+
+      assign end_value[offset] = end_here[offset] ? flags[ENDS_WIDTH-1:0] : '0;
     end
 
     for (genvar count = WINDOW; count < THERMO_WIDTH; count++) begin : g_unused_count
@@ -270,7 +287,7 @@ module ddu_merger
     always_comb begin
       end_ends      = '0;
       end_is_marker = 1'b0;
-      for (int offset = 0; offset < WINDOW; offset++) begin
+      for (int offset = 0; offset < FLAG_WINDOW; offset++) begin
         end_ends = end_ends | end_value[offset];
         if (end_here[offset] && !key_count[slice][offset]) begin
           end_is_marker = 1'b1;

@@ -85,6 +85,27 @@ global_placement -timing_driven -routability_driven \
   -density $::env(TOP_DENSITY) -pad_left 1 -pad_right 1
 global_connect
 
+# Removal count registers
+# The placer drew each of the merger's queue_remove registers towards the
+# slice pin that it drives, whose budget leaves half the period outside the
+# slice, and left 245 ps of unbuffered wire on its D side from the select
+# logic (run top-23). Each register goes back to the driver of its D pin,
+# and the wire to the slice pin is left to the repair.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {u_merger.queue_remove*} [$inst getName]]} { continue }
+  set driver ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "place: no driver on the D pin of [$inst getName]" }
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {$moved == 0} { error "place: no queue_remove register found" }
+puts "place: $moved queue_remove registers moved to their D drivers"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
