@@ -37,7 +37,7 @@ module ddu_tb;
 
   localparam int  READY_AFTER_RESET_LIMIT = 300;
   localparam int  WINDOW_CYCLES           = 1000;
-  localparam int  SUSTAINED_CYCLES        = 20000;
+  localparam int  SUSTAINED_CYCLES        = 100000;
   localparam int  HOT_OVERFLOW_CYCLES     = 3000;
   localparam int  HOT_INFO_CYCLES         = 1000;
 
@@ -689,13 +689,15 @@ module ddu_tb;
   // ==========================================================================
 
   // The windows of the workload run start with every queue empty. These runs
-  // last long enough for the output queues and the merger to settle, so a
-  // stall that recurs only once the queues have filled shows here.
+  // last long enough for the output queues and the merger to fill and settle.
+  // A merger that sent some batch ends in empty beats first stalled the input
+  // as late as cycle 72,202, so each window is 100,000 cycles long.
   task automatic test_sustained();
     int  batch_lengths [5] = '{1, 16, 32, 64, 128};
     real rate;
     real lowest = 1.0e9;
 
+    watchdog_ns = 400000 + longint'($size(batch_lengths) * SUSTAINED_CYCLES * period_ns);
     start_unit();
     valid_percent = 100;
     ready_percent = 100;
@@ -704,9 +706,10 @@ module ddu_tb;
       clear_tables(DEFAULT_THRESHOLD);
       wait_ready(4000, "s_axis_tready after the clear");
 
+      // One beat for every window cycle, so any stall leaves beats waiting
       window_length = SUSTAINED_CYCLES;
       window_arm    = 1'b1;
-      push_uniform(SUSTAINED_CYCLES + 2 * batch_lengths[i] + 64, batch_lengths[i]);
+      push_uniform(SUSTAINED_CYCLES, batch_lengths[i]);
       while (window_arm || cycle < window_end)
         @(posedge core_clk);
       window_length = WINDOW_CYCLES;
@@ -721,6 +724,9 @@ module ddu_tb;
                batch_lengths[i], window_beats[4], window_beats[3], window_beats[2], window_beats[1], window_beats[0]);
       if (rate < lowest)
         lowest = rate;
+      if (window_stalls > 0)
+        fail($sformatf("batches of %0d beats: s_axis_tready low in %0d cycles, the first at cycle %0d of the run",
+                       batch_lengths[i], window_stalls, window_first_stall));
       if (rate < UNIFORM_MIN_RATE)
         fail($sformatf("batches of %0d beats: %0.4f keys per cycle, below %0.1f", batch_lengths[i], rate,
                        UNIFORM_MIN_RATE));
