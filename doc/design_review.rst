@@ -19,7 +19,8 @@ closure findings F1 to F8, and the change of the slice side that F4 asked
 for was reviewed in the same way, with findings P2.1 to P2.6. The reading
 of run top-17's ECO rounds gave F9 to F12, run top-18 gave F13 and F14, run top-19 gave F15, and run top-20 gave F16 and F17, which run top-21 closed, and run top-21 gave F18, which run top-22 closed.
 The testbench's BIST, hot-key and long uniform cases gave F19 to F21, which
-changed the slice control, the tracker and the output queues.
+changed the slice control, the tracker and the output queues, and its
+100,000-cycle uniform runs gave F22, which changed the merger.
 Section numbers in the table refer to the specification.
 
 The findings M1 to M5 are the decisions of *Distinct-key deduplicator
@@ -441,6 +442,16 @@ The findings, their fixes and their covers are listed in the following table.
 |         | good, and the 16-entry output queues filled    |             |                                                | model.                               |
 |         | and stopped their slices. The 1,000-cycle      |             |                                                |                                      |
 |         | windows after a clear could not show it.       |             |                                                |                                      |
++---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
+| F22     | Uniform keys at full rate still stalled the    | high        | The merger's flag window holds five entries,   | bench runs sustained (100,000 cycles |
+|         | input after 20,000 to 64,000 cycles with       |             | and a marker at the fifth that ends the        | for batches of 1, 16, 32, 64 and 128 |
+|         | batches of 16 beats or more. Once results wait |             | current batch leaves with the four keys ahead  | beats, three key streams); fail on   |
+|         | in the output queues, the only loss left was   |             | of it; out_release can then be 5 (section      | commit 4cc0b4f.                      |
+|         | an empty TLAST beat: a queue whose last four   |             | 3.8).                                          |                                      |
+|         | keys of the batch filled the merger's          |             |                                                |                                      |
+|         | four-entry window kept its end marker at the   |             |                                                |                                      |
+|         | fifth entry, so the end left one cycle after   |             |                                                |                                      |
+|         | them.                                          |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | **Review of the 130.68 um floorplan**                                                                                                                          |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+

@@ -180,7 +180,10 @@ Bits   Field      Default  Description
 =====  =========  =======  =====================================================
 0      enable     1        1: the slice reads its ingress queue. 0: it stops
                            reading, and its keys wait in the top.
-7:1    threshold  8        promotion threshold T, 0 disables promotion
+7:1    threshold  8        promotion threshold T, 0 disables promotion. Both
+                           throughput figures hold for T from 2 to 127, and
+                           at T = 0 only the uniform one (*Distinct-key
+                           deduplicator specification*, section 3.9).
 11:8   aging      10       aging exponent A, hit counters halve every 2\ :sup:`A`
                            lookups
 12     clear      0        one-shot: clear the slice's dedup state

@@ -375,23 +375,33 @@ beats built while a stall of ``m_axis_tready`` reaches the merger.
 
 Throughput is four keys per cycle sustained for uniform new keys and at least
 three keys per cycle when one key carries half the traffic. Neither depends on
-``FT_ENTRIES``. Both are measured at full rate, with ``s_axis_tvalid`` and
-every TKEEP bit held high and ``m_axis_tready`` held high, as accepted keys
-divided by cycles.
+``FT_ENTRIES``. Both figures hold for a promotion threshold T from 2 to 127.
+At T = 1 every new key is promoted and each install costs three lookup
+cycles, so neither holds, and at T = 0 only the uniform figure holds. Both
+are measured at full rate, with ``s_axis_tvalid`` and every TKEEP bit held
+high and ``m_axis_tready`` held high, as accepted keys divided by cycles.
 
 Every uniform new key gives a result, new or overflow, and the input brings
 four a cycle, so the output has no spare beat. A beat that leaves with fewer
 than four keys is lost for good, and the results that it could have carried
-wait in the queues. Such beats come at batch ends, when the last slice to
-finish a batch gives its results one a cycle, or when a batch end reaches the
-merger after the batch's last result and leaves in an empty TLAST beat. The
-32-entry output queues and the marker join of section 3.3 hold these losses
-within the queues. The figure ``uniform_keys_per_cycle`` is therefore taken
-from long runs. Each run starts with a ring clear of every slice and lasts
-20,000 full-rate cycles, for batches of 1, 16, 32, 64 and 128 beats, on three
-key streams (testbench run ``sustained``, seeds 1 to 3). The figure is the
-lowest of the fifteen rates, and it must be 4.0 with no cycle in which
-``s_axis_tready`` is low. Every run fails on its own below 4.0.
+wait in the queues. Such beats come at batch ends while the output queues
+are nearly empty, when the last slice to finish a batch gives its results
+one a cycle, or when a batch end reaches the merger after the batch's last
+result. Once results wait in the queues, every result and batch end of a
+batch is in the queues when the merger reaches it, and the merger sends the
+batch in full beats with TLAST on the beat that carries its last keys
+(section 3.8). The losses therefore become rare once the queues hold a
+backlog, and the backlog that they leave stays in the queues. In runs of
+100,000 cycles nearly all of them fall in the first 4,000 cycles after the
+clear.
+
+The figure ``uniform_keys_per_cycle`` is taken from long runs. Each run
+starts with a ring clear of every slice and measures 100,000 full-rate
+cycles from the first transfer, for batches of 1, 16, 32, 64 and 128 beats,
+on three key streams (testbench run ``sustained``, seeds 1 to 3). The figure
+is the lowest of the fifteen rates, and it must be 4.0 with no cycle in
+which ``s_axis_tready`` is low. Every run fails on its own below 4.0 or on
+any such cycle.
 
 The workload run keeps windows of the first 1,000 full-rate cycles after each
 of three clears, for batches of 16, 64 and 1 beat, because the peak-power
@@ -408,39 +418,40 @@ after eviction with one-beat batches, and an overflow hot key, whose bucket is
 filled by two other keys before its first copy, with batches of 1, 2, 4 and
 16 beats for 3,000 cycles each. It must be at least 3.0. An overflow key is
 never promoted, so every copy goes through the tracker, and copies from later
-batches follow the lookup of their key (section 3.5). The figure is measured
-at the default threshold T = 8. A hot key that is held in its bank is promoted
-once its count reaches T and is then answered by the front table, so T sets
-only how soon that happens. With promotion off (T = 0) such a key writes its
-count on every lookup, and the one-beat rate falls below 3.0, so the figure
-holds only with promotion on (T from 1 to 127), which was not measured beyond
-T = 8.
+batches follow the lookup of their key (section 3.5). A hot key that is held
+in its bank is promoted once its count reaches T and is then answered by the
+front table, so T sets only how soon that happens. With promotion off (T = 0)
+such a key writes its count on every lookup, and the one-beat rate falls
+below 3.0.
 
 The measured figures are given in the following table. They come from the
-testbench runs ``sustained``, ``workload``, ``hot`` and ``latency`` on the RTL
-that set 32-entry output queues and the follower and marker-join rules, with
-16-entry ingress queues (seed 1 unless stated).
+testbench runs ``sustained``, ``workload``, ``hot`` and ``latency`` at commit
+3cd9664 (seed 1 unless stated), with 16-entry ingress queues and 32-entry
+output queues.
 
 ======================================  ========  ===============  ==========
 Figure                                  Target    Measured         Status
 ======================================  ========  ===============  ==========
-Uniform, 20,000 cycles, every length    4.0       4.0000           met
+Uniform, 100,000 cycles, every length   4.0       4.0000           met
 Input stall cycles in those runs        0         0                met
 Uniform windows after a clear           4.0       4.000            met
 Insert rate in the windows              >= 0.95   0.96-0.97        met
-Hot key, lowest case                    >= 3.0    3.16 to 3.26     met
-Overflow hot key, one-beat batches      >= 3.0    3.16 to 3.26     met
+Hot key, lowest case                    >= 3.0    3.16 to 3.21     met
 Overflow hot key, two-beat batches      >= 3.0    4.000            met
 Hot key held in its bank, T = 0         none      2.54 to 2.67     below 3.0
 Miss latency (latency run)              <= 14     13               met
 ======================================  ========  ===============  ==========
 
-The ranges are over seeds 1 to 4 of the hot run. With 16-entry output queues
-and no marker join (commit 2fbb300) the long runs gave 3.9618 to 3.9724 keys
-per cycle at 64-beat batches, with 10 to 191 input stall cycles, and the
-overflow hot key 1.441 keys per cycle with one-beat batches. With 32-entry
-output queues alone, some 16-, 32- and 64-beat runs still missed by one to
-four stall cycles.
+The ranges are over seeds 1 to 4 of the hot run and the run without a
+seed, which sign-off's bench check makes (3.163). The lowest hot cases are
+the overflow hot key and the keys promoted again after eviction, both with
+one-beat batches. The threshold range
+comes from the workload and hot runs of seed 1 with ``+threshold`` set to 1,
+2 and 127: at T = 2 and T = 127 the windows give 4.000 and the lowest hot
+case 3.21, while at T = 1 the windows give 2.08 to 2.11 and the lowest hot
+case 1.92. The hot run's promotion cases are built for T = 8, so at T = 127
+their keys are not promoted, and the sustained run was not made at other
+thresholds.
 
 4 Clear and BIST
 ================
@@ -1132,9 +1143,10 @@ plan. The ingress queue that works out its next state for both values of the
 slice's read and lets the read select at the registers (design review F9)
 costs about 2,100 um\ :sup:`2` over the eight queues. With it the flow's
 synthesis gives 112,155 cells (14,785 um\ :sup:`2`) for the top's logic (top
-run 18, commit 6bfed29). The 32-entry output queues of design review F21
-bring the flow's synthesis to 138,869 cells (18,709 um\ :sup:`2`, top run 23),
-still within the ceiling. The slice, at 19,310 cells in synthesis (slice run
+run 18, commit 6bfed29). With the 32-entry output queues of design review
+F21 and the merger's five-entry window of F22, the flow's synthesis gives
+141,040 cells (18,915 um\ :sup:`2`, top run 24, commit 54c10bf), still within
+the ceiling. The slice, at 19,310 cells in synthesis (slice run
 018), lies within its ceiling of 48,000 cells.
 
 12 Timing targets
@@ -1212,21 +1224,26 @@ judged on either side (see *Distinct-key deduplicator interface*, section 5).
 --------------
 
 The self-checking top-level testbench is written from this specification,
-independently of the RTL, with its own model of ``fakeram_256x128``. Every
-run checks the rules of section 2.2, the stream rules of *Distinct-key
+independently of the RTL, with its own model of ``fakeram_256x128``. Every run
+checks the rules of section 2.2, the stream rules of *Distinct-key
 deduplicator interface*, section 2, and that no key leaves in a batch that it
-did not arrive in. The runs are selected by ``+test=NAME``. They are listed in
-the following table with their state at the commit that set 32-entry output
-queues (seeds 1 to 4 of the workload and hot runs, seeds 1 to 3 of the
-sustained run, and sign-off's bench check).
+did not arrive in. The runs are selected by ``+test=NAME`` and the key stream
+by ``+seed=N``. ``+threshold=N`` (0 to 127) sets the threshold of the
+workload's windows (0 otherwise), of the sustained run and of the hot run's
+cases other than those at T = 0 (8 otherwise). The runs are listed in the
+following table with their state at commit 3cd9664 (each run of ``make
+bench``, with seeds 1 to 3 of the sustained run and seeds 1 to 4 of the hot
+run), which a run without ``+threshold`` repeats unchanged.
 
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State
 ==========  ================================================================  ========================  ==================
 workload    uniform new keys at full rate, batches of 1, 16 and 64 beats,     uniform_window_keys\_     passes
             windows after three clears, insert rate, power window             per_cycle
-sustained   uniform new keys at full rate for 20,000 cycles after a clear,    uniform_keys_per_cycle    passes
-            batches of 1, 16, 32, 64 and 128 beats, one key stream a seed
+sustained   uniform new keys at full rate for 100,000 cycles from the first   uniform_keys_per_cycle    passes
+            transfer after a clear of every slice, batches of 1, 16, 32, 64
+            and 128 beats, one key stream a seed, failing on any cycle with
+            s_axis_tready low and on a rate below 4.0
 hot         one key carrying half the traffic, also in one-beat batches,      hot_keys_per_cycle        passes
             after eviction and promotion again, for a key first seen alone
             in lane 3, and for an overflow key with batches of 1, 2, 4 and

@@ -156,12 +156,16 @@ module ddu_tb;
   // Run state
   // ==========================================================================
 
-  string  test_name    = "";
-  int     seed         = 1;
-  int     errors       = 0;
-  longint cycle        = 0;
-  longint watchdog_ns  = 0;
-  bit     finishing    = 1'b0;
+  string  test_name        = "";
+  int     seed             = 1;
+  int     errors           = 0;
+  longint cycle            = 0;
+  longint watchdog_ns      = 0;
+  bit     finishing        = 1'b0;
+
+  // Thresholds of the throughput runs, both set by +threshold=N
+  int     run_threshold    = DEFAULT_THRESHOLD;
+  int     window_threshold = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -647,7 +651,7 @@ module ddu_tb;
     ready_percent = 100;
 
     for (int window = 0; window < 3; window++) begin
-      clear_tables(0);
+      clear_tables(window_threshold);
       wait_ready(4000, "s_axis_tready after the clear");
 
       new_before    = u_scoreboard.model_new;
@@ -703,7 +707,7 @@ module ddu_tb;
     ready_percent = 100;
 
     foreach (batch_lengths[i]) begin
-      clear_tables(DEFAULT_THRESHOLD);
+      clear_tables(run_threshold);
       wait_ready(4000, "s_axis_tready after the clear");
 
       // One beat for every window cycle, so any stall leaves beats waiting
@@ -753,7 +757,7 @@ module ddu_tb;
     real rate;
 
     start_unit();
-    configure(DEFAULT_THRESHOLD, DEFAULT_AGING, 1'b0);
+    configure(run_threshold, DEFAULT_AGING, 1'b0);
     valid_percent = 100;
     ready_percent = 100;
 
@@ -811,7 +815,7 @@ module ddu_tb;
     int        batch_lengths [4] = '{1, 2, 4, 16};
     real       rate;
 
-    clear_tables(DEFAULT_THRESHOLD);
+    clear_tables(run_threshold);
     hot_key  = random_key();
     mate_one = hot_key ^ (56'h1 << 14) ^ (56'h1 << 27);
     mate_two = hot_key ^ (56'h1 << 15) ^ (56'h1 << 28);
@@ -886,7 +890,7 @@ module ddu_tb;
     bit [55:0] fill [SLICES][$];
     bit [55:0] mate;
 
-    clear_tables(DEFAULT_THRESHOLD);
+    clear_tables(run_threshold);
 
     // Two pairs per slice, each pair taken from T - 1 to T by one beat
     for (int s = 0; s < SLICES; s++)
@@ -3086,6 +3090,11 @@ module ddu_tb;
   // ==========================================================================
 
   initial begin
+    string threshold_text = "";
+    string threshold_note = "";
+    bit    threshold_given;
+    bit    threshold_valid;
+
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
@@ -3094,10 +3103,38 @@ module ddu_tb;
       core_high_ps = int'(period_ns * 500.0);
       core_low_ps  = int'(period_ns * 1000.0) - core_high_ps;
     end
+
+    // Threshold plusarg
+    threshold_given = $test$plusargs("threshold");
+    if (threshold_given) begin
+      void'($value$plusargs("threshold=%s", threshold_text));
+      threshold_valid = threshold_text.len() >= 1 && threshold_text.len() <= 3;
+      foreach (threshold_text[i])
+        if (threshold_text[i] < "0" || threshold_text[i] > "9")
+          threshold_valid = 1'b0;
+      if (!threshold_valid || threshold_text.atoi() > 127) begin
+        fail($sformatf("+threshold needs a value from 0 to 127, got '%s'", threshold_text));
+        finish_run();
+
+        // $finish ends the run only after this time step, so stop here
+        @(posedge core_clk);
+      end else begin
+        run_threshold    = threshold_text.atoi();
+        window_threshold = run_threshold;
+      end
+    end
+
+    case (test_name)
+      "workload":  threshold_note = $sformatf(", threshold %0d", window_threshold);
+      "sustained": threshold_note = $sformatf(", threshold %0d", run_threshold);
+      "hot":       threshold_note = $sformatf(", threshold %0d (0 for the hot key without promotion)", run_threshold);
+      default:     threshold_note = threshold_given ? ", +threshold not used by this test" : "";
+    endcase
+
     for (int i = 0; i < 8192; i++)
       bucket_taken[i] = 1'b0;
     watchdog_ns = 400000;
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, core period %0.3f ns%s", test_name, seed, period_ns, threshold_note);
 
     case (test_name)
       "workload":  test_workload();
