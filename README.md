@@ -10,38 +10,33 @@ their bucket is full, overflow. The block is built in ASAP7 for 900 MHz at SS,
 0.63 V, 100 C, as a top level (`ddu_top`, 649.44 x 324.72 um) holding eight
 copies of one hardened slice (`ddu_slice`, 130.68 um square), 32 SRAMs in all.
 
-![Placed top of run top-23: eight slices, the monitor keep-out and the top logic in the spine](runs/top-23-place.png)
+![Placed top of run top-24: eight slices, the monitor keep-out and the top logic in the spine](runs/top-24-place.png)
 
-The picture is the top's placement of run top-23 on the present RTL (slices
+The picture is the top's placement of run top-24 on the present RTL (slices
 in blue, the monitor keep-out in red, top cells in orange, pins in green).
 The routed slice of run 018 is in `runs/018-slice-final.png`, and the last
 routed top, run top-22 on the RTL before commit 83aa0b7, in
 `runs/top-22-final.png`.
 
-**State: the RTL changed at commit 83aa0b7 (design review F19 to F21), the
-slice is laid out again and signed off on it, and the top is being laid out
-again; the top is not signed off on the present RTL.** The change drops a
-BIST start that a slice takes while BIST runs, lets a copy of a key from a
-later batch follow the lookup of its key at the tracker instead of waiting
-(an overflow hot key with one-beat batches went from 1.441 to 3.163 keys per
-cycle), joins a marker's batch ends to the entry ahead of it, and doubles
-the output queues to 32 entries (uniform keys over 20,000 full-rate cycles
-went from 3.9618 to 4.0000). The slice of run 018 (flow at commit 83aa0b7's
-RTL) gives **SIGNOFF PASS** in its whole sign-off run at commit 83aa0b7
-(27 checks, setup +96.8 ps, hold +3.5 ps). The top of run top-23 runs from
-synthesis on the same RTL: 138,869 cells at synthesis (112,155 before,
-the difference being the output queues), placed at -26.0 ps setup in its
-placement report, and its record is `runs/top-23-rtl-mend.rst`. Its whole
-sign-off run, the own checks on it and the release run are still to come.
-The top's earlier sign-off (run top-22, commit 2195597, SIGNOFF PASS with
-setup +21.3 ps) was of the RTL before the change and no longer stands for
-the design.
+**State: the slice is signed off on the present RTL, and the top is being
+laid out again on it; the top is not signed off on the present RTL.** The
+RTL changed at commits 83aa0b7 and 54c10bf (design review F19 to F22). The
+slice's RTL is the same at both, and the slice of run 018 gives **SIGNOFF
+PASS** in its whole sign-off run at commit 83aa0b7 (27 checks, setup
++96.8 ps, hold +3.5 ps). The top of run top-24 runs from synthesis at
+commit 54c10bf: 141,040 cells at synthesis. Its record is
+`runs/top-24-merger-window.rst`. Its whole sign-off run, the own checks on
+it, the slice's whole sign-off run on the present testbench and the release
+run are still to come. The top's earlier sign-off (run top-22, commit
+2195597, SIGNOFF PASS with setup +21.3 ps) was of the RTL before commit
+83aa0b7 and no longer stands for the design.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
 (commit c330d69, the busy register), for finding F9 (commit 4a4339e, the
-ingress queue's late read, behaviour unchanged and proven equal) and for
-findings F19 to F21 (commit 83aa0b7, behaviour changed as the specification
-now states in sections 3.3, 3.5, 3.8, 3.9 and 4). From commit 2e7a2cd the
+ingress queue's late read, behaviour unchanged and proven equal), for
+findings F19 to F21 (commit 83aa0b7) and for finding F22 (commit 54c10bf,
+the merger only), each time with the behaviour that the specification
+states in sections 3.3, 3.5, 3.8, 3.9 and 4. From commit 2e7a2cd the
 queue writes each outcome as a concatenation, because Icarus rejected the
 named assignment pattern; `make queue-equiv` proves that text equal to the
 reference too.
@@ -49,45 +44,44 @@ reference too.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement on the present RTL (commit 83aa0b7), with the run and commit
-that made it. The throughput rows come from the testbench
-(`signoff run signoff/ddu_top.toml --only lock,design,bench` at commit
-83aa0b7, 15 of 15 runs passing, and the testbench's own builds for the
-seed ranges). The slice's rows come from run 018 and its whole sign-off run
-at commit 83aa0b7. The top's layout rows are open until run top-23 has been
-routed and signed off; each gives the figure of run top-22, on the RTL
-before commit 83aa0b7, only for comparison.
+measurement on the present RTL (commit 54c10bf), with the run and commit
+that made it. The throughput rows come from the testbench at commit
+3cd9664 (its own builds for the seed ranges, and sign-off's bench check).
+The slice's rows come from run 018 and its whole sign-off run at commit
+83aa0b7, whose slice RTL is the present one. The top's layout rows are open
+until run top-24 has been routed and signed off; each gives the figure of
+run top-22, on the RTL before commit 83aa0b7, only for comparison.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle sustained | 4.0000, no input stall, in 20,000-cycle runs after a clear for batches of 1, 16, 32, 64 and 128 beats on three key streams (3.9618 at 64-beat batches before commit 83aa0b7) | bench `sustained` (seeds 1 to 3), commit 83aa0b7 | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 3.21 in signoff's bench run, 3.16 to 3.26 over seeds 1 to 4: lowest case an overflow hot key with one-beat batches (1.441 before commit 83aa0b7); holds with promotion on, at T = 0 a key held in its bank gives 2.54 to 2.67 | bench `hot`, commit 83aa0b7 | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, commit 83aa0b7 | met |
+| Uniform throughput | 4.0 keys/cycle sustained | 4.0000 with no input stall in every run: 100,000 full-rate cycles after a clear for batches of 1, 16, 32, 64 and 128 beats on three key streams; no empty TLAST beat | bench `sustained` (seeds 1 to 3), testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 3.163 in the run without a seed (signoff's bench run), 3.17 to 3.21 over seeds 1 to 4: lowest cases an overflow hot key and keys promoted again after eviction, both with one-beat batches; holds for T from 2 to 127, at T = 0 a key held in its bank gives 2.54 to 2.67 | bench `hot`, testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
 | Slice setup at SS | slack >= 0, routed | +34.8 ps (sign-off: +96.8 ps) | run 018 flow and whole sign-off run, commit 83aa0b7 | met |
 | Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 018 flow and whole sign-off run, commit 83aa0b7 | met |
 | Slice utilization | 54% routed, within a point | 52.5% placed, inside the floorplan check's band for a routed 54% (54.4% routed in run 014 on the same floorplan); the routed figure of run 018 was not taken | `make check-floorplan` on run 018, commit 83aa0b7 | open |
 | Slice clock skew | 40 ps at SS (own target) | not measured on run 018; 54.8 ps routed in run 014 | run 014, commit 0c27c3c | open |
-| Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-23 | `make check-floorplan`, commit 83aa0b7 | met |
-| Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-23 | met |
-| Top setup at SS | slack >= 0 | run top-23 in progress (placement report -26.0 ps); run top-22: +21.3 ps | run top-23 | open |
-| Top hold | slack >= 0 | run top-23 in progress; run top-22: +5.0 ps at SS, +5.2 ps at FF | run top-23 | open |
-| Top slew and capacitance | within Liberty's limits | run top-23 in progress; run top-22: electrical 13 of 13 | run top-23 | open |
-| Top routing rules | no marker, no open or short | run top-23 in progress; run top-22: routing 6 of 6 | run top-23 | open |
-| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-23 in progress; run top-22: clocks 16 of 16 | run top-23 | open |
-| Top clock tree | 40 ps skew at SS (own target) | run top-23 in progress; run top-22: top registers 716.3 to 828.8 ps at SS | run top-23 | open |
-| Flat timing across levels | slack >= 0 | run top-23 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
-| SLVT share | at most 25% | slice 5.14% (run 018 final report), top 5.46% at placement (run top-23); the whole design not yet measured | run 018, run top-23 placement report | open |
+| Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
+| Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 | met |
+| Top setup at SS | slack >= 0 | run top-24 in progress (placement report -0.7 ps); run top-22: +21.3 ps | run top-24 | open |
+| Top hold | slack >= 0 | run top-24 in progress; run top-22: +5.0 ps at SS, +5.2 ps at FF | run top-24 | open |
+| Top slew and capacitance | within Liberty's limits | run top-24 in progress; run top-22: electrical 13 of 13 | run top-24 | open |
+| Top routing rules | no marker, no open or short | run top-24 in progress; run top-22: routing 6 of 6 | run top-24 | open |
+| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-24 in progress; run top-22: clocks 16 of 16 | run top-24 | open |
+| Top clock tree | 40 ps skew at SS (own target) | run top-24 in progress; run top-22: top registers 716.3 to 828.8 ps at SS | run top-24 | open |
+| Flat timing across levels | slack >= 0 | run top-24 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
+| SLVT share | at most 25% | slice 5.14% (run 018 final report), top 6.69% at placement (run top-24); the whole design not yet measured | run 018, run top-24 placement report | open |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,306 cells (sign-off's count) | run 018 whole sign-off run, commit 83aa0b7 | met |
-| Top size | corrected plan 88,000 cells, ceiling 176,000 | 138,869 cells at synthesis with the 32-entry output queues (112,155 before), 140,327 placed (flow count, with taps and buffers) | run top-23 synthesis and placement, commit 83aa0b7 | met |
+| Top size | corrected plan 88,000 cells, ceiling 176,000 | 141,040 cells at synthesis, 142,375 placed (flow count, with taps and buffers) | run top-24 synthesis and placement, commit 54c10bf | met |
 | Static IR drop, slice | 0.5% at the workload's power | sign-off's ir: VDD 0.261%, VSS 0.277% (estimates: typical-only SRAM view) | run 018 whole sign-off run, commit 83aa0b7 | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-23 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-24 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
 | Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 83aa0b7 | open |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 83aa0b7 | met |
 | Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,mutants,coverage`, commit 4cc0b4f | met |
 | Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | `signoff run --only ...,coverage` at commit 4cc0b4f; run 018 whole sign-off run, commit 83aa0b7 | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); the top's final netlist is not yet built | run 018 whole sign-off run, commit 83aa0b7 | open |
 | Scan shift | every chain | not yet run on the present layout | `make scan-shift` | open |
-| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-23 | `make check-floorplan`, commit 83aa0b7 | met |
+| Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 
 `signoff/pending`, the list of open sign-off items, is empty.
 
@@ -99,23 +93,36 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   repair then works to a target that is pessimistic by up to 36 ps at SS
   where launch and capture share clock path, so it changes more cells than
   the timing needs (5,074 endpoints entered the ECO's repair in run top-19).
-- The bench's runs take 104 s in all in signoff's bench check at commit
-  83aa0b7 (advice 40 s), because the three `sustained` runs of 100,000
-  full-rate cycles each add about 62 s; gate-level simulation and mutants
-  repeat them. The figure `bench_uniform_keys_per_cycle` is read from the
-  first of them (seed 1), and each of the three fails on its own below 4.0.
-- The hot-key figure's margin is about 5% (3.16 to 3.26 over seeds 1 to 4,
-  lowest case an overflow hot key with one-beat batches). With promotion
-  off (T = 0) a hot key held in its bank gives 2.54 to 2.67 keys per cycle,
-  below 3.0, because every lookup of it writes its count; the figure holds
-  only with promotion on, and thresholds other than 8 and 0 were not run.
+- The three `sustained` runs measure 100,000 full-rate cycles for each of
+  five batch lengths, about 500 s each in the testbench's own -O0 build,
+  far over the bench check's advice of 40 s for all runs together; gate
+  simulation and mutants repeat them. The figure
+  `bench_uniform_keys_per_cycle` is read from the first of them (seed 1),
+  and each of the three fails on its own below 4.0 or on any stall. On the
+  RTL before commit 54c10bf the first stall came as late as cycle 72,202 of
+  a run, so a shorter run would not show that fault reliably.
+- The hot-key figure's margin is about 5% (3.16 to 3.21 over the run
+  without a seed and seeds 1 to 4, lowest cases an overflow hot key and
+  keys promoted again after eviction, both with one-beat batches). With
+  promotion off (T = 0) a hot key held in its bank gives 2.54 to 2.67 keys
+  per cycle, below 3.0, because every lookup of it writes its count, and at
+  T = 1 neither throughput figure holds (specification 3.9). Thresholds
+  other than 0, 1, 2, 8 and 127 were not run.
+- After a clear, uniform traffic loses a few output beats at batch ends
+  while the output queues hold few results (9 to 19 beats with one to
+  three keys in each 100,000-cycle run, nearly all in the first 4,000
+  cycles). Each lost beat leaves four results waiting in the queues, and no
+  run stalled the input, including one run of 300,000 cycles for each of
+  64- and 128-beat batches (seed 4, outside the testbench's runs). That the
+  backlog stays within the queues for every key stream rests on the
+  reasoning of specification 3.9, not on a proof.
 - The BIST case's bound (busy falls 2,819 to 2,907 core cycles after the
   update) allows 14 cycles of drain for an empty slice, which the
   specification does not state; the case covers slice 7 only.
 - The F9 queue costs about 2,100 um2 over the eight queues, and the
-  32-entry output queues about 3,900 um2 more at synthesis: the top's logic
-  is 138,869 cells at synthesis against 112,155 before commit 83aa0b7 and
-  86,832 before F9.
+  32-entry output queues with the merger's five-entry window about 4,100
+  um2 more at synthesis: the top's logic is 141,040 cells at synthesis
+  (run top-24).
 - The ECO's detailed route lays again every net whose wires a round
   destroys. A net whose global route is kept is laid inside its old
   guides, on any of their layers (design review F17): the last round
