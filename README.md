@@ -22,12 +22,11 @@ routed top, run top-22 on the RTL before commit 83aa0b7, in
 laid out again on it; the top is not signed off on the present RTL.** The
 RTL changed at commits 83aa0b7 and 54c10bf (design review F19 to F22). The
 slice's RTL is the same at both, and the slice of run 018 gives **SIGNOFF
-PASS** in its whole sign-off run at commit 83aa0b7 (27 checks, setup
-+96.8 ps, hold +3.5 ps). The top of run top-24 runs from synthesis at
+PASS** in its whole sign-off run at commit 6b62f82, with the present
+testbench (27 checks, setup +96.8 ps, hold +3.5 ps, 2,490 s at -j 4). The top of run top-24 runs from synthesis at
 commit 54c10bf: 141,040 cells at synthesis. Its record is
 `runs/top-24-merger-window.rst`. Its whole sign-off run, the own checks on
-it, the slice's whole sign-off run on the present testbench and the release
-run are still to come. The top's earlier sign-off (run top-22, commit
+it and the release run are still to come. The top's earlier sign-off (run top-22, commit
 2195597, SIGNOFF PASS with setup +21.3 ps) was of the RTL before commit
 83aa0b7 and no longer stands for the design.
 
@@ -47,8 +46,9 @@ The table gives each target of the specification against the latest
 measurement on the present RTL (commit 54c10bf), with the run and commit
 that made it. The throughput rows come from the testbench at commit
 3cd9664 (its own builds for the seed ranges, and sign-off's bench check).
-The slice's rows come from run 018 and its whole sign-off run at commit
-83aa0b7, whose slice RTL is the present one. The top's layout rows are open
+The slice's rows come from run 018 (laid out on the RTL of commit 83aa0b7,
+whose slice RTL is the present one) and its whole sign-off run at commit
+6b62f82. The top's layout rows are open
 until run top-24 has been routed and signed off; each gives the figure of
 run top-22, on the RTL before commit 83aa0b7, only for comparison.
 
@@ -57,9 +57,9 @@ run top-22, on the RTL before commit 83aa0b7, only for comparison.
 | Uniform throughput | 4.0 keys/cycle sustained | 4.0000 with no input stall in every run: 100,000 full-rate cycles after a clear for batches of 1, 16, 32, 64 and 128 beats on three key streams; no empty TLAST beat | bench `sustained` (seeds 1 to 3), testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
 | Hot-key throughput | at least 3.0 keys/cycle | 3.163 in the run without a seed (signoff's bench run), 3.17 to 3.21 over seeds 1 to 4: lowest cases an overflow hot key and keys promoted again after eviction, both with one-beat batches; holds for T from 2 to 127, at T = 0 a key held in its bank gives 2.54 to 2.67 | bench `hot`, testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
 | Miss latency | at most 14 cycles | 13 | bench `latency`, testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
-| Slice setup at SS | slack >= 0, routed | +34.8 ps (sign-off: +96.8 ps) | run 018 flow and whole sign-off run, commit 83aa0b7 | met |
-| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 018 flow and whole sign-off run, commit 83aa0b7 | met |
-| Slice utilization | 54% routed, within a point | 52.5% placed, inside the floorplan check's band for a routed 54% (54.4% routed in run 014 on the same floorplan); the routed figure of run 018 was not taken | `make check-floorplan` on run 018, commit 83aa0b7 | open |
+| Slice setup at SS | slack >= 0, routed | +34.8 ps (sign-off: +96.8 ps) | run 018 flow (commit 83aa0b7) and whole sign-off run (commit 6b62f82) | met |
+| Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 018 flow (commit 83aa0b7) and whole sign-off run (commit 6b62f82) | met |
+| Slice utilization | 54% routed, within a point | 54.54% routed (sign-off's figure); 52.5% placed, inside the floorplan check's band | run 018 whole sign-off run, commit 6b62f82; `make check-floorplan`, commit 6b62f82 | met |
 | Slice clock skew | 40 ps at SS (own target) | not measured on run 018; 54.8 ps routed in run 014 | run 014, commit 0c27c3c | open |
 | Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 | met |
@@ -71,15 +71,15 @@ run top-22, on the RTL before commit 83aa0b7, only for comparison.
 | Top clock tree | 40 ps skew at SS (own target) | run top-24 in progress; run top-22: top registers 716.3 to 828.8 ps at SS | run top-24 | open |
 | Flat timing across levels | slack >= 0 | run top-24 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
 | SLVT share | at most 25% | slice 5.14% (run 018 final report), top 6.69% at placement (run top-24); the whole design not yet measured | run 018, run top-24 placement report | open |
-| Slice size | about 24,000 cells, ceiling 48,000 | 19,306 cells (sign-off's count) | run 018 whole sign-off run, commit 83aa0b7 | met |
+| Slice size | about 24,000 cells, ceiling 48,000 | 19,306 cells (sign-off's count) | run 018 whole sign-off run, commit 6b62f82 | met |
 | Top size | corrected plan 88,000 cells, ceiling 176,000 | 141,040 cells at synthesis, 142,375 placed (flow count, with taps and buffers) | run top-24 synthesis and placement, commit 54c10bf | met |
-| Static IR drop, slice | 0.5% at the workload's power | sign-off's ir: VDD 0.261%, VSS 0.277% (estimates: typical-only SRAM view) | run 018 whole sign-off run, commit 83aa0b7 | met |
+| Static IR drop, slice | 0.5% at the workload's power | sign-off's ir: VDD 0.261%, VSS 0.277% (estimates: typical-only SRAM view) | run 018 whole sign-off run, commit 6b62f82 | met |
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-24 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
-| Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 83aa0b7 | open |
-| Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 83aa0b7 | met |
-| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,mutants,coverage`, commit 4cc0b4f | met |
-| Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | `signoff run --only ...,coverage` at commit 4cc0b4f; run 018 whole sign-off run, commit 83aa0b7 | met |
-| Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); the top's final netlist is not yet built | run 018 whole sign-off run, commit 83aa0b7 | open |
+| Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 6b62f82 | open |
+| Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 6b62f82 | met |
+| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,coverage,mutants` at testbench commit 3cd9664 (RTL of commit 54c10bf), 2,292 s at -j 3 | met |
+| Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | the same run at commit 3cd9664; run 018 whole sign-off run, commit 6b62f82 | met |
+| Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); every run, BIST and the three sustained runs included, passes on the top's synthesized netlist from four starts; the top's final netlist is not yet built | run 018 whole sign-off run, commit 6b62f82; `signoff run --only gatesim` at commit eaaf562 (1,793 s at -j 2, final netlist missing) | open |
 | Scan shift | every chain | not yet run on the present layout | `make scan-shift` | open |
 | Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 
@@ -94,9 +94,10 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   where launch and capture share clock path, so it changes more cells than
   the timing needs (5,074 endpoints entered the ECO's repair in run top-19).
 - The three `sustained` runs measure 100,000 full-rate cycles for each of
-  five batch lengths, about 500 s each in the testbench's own -O0 build,
-  far over the bench check's advice of 40 s for all runs together; gate
-  simulation and mutants repeat them. The figure
+  five batch lengths, about 500 s each in the testbench's own -O0 build;
+  in sign-off's bench check the runs took 310 s in all (commit 3cd9664),
+  far over its advice of 40 s, and gate simulation and mutants repeat them
+  (the mutant check took 2,292 s at -j 3). The figure
   `bench_uniform_keys_per_cycle` is read from the first of them (seed 1),
   and each of the three fails on its own below 4.0 or on any stall. On the
   RTL before commit 54c10bf the first stall came as late as cycle 72,202 of
