@@ -45,6 +45,10 @@ Stage               Elapsed (s)  Setup (ps)  Hold (ps)   Note
 synthesis           351                                  141,040 cells (138,869 in top-23)
 floorplan, grid     172
 placement           1,759        -0.7        -0.2        142,375 cells, 49.45% of rows
+tree (cts)          6,170                                top registers 874.0 to 976.5 ps
+trunk               675                                  slices' branches, 8 delay stages
+hold                832          -63.2       +8.0        29,454 delay cells, 183,702 cells
+global route                     -2.0                    0 overflow, 1,798,693 um
 ==================  ===========  ==========  ==========  ===========================
 
 At placement the repair ended at +0.5 ps on its own terms (from -97.1 ps
@@ -54,3 +58,30 @@ four endpoints). The 24 ``queue_remove`` registers were moved to their
 drivers, and their worst slack in the report is +327.2 ps, where run
 top-23's tree stage read -30.2 ps on one of them. The floorplan check
 passes on this placed top.
+
+The hold stage's report reads -63.2 ps functional setup. Its worst paths
+are ``m_axis_tready`` into the output register's clock gate and
+``u_merger.select_valid`` into ``u_merger.g_queue[7].available``, whose
+capture clock arrives at 743.5 ps against 879.1 ps at the launch register,
+135.6 ps earlier (28.6 ps of it returned as reconvergence pessimism):
+
+.. code-block:: text
+
+   u_merger.select_valid -> u_merger.g_queue[7].available[4]    -62.5 ps
+     clock network delay 879.1 ps at launch, 743.5 ps at capture
+     place38153/Y (BUFx16f) 100.3 ps, place34385/Y (BUFx12f) 132.9 ps
+
+The global route's setup repair, with reconvergence pessimism removal off
+as before, went from -141.1 ps (``u_slice_3/in_key[0]``, 309 endpoints) to
+-2.0 ps on its own terms, where run top-23's ended at -31.0 ps. The route
+had 0 overflow (21.3% of the resources used, M2 the fullest at 34.6%).
+
+Where the run stands
+====================
+
+At the end of this record the global route's hold repair and database
+were being written, and the detailed route, the three ECO rounds, the
+final stage and the stream-out were still to run; each stage that ends is
+kept by its content stamp in the build folder. The early capture clock of
+the merger's ``available`` registers is the first thing to read in the
+ECO rounds' paths.
