@@ -188,7 +188,7 @@ top-gds:   $(TOP_BUILD)/final.gds
 
 TOP_ROUTE_COMMON := flow/ddu_top/route_layers.tcl $(TOP_COMMON)
 
-$(call top_stamp,cts,$(TOP_BUILD)/place.stamp flow/ddu_top/cts.tcl flow/common/clock_balance.tcl $(TOP_ROUTE_COMMON))
+$(call top_stamp,cts,$(TOP_BUILD)/place.stamp flow/ddu_top/cts.tcl flow/ddu_top/clock_repeat.tcl flow/ddu_top/wire_split.tcl flow/common/clock_balance.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,trunk,$(TOP_BUILD)/cts.stamp flow/ddu_top/trunk.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,hold,$(TOP_BUILD)/trunk.stamp flow/ddu_top/hold.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))
 $(call top_stamp,grt,$(TOP_BUILD)/hold.stamp flow/ddu_top/global_route.tcl flow/ddu_top/hold_cells.tcl $(TOP_ROUTE_COMMON))

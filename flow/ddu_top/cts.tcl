@@ -265,6 +265,24 @@ set leaves [clock_branches $inner_pins leaf]
 incr stages [balance_branches $branches [branch_quantile $leaves 0.9] $skew_target 3]
 report_group "after late gates" $register_pins
 
+# Clock pins over 80 ps at SS on estimates get repeaters from their
+# driver (clock_repeat.tcl, design review F15), which makes their branches
+# early, so the branches are balanced again to the same quantile; the
+# stages and raised pins of that balance are checked again, at most
+# three times.
+source flow/ddu_top/wire_split.tcl
+source flow/ddu_top/clock_repeat.tcl
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[repeat_slow_clock_pins 80.0 60.0] == 0} { break }
+  estimate_parasitics -placement
+  report_group "after repeaters" $register_pins
+  set branches [clock_branches $register_pins gate]
+  set leaves [clock_branches $inner_pins leaf]
+  incr stages [balance_branches $branches [branch_quantile $leaves 0.9] $skew_target 3]
+  report_group "after balance" $register_pins
+}
+puts "cts: [dict size [slow_clock_pins 80.0]] clock nets with pins over 80 ps at SS left"
+
 # Only early port registers get stages. Raising a late one onto the net
 # above loads that net and delays its whole branch, which in run top-19
 # spread the port registers over 137.6 ps.
