@@ -366,14 +366,22 @@ The findings, their fixes and their covers are listed in the following table.
 |         | two balance stages below every gate, which     |             |                                                |                                      |
 |         | made the gates' enables the worst paths.       |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
-| F15     | The tree stage raises a late gate's clock pin  | high        | Mended at the ECO (commit 2e4eea1): each clock | top run 20: five repeaters on the    |
-|         | up the tree, never above a buffer named        |             | pin over the slew limit gets BUFx12f repeaters | 299 um branch, 21.9 ps at SS on      |
-|         | clock_*, so up to the tree builder's root net, |             | from its driver, at most 55 um apart           | estimates. The final top's worst     |
-|         | and a delay stage then placed at the gate      |             | (wire_split.tcl). The tree stage itself is     | register clock pin reads 59.2 ps at  |
-|         | leaves a branch of that net 270 um long: 522   |             | unchanged, since changing it rebuilds the top  | SS in the flow's final report (run   |
-|         | ps of slew at SS at clock_balance32686 on run  |             | from the tree; a raised pin should stop below  | top-19: 111.3 ps).                   |
-|         | top-19's routed wires (limit 320 ps), which    |             | the tree builder's first levels.               |                                      |
-|         | also loads the root of every register's clock. |             |                                                |                                      |
+| F15     | The tree stage raises a late gate's clock pin  | high        | Mended at the tree (commit 544be74): every     | made on run top-24's tree database:  |
+|         | up the tree, never above a buffer named        |             | clock pin over 80 ps at SS on placement        | 112 repeaters on 29 nets, no clock   |
+|         | clock_*, so up to the tree builder's root net, |             | estimates gets BUFx12f repeaters from its      | pin over 80 ps on estimates, top     |
+|         | and a delay stage then placed at the gate      |             | driver, one chain for each 60 um square of     | registers' spread 102.5 to 77.3 ps   |
+|         | leaves a branch of that net 270 um long: 522   |             | such pins (clock_repeat.tcl), and the branches | on estimates. Run top-25 lays the    |
+|         | ps of slew at SS at clock_balance32686 on run  |             | are balanced again, at most three times. The   | top out from the tree with it; its   |
+|         | top-19's routed wires (limit 320 ps), which    |             | ECO's repeaters on clock pins over the slew    | routed figures are not yet read.     |
+|         | also loads the root of every register's clock. |             | limit (commit 2e4eea1, wire_split.tcl) stay as |                                      |
+|         | In run top-24 the first stages of 28 such      |             | a second step.                                 |                                      |
+|         | chains hung 100 to 165 um from one builder     |             |                                                |                                      |
+|         | BUFx12: 317 ps of slew on placement estimates, |             |                                                |                                      |
+|         | 627 ps on the global route's and 552 ps        |             |                                                |                                      |
+|         | routed. The global route's hold repair saw the |             |                                                |                                      |
+|         | registers behind them about 135 ps late and    |             |                                                |                                      |
+|         | added 9,784 delay cells, and the routed top    |             |                                                |                                      |
+|         | read -365.9 ps setup.                          |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F16     | An ECO round that extracts its wires again     | high        | No extraction in a round before its route: the | top run 20, commit 5bbadde: first    |
 |         | before its incremental route breaks the route. |             | stage's SPEF is renamed by script (F12). The   | round routed with 18,957 violations  |
