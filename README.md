@@ -18,17 +18,21 @@ The routed slice of run 018 is in `runs/018-slice-final.png`, and the last
 routed top, run top-22 on the RTL before commit 83aa0b7, in
 `runs/top-22-final.png`.
 
-**State: the slice is signed off on the present RTL, and the top is being
-laid out again on it; the top is not signed off on the present RTL.** The
-RTL changed at commits 83aa0b7 and 54c10bf (design review F19 to F22). The
-slice's RTL is the same at both, and the slice of run 018 gives **SIGNOFF
-PASS** in its whole sign-off run at commit 6b62f82, with the present
-testbench (27 checks, setup +96.8 ps, hold +3.5 ps, 2,490 s at -j 4). The top of run top-24 runs from synthesis at
-commit 54c10bf: 141,040 cells at synthesis. Its record is
-`runs/top-24-merger-window.rst`. Its whole sign-off run, the own checks on
-it and the release run are still to come. The top's earlier sign-off (run top-22, commit
-2195597, SIGNOFF PASS with setup +21.3 ps) was of the RTL before commit
-83aa0b7 and no longer stands for the design.
+**State: the slice is signed off on the present RTL; the top is being
+laid out again on it and is not signed off.** The RTL changed at commits
+83aa0b7 and 54c10bf (design review F19 to F22). The slice's RTL is the
+same at both, and the slice of run 018 gives **SIGNOFF PASS** in its whole
+sign-off run at commit 6b62f82, with the present testbench (27 checks,
+setup +96.8 ps, hold +3.5 ps, 2,490 s at -j 4). The top's run top-24
+(commit 54c10bf) was routed with 0 violations but read -365.9 ps setup and
+-64.3 ps hold: its tree had left long clock branches that the estimates
+did not show (design review F15), and it was stopped in its first ECO
+round (record `runs/top-24-merger-window.rst`). Commit 544be74 mends the
+tree stage, and run top-25 lays the top out again from the tree. The
+top's whole sign-off run, the own checks on it and the release run are
+still to come. The top's earlier sign-off (run top-22, commit 2195597,
+SIGNOFF PASS with setup +21.3 ps) was of the RTL before commit 83aa0b7
+and no longer stands for the design.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
 (commit c330d69, the busy register), for finding F9 (commit 4a4339e, the
@@ -49,7 +53,7 @@ that made it. The throughput rows come from the testbench at commit
 The slice's rows come from run 018 (laid out on the RTL of commit 83aa0b7,
 whose slice RTL is the present one) and its whole sign-off run at commit
 6b62f82. The top's layout rows are open
-until run top-24 has been routed and signed off; each gives the figure of
+until run top-25 has been routed and signed off; each gives the figure of
 run top-22, on the RTL before commit 83aa0b7, only for comparison.
 
 | Target | Specification | Measured | Source | State |
@@ -63,18 +67,18 @@ run top-22, on the RTL before commit 83aa0b7, only for comparison.
 | Slice clock skew | 40 ps at SS (own target) | not measured on run 018; 54.8 ps routed in run 014 | run 014, commit 0c27c3c | open |
 | Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 | met |
-| Top setup at SS | slack >= 0 | run top-24 in progress (placement report -0.7 ps); run top-22: +21.3 ps | run top-24 | open |
-| Top hold | slack >= 0 | run top-24 in progress; run top-22: +5.0 ps at SS, +5.2 ps at FF | run top-24 | open |
-| Top slew and capacitance | within Liberty's limits | run top-24 in progress; run top-22: electrical 13 of 13 | run top-24 | open |
-| Top routing rules | no marker, no open or short | run top-24 in progress; run top-22: routing 6 of 6 | run top-24 | open |
-| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-24 in progress; run top-22: clocks 16 of 16 | run top-24 | open |
-| Top clock tree | 40 ps skew at SS (own target) | run top-24 in progress; run top-22: top registers 716.3 to 828.8 ps at SS | run top-24 | open |
-| Flat timing across levels | slack >= 0 | run top-24 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
+| Top setup at SS | slack >= 0 | run top-25 in progress; run top-24's route report -365.9 ps (stopped, F15); run top-22: +21.3 ps | runs top-24 and top-25 | open |
+| Top hold | slack >= 0 | run top-25 in progress; run top-24's route report -64.3 ps at FF; run top-22: +5.0 ps at SS, +5.2 ps at FF | runs top-24 and top-25 | open |
+| Top slew and capacitance | within Liberty's limits | run top-25 in progress; run top-22: electrical 13 of 13 | run top-25 | open |
+| Top routing rules | no marker, no open or short | run top-25 in progress; run top-24's detailed route 0 violations; run top-22: routing 6 of 6 | run top-25 | open |
+| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-25 in progress; run top-22: clocks 16 of 16 | run top-25 | open |
+| Top clock tree | 40 ps skew at SS (own target) | run top-25 in progress; run top-24 routed: top registers 777.1 to 1,052.7 ps at SS; run top-22: 716.3 to 828.8 ps | runs top-24 and top-25 | open |
+| Flat timing across levels | slack >= 0 | run top-25 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
 | SLVT share | at most 25% | slice 5.14% (run 018 final report), top 6.69% at placement (run top-24); the whole design not yet measured | run 018, run top-24 placement report | open |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,306 cells (sign-off's count) | run 018 whole sign-off run, commit 6b62f82 | met |
 | Top size | corrected plan 88,000 cells, ceiling 176,000 | 141,040 cells at synthesis, 142,375 placed (flow count, with taps and buffers) | run top-24 synthesis and placement, commit 54c10bf | met |
 | Static IR drop, slice | 0.5% at the workload's power | sign-off's ir: VDD 0.261%, VSS 0.277% (estimates: typical-only SRAM view) | run 018 whole sign-off run, commit 6b62f82 | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-24 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-25 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
 | Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 6b62f82 | open |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 6b62f82 | met |
 | Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,coverage,mutants` at testbench commit 3cd9664 (RTL of commit 54c10bf), 2,292 s at -j 3 | met |
@@ -99,9 +103,10 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   far over its advice of 40 s, and gate simulation and mutants repeat them
   (the mutant check took 2,292 s at -j 3). The figure
   `bench_uniform_keys_per_cycle` is read from the first of them (seed 1),
-  and each of the three fails on its own below 4.0 or on any stall. On the
-  RTL before commit 54c10bf the first stall came as late as cycle 72,202 of
-  a run, so a shorter run would not show that fault reliably.
+  and each of the three fails on its own below 4.0 or on any stall. The fault
+  that these runs guard against (design review F22) gave its first stall
+  as late as cycle 72,202 of a run, so a shorter run would not show it
+  reliably.
 - The hot-key figure's margin is about 5% (3.16 to 3.21 over the run
   without a seed and seeds 1 to 4, lowest cases an overflow hot key and
   keys promoted again after eviction, both with one-beat batches). With
@@ -145,9 +150,14 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   present databases (10 up to detailed route, 12 for the ECO rounds and
   the final stage); whether another count changes a stage's result has
   not been tried.
-- The tree stage can still raise a late gate's clock pin up to the tree
-  builder's root net (design review F15). The ECO mends the long branch
-  with repeaters; the tree stage itself is unchanged.
+- The tree stage can still raise a late gate's clock pin up to a net of
+  the tree builder and put its delay stages at the gate (design review
+  F15). Since commit 544be74 every clock pin over 80 ps at SS on placement
+  estimates then gets repeaters from its driver; on run top-24's wires a
+  far branch read about twice its placement estimate on the global
+  route's estimate and routed, so a pin just under the bound may still
+  read up to about 160 ps routed. The ECO repeats clock pins over the
+  slew limit as a second step.
 - The hold stage before routing still uses repair_timing -hold after its
   delay chains, which can put delay on a shared port input (design review
   F2); the ECO rounds no longer use it.
