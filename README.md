@@ -64,7 +64,7 @@ run top-22, on the RTL before commit 83aa0b7, only for comparison.
 | Slice setup at SS | slack >= 0, routed | +34.8 ps (sign-off: +96.8 ps) | run 018 flow (commit 83aa0b7) and whole sign-off run (commit 6b62f82) | met |
 | Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 018 flow (commit 83aa0b7) and whole sign-off run (commit 6b62f82) | met |
 | Slice utilization | 54% routed, within a point | 54.54% routed (sign-off's figure); 52.5% placed, inside the floorplan check's band | run 018 whole sign-off run, commit 6b62f82; `make check-floorplan`, commit 6b62f82 | met |
-| Slice clock skew | 40 ps at SS (own target) | not measured on run 018; 54.8 ps routed in run 014 | run 014, commit 0c27c3c | open |
+| Slice clock skew | 40 ps at SS (own target) | 93.5 ps routed: core_clk register latency 207.8 to 301.3 ps at SS | run 018's final report (`report_clock_latency`, one corner), commit 83aa0b7 | missed |
 | Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 | met |
 | Top setup at SS | slack >= 0 | run top-25 in progress; run top-24's route report -365.9 ps (stopped, F15); run top-22: +21.3 ps | runs top-24 and top-25 | open |
@@ -165,8 +165,10 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   late rests on a reading of specification section 5.3 (section 13.2): a
   synchronizer stage that resolves late, which a simulation with delays
   could show, would fail it.
-- The slice's routed clock spread (54.8 ps at SS) misses its 40 ps target:
-  the balance stages are sized on the tree stage's estimates.
+- The slice's routed clock spread (93.5 ps at SS in run 018's final
+  report) misses its 40 ps target; the slice's balance stages are sized on
+  the tree stage's estimates, and the paths behind the spread have not
+  been read on run 018.
 - The flow's estimate stages (tree, trunk, hold, global route) take the
   port budgets' reference from estimated wires, which may differ from
   the routed reference by a few ps.
