@@ -41,6 +41,7 @@ Stage               Elapsed (s)  Setup (ps)  Hold (ps)   Note
 tree (cts)          7,644        -24.0       -80.9       top registers 845.4 to 961.3 ps
 trunk               543
 hold                1,097        -87.7       +9.4        29,558 delay cells, 186,443 cells
+global route        3,050        -5.5                    0 overflow, 1,812,748 um
 ==================  ===========  ==========  ==========  ===========================
 
 Setup is the flow's report with ``scan_en`` and ``test_mode`` low, hold
@@ -59,3 +60,19 @@ stage still allows. The next worst path is ``u_merger.select_valid`` into
 ``u_merger.g_queue[7].available[4]`` through a buffered wire of four
 stages, as in run top-24. The top registers' clock reads 851.6 to 966.0
 ps on estimates (run top-24: 874.0 to 976.5 ps at its tree stage).
+
+The global route's setup repair, with clock reconvergence pessimism
+removal off as before, went from -159.5 ps (``u_slice_3/in_key[28]``,
+2,983 endpoints) to -5.5 ps on its own terms. Its hold repair found 499
+endpoints below 10 ps (worst -37.4 ps) and put 515 delay cells, where run
+top-24's found 6,092 endpoints (worst -108.6 ps) and put 9,784; the stage
+took 3,050 s against 10,247 s. The route had 0 overflow (21.46% of the
+resources used).
+
+Where the run stands
+====================
+
+At the end of this record the detailed route was running (10 threads);
+the three ECO rounds, the final stage and the stream-out are still to
+run, and each stage that ends is kept by its content stamp in the build
+folder.
