@@ -50,4 +50,4 @@ top-22-signoff,2026-12-28,2195597,ddu_top,signoff (whole run),21.3,0.0,5.0,0,0,1
 018-slice-rtl-mend,2026-12-28,83aa0b7,ddu_slice,signoff (whole run),34.8,0.0,3.5,0,0,,,"slice from synthesis on the RTL of commit 83aa0b7 (F19 to F21: BIST start dropped during BIST, follower and marker join at the tracker, 6-bit output credit at 32) with SLICE_THREADS=8, 29 min to GDS and views: final report setup +34.8 ps, hold +3.5 ps, 0 router markers; whole sign-off run with -j 5 (1,804 s): SIGNOFF PASS, 27 passed, setup +96.8 ps, hold +3.5 ps, 19.47 mW at TT (estimate, typical-only SRAM view), IR VDD 0.261% VSS 0.277%, mutants 30/30 and 20/20; a first try on the follower rule alone was stopped in detailed route when the marker join was added"
 top-23-rtl-mend,2026-12-28,4cc0b4f,ddu_top,eco (first round),-39.6,,5.0,0,0,,140327,"top from synthesis on the RTL of commit 83aa0b7 with the flow of commit 2195597 (10 threads, 12 for the ECO rounds): tree stage -30.2 ps functional setup (u_merger.select_valid to queue_remove, 245.6 ps of unbuffered wire), global route 0 overflow and -31.0 ps, detailed route 0 violations, first ECO round -39.6 ps setup and +5.0 ps hold; stopped in the second ECO round at the end of the session and not continued, since the merger changes again"
 top-24-merger-window,2026-12-29,54c10bf,ddu_top,"eco (first round, stopped)",-365.9,-101480.9,-64.3,0,0,,193802,"top from synthesis on the RTL of commit 54c10bf (merger five-entry window, F22) with queue_remove registers moved to their D drivers: 141,040 cells at synthesis, placement report -0.7 ps, hold stage -63.2 ps setup and +8.0 ps hold, global route 0 overflow and -2.0 ps in its own CRPR-off view but 9,784 delay cells from its hold repair (10,247 s); detailed route 0 violations, route report -365.9 ps setup and -64.3 ps hold, top registers' clock 777.1 to 1,052.7 ps: the tree had hung 28 balance-stage inputs 100 to 165 um from one builder BUFx12 (317 ps slew on placement estimates, 627 ps on global route estimates, 552 ps routed; F15); first ECO round -399.5 to -72.6 ps on its own terms, stopped in its route; replaced from the tree by run top-25 (commit 544be74)"
-top-25-tree-repeaters,2026-12-29,544be74,ddu_top,hold (run continuing),-87.7,-213.7,9.4,,,,186443,"top from run top-24's placement with the tree stage of commit 544be74 (clock pins over 80 ps on estimates get repeaters, branches balanced again; F15): 113 repeaters, 8,826 balance stages, skew over top registers and slice leaves 69.2 ps (top-24: 102.5); tree report -24.0 ps functional setup; hold stage 29,558 delay cells, +9.4 ps hold, -87.7 ps setup on m_axis_tready behind two hold buffers (F2); global route and later stages not yet run"
+top-25-tree-repeaters,2026-12-29,544be74,ddu_top,global route (run continuing),-103.5,-5608.4,-33.0,0,,,186443,"top from run top-24's placement with the tree stage of commit 544be74 (clock pins over 80 ps on estimates get repeaters, branches balanced again; F15): 113 repeaters, 8,826 balance stages, skew over top registers and slice leaves 69.2 ps (top-24: 102.5); tree report -24.0 ps; hold stage 29,558 delay cells, +9.4 ps hold, -87.7 ps setup; global route 3,050 s (top-24: 10,247), 0 overflow, repair to -5.5 ps in its own view, 515 hold delay cells (top-24: 9,784); its report -103.5 ps setup and -33.0 ps hold, worst path m_axis_tready through two hold cells from repair_timing -hold (F2); detailed route started, cut by the session's end"

@@ -41,7 +41,7 @@ Stage               Elapsed (s)  Setup (ps)  Hold (ps)   Note
 tree (cts)          7,644        -24.0       -80.9       top registers 845.4 to 961.3 ps
 trunk               543
 hold                1,097        -87.7       +9.4        29,558 delay cells, 186,443 cells
-global route        3,050        -5.5                    0 overflow, 1,812,748 um
+global route        3,050        -103.5      -33.0       0 overflow, 1,812,748 um
 ==================  ===========  ==========  ==========  ===========================
 
 Setup is the flow's report with ``scan_en`` and ``test_mode`` low, hold
@@ -68,6 +68,26 @@ endpoints below 10 ps (worst -37.4 ps) and put 515 delay cells, where run
 top-24's found 6,092 endpoints (worst -108.6 ps) and put 9,784; the stage
 took 3,050 s against 10,247 s. The route had 0 overflow (21.46% of the
 resources used).
+
+The flow's report on the global routes (``make top-report-grt``, CRPR on,
+the SDC read after the wires) reads -103.5 ps functional setup
+(TNS -5,608.4 ps) and -33.0 ps hold at FF on 98 endpoints, with the top
+registers' clock at 879.4 to 1,043.4 ps and the port budgets' reference
+31.0 ps after the mean. Its worst paths:
+
+.. code-block:: text
+
+   m_axis_tready -> u_merger.u_output_gate.u_icg/ENA             -103.5 ps
+     hold80215/Y (HB4xp67) 60.3 ps, hold80966/Y (HB4xp67) 91.0 ps
+   u_merger.select_bank[2] -> u_merger.m_axis_tuser[1]           -79.6 ps
+   u_merger.select_bank[2] -> u_merger.m_axis_tdata[119]         -55.5 ps
+   m_axis_tready -> u_merger.m_axis_tdata[98]                    -40.0 ps
+
+Both stages' ``repair_timing -hold`` have put a delay cell on the
+``m_axis_tready`` input ahead of its fanout (``hold80215`` at the hold
+stage, ``hold80966`` at the global route), the fault of design review F2;
+the ECO rounds do not remove buffers, so these two stay unless the hold
+and global route stages keep that input out of their hold repair.
 
 Where the run stands
 ====================

@@ -31,9 +31,11 @@ round (record `runs/top-24-merger-window.rst`). Commit 544be74 mends the
 tree stage, and run top-25 lays the top out again from the tree (record
 `runs/top-25-tree-repeaters.rst`): its tree's skew over the top's
 registers and the slices' leaves is 69.2 ps on estimates (run top-24:
-102.5 ps), and its global route has 0 overflow and -5.5 ps in the
-repair's own view, with 515 delay cells from the hold repair (run top-24:
-9,784). Its detailed route, ECO rounds and final stage are still to run. The
+102.5 ps), and its global route has 0 overflow, with 515 delay cells from the hold
+repair (run top-24: 9,784). The global route's report reads -103.5 ps
+setup and -33.0 ps hold: two delay cells on the `m_axis_tready` input
+from the hold and global route stages' `repair_timing -hold` (design
+review F2) and the merger's select paths. Its detailed route, ECO rounds and final stage are still to run. The
 top's whole sign-off run, the own checks on it and the release run are
 still to come. The top's earlier sign-off (run top-22, commit 2195597,
 SIGNOFF PASS with setup +21.3 ps) was of the RTL before commit 83aa0b7
@@ -72,7 +74,7 @@ run top-22, on the RTL before commit 83aa0b7, only for comparison.
 | Slice clock skew | 40 ps at SS (own target) | 93.5 ps routed: core_clk register latency 207.8 to 301.3 ps at SS | run 018's final report (`report_clock_latency`, one corner), commit 83aa0b7 | missed |
 | Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 | Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 | met |
-| Top setup at SS | slack >= 0 | run top-25 at global route (-5.5 ps in the repair's own view); run top-24's route report -365.9 ps (stopped, F15); run top-22: +21.3 ps | runs top-24 and top-25 | open |
+| Top setup at SS | slack >= 0 | run top-25's global route report -103.5 ps (F2 on `m_axis_tready`); run top-24's route report -365.9 ps (stopped, F15); run top-22: +21.3 ps | runs top-24 and top-25 | open |
 | Top hold | slack >= 0 | run top-25 in progress; run top-24's route report -64.3 ps at FF; run top-22: +5.0 ps at SS, +5.2 ps at FF | runs top-24 and top-25 | open |
 | Top slew and capacitance | within Liberty's limits | run top-25 in progress; run top-22: electrical 13 of 13 | run top-25 | open |
 | Top routing rules | no marker, no open or short | run top-25 in progress; run top-24's detailed route 0 violations; run top-22: routing 6 of 6 | run top-25 | open |
