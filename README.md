@@ -165,9 +165,11 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   route's estimate and routed, so a pin just under the bound may still
   read up to about 160 ps routed. The ECO repeats clock pins over the
   slew limit as a second step.
-- The hold stage before routing still uses repair_timing -hold after its
-  delay chains, which can put delay on a shared port input (design review
-  F2); the ECO rounds no longer use it.
+- The hold stage and the global route stage still use repair_timing
+  -hold after their delay chains, which can put delay on a shared port
+  input (design review F2): run top-25 has one such cell from each on the
+  `m_axis_tready` input (-103.5 ps in its global route report). The ECO
+  rounds no longer use it, and they do not remove buffers.
 - The bench's check that the top's busy bit does not fall one core cycle
   late rests on a reading of specification section 5.3 (section 13.2): a
   synchronizer stage that resolves late, which a simulation with delays
