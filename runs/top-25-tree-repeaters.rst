@@ -96,3 +96,8 @@ At the end of this record the detailed route was running (10 threads);
 the three ECO rounds, the final stage and the stream-out are still to
 run, and each stage that ends is kept by its content stamp in the build
 folder.
+
+The top after its global route is shown in runs/top-25-grt.png (slices in
+blue, the monitor keep-out in red, top cells in orange, delay cells in
+teal, pins in green), drawn by ``flow/ddu_top/picture.py`` from a DEF
+written from the global route database.

@@ -73,28 +73,32 @@ run top-22, on the RTL before commit 83aa0b7, only for comparison.
 | Slice utilization | 54% routed, within a point | 54.54% routed (sign-off's figure); 52.5% placed, inside the floorplan check's band | run 018 whole sign-off run, commit 6b62f82; `make check-floorplan`, commit 6b62f82 | met |
 | Slice clock skew | 40 ps at SS (own target) | 93.5 ps routed: core_clk register latency 207.8 to 301.3 ps at SS | run 018's final report (`report_clock_latency`, one corner), commit 83aa0b7 | missed |
 | Plain channels | at most 12 um | 7.56 um; every plain gap at most 12 um in the floorplan check on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
-| Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 | met |
-| Top setup at SS | slack >= 0 | run top-25's global route report -103.5 ps (F2 on `m_axis_tready`); run top-24's route report -365.9 ps (stopped, F15); run top-22: +21.3 ps | runs top-24 and top-25 | open |
-| Top hold | slack >= 0 | run top-25 in progress; run top-24's route report -64.3 ps at FF; run top-22: +5.0 ps at SS, +5.2 ps at FF | runs top-24 and top-25 | open |
-| Top slew and capacitance | within Liberty's limits | run top-25 in progress; run top-22: electrical 13 of 13 | run top-25 | open |
-| Top routing rules | no marker, no open or short | run top-25 in progress; run top-24's detailed route 0 violations; run top-22: routing 6 of 6 | run top-25 | open |
-| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | run top-25 in progress; run top-22: clocks 16 of 16 | run top-25 | open |
-| Top clock tree | 40 ps skew at SS (own target) | run top-25 in progress; run top-24 routed: top registers 777.1 to 1,052.7 ps at SS; run top-22: 716.3 to 828.8 ps | runs top-24 and top-25 | open |
-| Flat timing across levels | slack >= 0 | run top-25 in progress; run top-22: func/SS setup +22.2 ps | `make flat-timing` | open |
-| SLVT share | at most 25% | slice 5.14% (run 018 final report), top 6.69% at placement (run top-24); the whole design not yet measured | run 018, run top-24 placement report | open |
+| Die area | at most 220,000 um2 | 210,886 um2 (649.44 x 324.72 um) | placement report of run top-24 (flow of commit 54c10bf); the same die in run top-25 (commit 544be74) | met |
+| Top setup at SS | slack >= 0 | run top-25's global route report -103.5 ps (F2 on `m_axis_tready`); run top-24's route report -365.9 ps (stopped, F15); run top-22: +21.3 ps | run top-25 (flow of commit 544be74), run top-24 (commit 54c10bf), run top-22 whole sign-off (commit 2195597, RTL before 83aa0b7) | open |
+| Top hold | slack >= 0 | run top-25's global route report -33.0 ps at FF on 98 endpoints; run top-24's route report -64.3 ps at FF; run top-22: +5.0 ps at SS, +5.2 ps at FF | run top-25 (commit 544be74), run top-24 (commit 54c10bf), run top-22 (commit 2195597) | open |
+| Top slew and capacitance | within Liberty's limits | not measured on the present RTL (run top-25 not yet routed); run top-22: electrical 13 of 13 | run top-22 whole sign-off, commit 2195597 | open |
+| Top routing rules | no marker, no open or short | not measured on the present RTL by sign-off; run top-24's detailed route 0 violations (commit 54c10bf, not kept); run top-22: routing 6 of 6 | run top-24 route log; run top-22 whole sign-off, commit 2195597 | open |
+| Top clocks | port registers within 5% of the period of the mean; clock slew at TT at most 60 ps | not measured on the present RTL; run top-25's global route report: largest clock-pin slew 59.0 ps at SS; run top-22: clocks 16 of 16 | run top-25 (commit 544be74); run top-22 whole sign-off, commit 2195597 | open |
+| Top clock tree | 40 ps skew at SS (own target) | run top-25: 69.2 ps over the top's registers and the slices' leaves at the tree stage, top registers 879.4 to 1,043.4 ps on the global route's estimates; run top-24 routed: 777.1 to 1,052.7 ps | run top-25 tree log and global route report (commit 544be74); run top-24 route report (commit 54c10bf) | missed |
+| Flat timing across levels | slack >= 0 | not run on the present RTL (needs the final top); run top-22: func/SS setup +22.2 ps | `make flat-timing`, run top-22 at commit 2195597 | open |
+| SLVT share | at most 25% | slice 5.14% (run 018 final report), top 7.10% at run top-25's hold stage; the whole design not yet measured | run 018 (commit 83aa0b7); run top-25 hold report (commit 544be74) | open |
 | Slice size | about 24,000 cells, ceiling 48,000 | 19,306 cells (sign-off's count) | run 018 whole sign-off run, commit 6b62f82 | met |
 | Top size | corrected plan 88,000 cells, ceiling 176,000 | 141,040 cells at synthesis, 142,375 placed (flow count, with taps and buffers) | run top-24 synthesis and placement, commit 54c10bf | met |
 | Static IR drop, slice | 0.5% at the workload's power | sign-off's ir: VDD 0.261%, VSS 0.277% (estimates: typical-only SRAM view) | run 018 whole sign-off run, commit 6b62f82 | met |
-| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | run top-25 in progress; run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own` | open |
-| Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured (run top-22: 202.7 mW) | run 018 whole sign-off run, commit 6b62f82 | open |
+| Static IR drop, top | 3% per rail at 1.25 times the power, slice included | not run on the present RTL (needs the final top); run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own`, run top-22 at commit 2195597 | open |
+| Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured on the present RTL (run top-22: 202.7 mW, estimate) | run 018 whole sign-off run, commit 6b62f82; run top-22 whole sign-off, commit 2195597 | open |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 6b62f82 | met |
 | Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,coverage,mutants` at testbench commit 3cd9664 (RTL of commit 54c10bf), 2,292 s at -j 3 | met |
 | Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | the same run at commit 3cd9664; run 018 whole sign-off run, commit 6b62f82 | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); every run, BIST and the three sustained runs included, passes on the top's synthesized netlist from four starts; the top's final netlist is not yet built | run 018 whole sign-off run, commit 6b62f82; `signoff run --only gatesim` at commit eaaf562 (1,793 s at -j 2, final netlist missing) | open |
-| Scan shift | every chain | not yet run on the present layout | `make scan-shift` | open |
+| Scan shift | every chain | not yet run on the present layout (needs the final netlists); run top-22: 27 of 27 and 3 of 3 | `make scan-shift`, run top-22 at commit 2195597 | open |
 | Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
 
-`signoff/pending`, the list of open sign-off items, is empty.
+`signoff/pending`, the list of open sign-off items, holds two rows of the
+top: `gatesim` (the final-netlist item, no final top yet) and `slack`
+(run top-25's global route report, -103.5 ps setup and -33.0 ps hold).
+The other checks of the top's layout have not been run on the present RTL
+and are open in the table above.
 
 Weaknesses found by reasoning or by the runs, not yet mended:
 
