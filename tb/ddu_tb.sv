@@ -694,8 +694,7 @@ module ddu_tb;
 
   // The windows of the workload run start with every queue empty. These runs
   // last long enough for the output queues and the merger to fill and settle.
-  // A merger that sent some batch ends in empty beats first stalled the input
-  // as late as cycle 72,202, so each window is 100,000 cycles long.
+  // Each window is 100,000 cycles long (specification 3.9).
   task automatic test_sustained();
     int  batch_lengths [5] = '{1, 16, 32, 64, 128};
     real rate;

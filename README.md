@@ -124,10 +124,9 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   far over its advice of 40 s, and gate simulation and mutants repeat them
   (the mutant check took 2,292 s at -j 3). The figure
   `bench_uniform_keys_per_cycle` is read from the first of them (seed 1),
-  and each of the three fails on its own below 4.0 or on any stall. The fault
-  that these runs guard against (design review F22) gave its first stall
-  as late as cycle 72,202 of a run, so a shorter run would not show it
-  reliably.
+  and each of the three fails on its own below 4.0 or on any stall. Each
+  run is 100,000 cycles long, the length that specification 3.9 gives for
+  the sustained figure.
 - The hot-key figure's margin is about 5% (3.16 to 3.21 over the run
   without a seed and seeds 1 to 4, lowest cases an overflow hot key and
   keys promoted again after eviction, both with one-beat batches). With
