@@ -196,7 +196,7 @@ $(call top_stamp,route,$(TOP_BUILD)/grt.stamp flow/ddu_top/route.tcl $(TOP_ROUTE
 # ECO route: the changed nets and the nets that end on a router worker's
 # edge inside a pin (incremental), or every net from its guides (full)
 TOP_ECO_ROUTE   ?= incremental
-TOP_ECO_SCRIPTS := flow/ddu_top/eco.tcl flow/ddu_top/eco_hold.tcl flow/ddu_top/spef_rename.py flow/ddu_top/tie_split.tcl flow/ddu_top/wire_split.tcl flow/ddu_top/hold_cells.tcl
+TOP_ECO_SCRIPTS := flow/ddu_top/eco.tcl flow/ddu_top/eco_hold.tcl flow/ddu_top/eco_route.tcl flow/ddu_top/spef_rename.py flow/ddu_top/tie_split.tcl flow/ddu_top/wire_split.tcl flow/ddu_top/hold_cells.tcl
 $(call top_stamp,eco,$(TOP_BUILD)/route.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
 $(call top_stamp,eco2,$(TOP_BUILD)/eco.stamp $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))
 $(call top_stamp,eco3,$(TOP_BUILD)/eco2.stamp flow/ddu_top/eco_last.tcl $(TOP_ECO_SCRIPTS) $(TOP_ROUTE_COMMON),$(TOP_ECO_ROUTE))

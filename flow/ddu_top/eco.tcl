@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/ddu_top/slice_views.tcl
 source flow/ddu_top/hold_cells.tcl
 source flow/ddu_top/eco_hold.tcl
+source flow/ddu_top/eco_route.tcl
 
 set build $::env(TOP_BUILD)
 # Each round reads the stage before it with that stage's extracted
@@ -29,23 +30,12 @@ set block [ord::get_db_block]
 # round read the route stage's SPEF with over 1,000 such nodes on the scan
 # enable and ready trees, dropped their coupling capacitance, and repaired
 # those nets on wires lighter than their own. The stage's SPEF is read
-# from a copy with the same nets renamed (spef_rename.py). Extracting
-# again here instead broke the round's route: run top-20's first try
-# extracted before the incremental route, whose first iteration ended with
-# 4,945,559 violations and pins not reached on nets that the round had not
-# touched, and the router then crashed (checkConnectivity, signal 11).
-proc rename_apart {} {
-  set renamed 0
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL" && [$block findNet ${name}_net] eq "NULL"} {
-      $net rename ${name}_net
-      incr renamed
-    }
-  }
-  return $renamed
-}
+# from a copy with the same nets renamed (spef_rename.py; rename_apart
+# is in eco_route.tcl). Extracting again here instead broke the round's
+# route: run top-20's first try extracted before the incremental route,
+# whose first iteration ended with 4,945,559 violations and pins not
+# reached on nets that the round had not touched, and the router then
+# crashed (checkConnectivity, signal 11).
 set renamed [rename_apart]
 if {$renamed > 0} {
   set spef $build/$from.renamed.spef
@@ -389,53 +379,38 @@ if {$route_mode eq "full"} {
 # Route
 # ----------------------------------------------------------------------------
 
-# Should the router still stop with DRT-1231 at a pin of a cell that the
-# ECO did not touch, that pin's net loses its wires too and the route runs
-# again, at most eight times.
-proc eco_route {build to} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -verbose 1 -output_drc $build/reports/$to.drc.rpt} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { return }
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-      error "eco: detailed route failed: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "eco: DRT-1231 names $inst_name, which is not in the block" }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: DRT-1231 at $inst_name/$pin_name, whose net has no wires to remove"
-    }
-    puts "eco: route attempt $attempt stopped at $inst_name/$pin_name (DRT-1231); wires of [$net getName] destroyed"
-    odb::dbWire_destroy [$net getWire]
+# The detailed route, the marker check, the renaming and the extraction
+# run in a child OpenROAD on the database written here (eco_route.tcl),
+# each attempt under a time limit. Run top-26's first round went from
+# 50,439 markers to 87 in 11 iterations, and then stood in its 12th
+# iteration with one router worker alone on one core for over 50 minutes.
+# The router repeats at a fixed thread count, so a new start would reach
+# the same worker. An attempt that passes its limit is stopped, and the
+# next one routes the same database with the router's nets taken in
+# another order (-or_seed, -or_k), which sends it along another path.
+write_db $build/${to}_unrouted.odb
+set route_attempts {
+  {}
+  {-or_seed 7 -or_k 1}
+}
+set limit [expr {[info exists ::env(TOP_ECO_ROUTE_LIMIT)] ? $::env(TOP_ECO_ROUTE_LIMIT) : 5400}]
+set routed 0
+set attempt 0
+foreach router_args $route_attempts {
+  incr attempt
+  puts "eco: route attempt $attempt (router options '$router_args', limit $limit s)"
+  set status [catch {
+    exec env TOP_ECO_ROUTE_IN=$build/${to}_unrouted.odb TOP_ECO_ROUTE_TO=$to \
+      TOP_ECO_ROUTER_ARGS=$router_args TOP_ECO_ROUTE_MAIN=1 \
+      timeout -k 60 $limit openroad -no_splash -no_init -threads [ord::thread_count] -exit \
+      flow/ddu_top/eco_route.tcl >@ stdout 2>@ stderr
+  } message options]
+  if {$status == 0} { set routed 1; break }
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] in {124 137}} {
+    puts "eco: route attempt $attempt passed its limit of $limit s and was stopped"
+    continue
   }
-  error "eco: detailed route stopped with DRT-1231 eight times"
+  error "eco: route attempt $attempt failed: $message"
 }
-eco_route $build $to
-
-# The router ends without an error whatever markers it leaves: run top-15's
-# fourth ECO (nets beside changed cells only) ended with 9,490 markers that
-# did not change from its fourth iteration to its 64th. A route with
-# markers keeps its database as <round>_markers.odb and stops the stage.
-set report [open $build/reports/$to.drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "eco: $markers markers after the detailed route"
-if {$markers > 0} {
-  write_db $build/${to}_markers.odb
-  error "eco: the detailed route leaves $markers markers (reports/$to.drc.rpt)"
-}
-check_antennas -report_file $build/reports/$to.antenna.rpt
-check_placement -verbose
-
-# Nets that the round created under an instance's name are renamed
-# ahead of the extraction, as its first step did for the stage before it.
-puts "eco: [rename_apart] nets renamed apart from their driving instances"
-
-write_db $build/$to.odb
-
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/$to.spef
+if {!$routed} { error "eco: every route attempt passed its limit of $limit s" }
