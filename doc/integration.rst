@@ -14,7 +14,16 @@ The function, floorplan and clocking are given in *Distinct-key deduplicator
 specification*, and the ports and registers in *Distinct-key deduplicator
 interface*.
 
-The present build is the final top of run top-22, made by the flow of commit
+These notes describe the last finished and signed-off top, run top-22. Its
+RTL is the one before commit 83aa0b7, which has three defects that the
+present RTL mends (*Distinct-key deduplicator design review*, F19 to F22): a
+hot key that is an overflow key got 1.4 keys per cycle with one-beat
+batches, uniform new keys at full rate stalled the input in long runs, and
+a BIST start taken while BIST ran was carried out again. The slice of run
+018 is laid out and signed off on the present RTL; the top on the present
+RTL is not yet finished, and its figures are not given here.
+
+That top is the final top of run top-22, made by the flow of commit
 2195597 with three ECO rounds on the routed top of run top-19; the first two
 rounds are those of run top-21, whose last round run top-22 made again with
 one register clock pin moved to a nearer leaf net. Its netlist was

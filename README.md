@@ -18,38 +18,19 @@ orange, delay cells in teal, pins in green). The routed slice of run 018
 is in `runs/018-slice-final.png`, and the last signed-off top, run top-22
 on the RTL before commit 83aa0b7, in `runs/top-22-final.png`.
 
-**State: the slice is signed off on the present RTL; the top is being
-laid out again on it and is not signed off.** The RTL changed at commits
-83aa0b7 and 54c10bf (design review F19 to F22). The slice's RTL is the
-same at both, and the slice of run 018 gives **SIGNOFF PASS** in its whole
-sign-off run at commit 6b62f82, with the present testbench (27 checks,
-setup +96.8 ps, hold +3.5 ps, 2,490 s at -j 4). The top's run top-24
-(commit 54c10bf) was routed with 0 violations but read -365.9 ps setup and
--64.3 ps hold: its tree had left long clock branches that the estimates
-did not show (design review F15), and it was stopped in its first ECO
-round (record `runs/top-24-merger-window.rst`). Commit 544be74 mends the
-tree stage, and run top-25 laid the top out again from the tree (record
-`runs/top-25-tree-repeaters.rst`): tree skew over the top's registers and
-the slices' leaves 69.2 ps on estimates (run top-24: 102.5 ps), 0
-overflow and 515 delay cells from the global route's hold repair (run
-top-24: 9,784). Its global route report read -103.5 ps setup through two
-delay cells on the `m_axis_tready` input from the hold and global route
-stages' `repair_timing -hold` (design review F2). Commits a7d29e0 (hold
-repair kept off the input ports' shared nets) and da59979 (each ECO round
-turns shared delay cells on failing setup paths into buffers) mend that,
-and run top-26 lays the top out again from run top-25's trunk stage
-(record `runs/top-26-port-hold.rst`): hold stage -24.7 ps setup (run
-top-25: -87.7 ps), detailed route 0 violations, route report -146.9 ps
-setup (the merger's select paths into the output data registers) and
--25.5 ps hold on 124 endpoints. Its first ECO round repaired to -17.8 ps
-setup and +5.0 ps hold in its own view, but its detailed route stood in
-its 12th iteration at 86 markers, with one router worker running alone
-for over 40 minutes, when the runs were stopped; that round, the other
-two, the final stage and the stream-out are still to run. The
-top's whole sign-off run, the own checks on it and the release run are
-still to come. The top's earlier sign-off (run top-22, commit 2195597,
-SIGNOFF PASS with setup +21.3 ps) was of the RTL before commit 83aa0b7
-and no longer stands for the design.
+**State: the slice is signed off on the present RTL; the top is not.**
+The slice of run 018 gives **SIGNOFF PASS** in its whole sign-off run at
+commit 6b62f82 (27 checks, setup +96.8 ps, hold +3.5 ps). The top on the
+present RTL is being laid out again from synthesis (run top-27, record
+`runs/top-27-rebuild.rst`), and has not yet been routed to its end,
+timing-closed or signed off; the layout rows of the table below are open
+until it is. The last top that was finished and signed off is run top-22
+(commit 2195597, **SIGNOFF PASS**, setup +21.3 ps), and its RTL is the one
+before commit 83aa0b7, which has three defects that the present RTL mends
+(design review F19 to F22): a hot key that is an overflow key got 1.4 keys
+per cycle with one-beat batches, uniform new keys at full rate stalled the
+input in long runs, and a BIST start taken while BIST ran was carried out
+again. The integration notes still give run top-22's figures.
 
 **RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
 (commit c330d69, the busy register), for finding F9 (commit 4a4339e, the
