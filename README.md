@@ -21,10 +21,11 @@ on the RTL before commit 83aa0b7, in `runs/top-22-final.png`.
 **State: the slice is signed off on the present RTL; the top is not.**
 The slice of run 018 gives **SIGNOFF PASS** in its whole sign-off run at
 commit 6b62f82 (27 checks, setup +96.8 ps, hold +3.5 ps). The top on the
-present RTL is being laid out again from synthesis (run top-27, record
-`runs/top-27-rebuild.rst`), and has not yet been routed to its end,
+present RTL is being laid out again from synthesis as run top-28 (record
+`runs/top-28-rebuild.rst`), and has not yet been routed to its end,
 timing-closed or signed off; the layout rows of the table below are open
-until it is. The last top that was finished and signed off is run top-22
+until it is. Run top-27 (record `runs/top-27-rebuild.rst`), the same
+rebuild before it, was lost with its build folder at the tree stage. The last top that was finished and signed off is run top-22
 (commit 2195597, **SIGNOFF PASS**, setup +21.3 ps), and its RTL is the one
 before commit 83aa0b7, which has three defects that the present RTL mends
 (design review F19 to F22): a hot key that is an overflow key got 1.4 keys
@@ -51,8 +52,10 @@ that made it. The throughput rows come from the testbench at commit
 The slice's rows come from run 018 (laid out on the RTL of commit 83aa0b7,
 whose slice RTL is the present one) and its whole sign-off run at commit
 6b62f82. The top's layout rows are open
-until run top-26 has been finished and signed off; each gives the figure of
-run top-22, on the RTL before commit 83aa0b7, only for comparison.
+until run top-28 has been finished and signed off. Until then they give
+the latest figures on the present RTL, from runs top-24 to top-26, and the
+figure of run top-22, on the RTL before commit 83aa0b7, only for
+comparison.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -192,9 +195,18 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   made. A clean clone of commit 0d2680d was started into an empty build
   folder on 2026-12-28 and did not finish before the RTL changed. Both
   levels from synthesis, both whole sign-off runs and the own checks take
-  longer than one eight-hour session, so a build folder is carried over
-  where the machine keeps it; each stage is stamped by the content of its
-  inputs.
+  longer than one eight-hour session: the top took about 20,000 s from
+  synthesis to its detailed route over runs top-24 to top-26, and its
+  whole sign-off run 9,896 s and 13,610 s (runs top-21 and top-22). A
+  build folder is carried over where the machine keeps it, and each stage
+  is stamped by the content of its inputs; for runs top-27 and top-28 it
+  was not kept, and each started again from synthesis.
+- The tree stage inserts its balance stages one `insert_buffer` call at
+  a time, about a quarter of a second each on the top: the first balance
+  of the gated branches took 1,023 s for 3,792 stages in run top-28, and a
+  trial that read every branch's arrival ahead of the insertions took
+  910 s for 3,703 stages and a wider spread (record
+  `runs/top-28-rebuild.rst`), so the stage's time is not mended.
 
 ## Building and testing
 
