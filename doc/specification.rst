@@ -1275,9 +1275,11 @@ ring        configuration, clear while keys are in flight, resend after a       
 bist        BIST started through the ring with status read back, a second                               passes
             start during BIST that must be dropped and one in the sweep
             after it that must run, faults forced into chosen banks, BIST
-            while keys are in flight, a core reset alone after BIST, no SRAM
-            access in shift mode across a core reset, then a ring reset, a
-            core reset and the configuration written again
+            while keys are in flight, a core reset alone after BIST, a core
+            reset alone in the last March element at minimum length and
+            one cycle longer, no SRAM access in shift mode across a core
+            reset, then a ring reset, a core reset and the configuration
+            written again
 ==========  ================================================================  ========================  ==================
 
 A key's place in the front table is seen at the ports through a third key
@@ -1310,6 +1312,13 @@ and ``test_mode`` are both 1, which must stay at zero.
 The BIST run offers one key per slice about 140 ring cycles after the update
 edge of a BIST start and requires that key to leave no earlier than 2,560 +
 256 core cycles after that edge. It relies on the bound of section 5.3.
+
+The BIST run also resets the core in the middle of the last March element,
+where every cycle reads, once for the minimum of 7 core cycles and once for
+8. The model's read data is inverted on every cycle of the reset, so one of
+the two leaves a word other than zero on the read port at the release. After
+each reset every slice must read BIST done and fail as 0, and the 64 keys of
+the run must leave as new once the unit is back.
 
 The resets run ends with 17 core resets of minimum length, with the input
 idle and the top enabled. After each of the first 13, the first status capture

@@ -31,6 +31,7 @@ module ddu_tb;
 
   localparam int  BIST_HOLD_CYCLES  = BIST_CYCLES + SWEEP_CYCLES;
   localparam int  BIST_BUSY_CYCLES  = 2563;
+  localparam int  BIST_UP_R0_CYCLES = 256;
   localparam int  BUCKETS           = 8192;
   localparam int  HOT_WINDOW_CYCLES = 400;
   localparam int  FILL_KEYS         = 28;
@@ -2909,6 +2910,49 @@ module ddu_tb;
       fail($sformatf("BIST start during the sweep: slice 7 done %b fail %b", slice_done(7), slice_fail(7)));
   endtask
 
+  // A core reset in the last March element, where every cycle reads, must
+  // leave done and fail clear, and no read in flight may be compared after
+  // the release. The bench's SRAM model inverts its read data on every
+  // disabled cycle, so of two resets one cycle apart in length, one leaves a
+  // nonzero word on the read port at the release.
+  task automatic bist_core_reset(bit [55:0] keys [$]);
+    int     lengths [2] = '{CORE_RESET_MIN_CYCLES, CORE_RESET_MIN_CYCLES + 1};
+    int     new_count;
+    longint reset_cycle;
+    string  what;
+
+    foreach (lengths[i]) begin
+      what = $sformatf("core reset of %0d cycles in the last BIST element", lengths[i]);
+      ring_write(1'b0, 1'b1);
+
+      // Reset in the middle of the element. Edge 1 follows the update by at
+      // most 3 ring cycles and the drain of an empty pipeline, far less than
+      // half the element.
+      reset_cycle = update_cycle + BIST_CYCLES - BIST_UP_R0_CYCLES / 2;
+      while (cycle < reset_cycle)
+        @(posedge core_clk);
+      core_reset(lengths[i], 0.5);
+      $display("%s: released %0d cycles after the BIST update", what, core_release_cycle - update_cycle);
+      expect_back(what);
+
+      // Status once the top's busy fall is loaded
+      repeat (BUSY_LOAD_WORST - 1) @(posedge cfg_clk);
+      ring_wait_idle(4, what);
+      for (int s = 0; s < SLICES; s++)
+        if (slice_done(s) || slice_fail(s) != 4'b0)
+          fail($sformatf("%s: slice %0d BIST done %b fail %b, expected done 0 fail 0000", what, s, slice_done(s),
+                         slice_fail(s)));
+    end
+
+    // Unit back
+    new_count = u_scoreboard.results_new;
+    push_keys(keys, 1'b1);
+    wait_drain(4000);
+    if (u_scoreboard.results_new - new_count != keys.size())
+      fail($sformatf("%0d of %0d keys left as new after a core reset during BIST", u_scoreboard.results_new - new_count,
+                     keys.size()));
+  endtask
+
   task automatic test_bist();
     bit [RING_BITS-1:0] seen;
     bit [55:0] keys [$];
@@ -3012,6 +3056,7 @@ module ddu_tb;
     configure(0, DEFAULT_AGING, 1'b0);
     push_keys(keys, 1'b1);
     wait_drain(4000);
+    bist_core_reset(keys);
 
     // A read fault in one word of one bank sets that bank's fail bit alone
     ddu_tb_ram_fault::slice     = 5;
