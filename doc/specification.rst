@@ -1233,7 +1233,9 @@ workload's windows (0 otherwise), of the sustained run and of the hot run's
 cases other than those at T = 0 (8 otherwise). The runs are listed in the
 following table with their state at commit 3cd9664 (each run of ``make
 bench``, with seeds 1 to 3 of the sustained run and seeds 1 to 4 of the hot
-run), which a run without ``+threshold`` repeats unchanged.
+run), which a run without ``+threshold`` repeats unchanged. The bist run's
+core resets in the last March element were added at commit b70a0e3, where
+sign-off's bench check passes every run.
 
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State

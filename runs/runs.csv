@@ -53,4 +53,4 @@ top-24-merger-window,2026-12-29,54c10bf,ddu_top,"eco (first round, stopped)",-36
 top-25-tree-repeaters,2026-12-29,544be74,ddu_top,global route (run continuing),-103.5,-5608.4,-33.0,0,,,186443,"top from run top-24's placement with the tree stage of commit 544be74 (clock pins over 80 ps on estimates get repeaters, branches balanced again; F15): 113 repeaters, 8,826 balance stages, skew over top registers and slice leaves 69.2 ps (top-24: 102.5); tree report -24.0 ps; hold stage 29,558 delay cells, +9.4 ps hold, -87.7 ps setup; global route 3,050 s (top-24: 10,247), 0 overflow, repair to -5.5 ps in its own view, 515 hold delay cells (top-24: 9,784); its report -103.5 ps setup and -33.0 ps hold, worst path m_axis_tready through two hold cells from repair_timing -hold (F2); detailed route started, cut by the session's end"
 top-26-port-hold,2026-12-29,da59979,ddu_top,"eco (first round, route unfinished)",-146.9,-38154.9,-25.5,0,0,,187672,"top from run top-25's trunk stage with the hold and global route stages of commit a7d29e0 (repair_timing -hold with the input ports' shared nets held dont_touch; F2) and ECO rounds of commit da59979 (shared delay cells on failing setup paths become BUFx2), 12 threads: hold stage -24.7 ps setup (top-25: -87.7), +9.4 ps hold; global route 3,738 s, 0 overflow, report -132.2 ps setup through three delay cells one gate after m_axis_tready, -15.1 ps hold; detailed route 5,277 s, 0 violations, report -146.9 ps setup (u_merger.select_bank into the output data registers) and -25.5 ps hold on 124 endpoints; first ECO round -17.8 ps setup and +5.0 ps hold in its own view, its detailed route at 86 markers in its 12th iteration with one worker running alone for over 40 minutes when the runs were stopped"
 top-27-rebuild,2026-12-30,03e5f4d,ddu_top,"tree (not ended, build folder lost)",,,,,,,,"top from synthesis on the RTL of commit 54c10bf with the flow of commit 2ecaaa6 at 10 threads, slice laid out again beside it with the settings of run 018: synthesis 296 s, floorplan 14.5 s, grid 127.6 s, placement 1,614 s; no report read; the build folder was lost with the machine while the tree stage ran, so nothing else of the run is known"
-top-28-rebuild,2026-12-31,03e5f4d,ddu_top,"tree (running at the record)",,,,,,,142375,"top from synthesis again (run top-27 lost with its build folder) on the RTL of commit 54c10bf with the flow of commit 2ecaaa6, 10 threads to trunk and 12 from hold; slice rebuilt first with run 018 settings, final report equal to run 018 (+34.8 ps, +3.5 ps, SLVT 5.14%, 0 markers); synthesis 621 s, 141,040 cells; placement 2,277 s, 142,375 cells (both as run top-24); tree passes equal to run top-25 (112 repeaters, 8,826 balance stages); each gated-branch balance 8 to 17 min, one insert_buffer a stage; a trial reading all arrivals first took 910 s against 1,023 s and balanced worse, not taken; setup repair after the tree began at -175.1 ps on 10,112 endpoints"
+top-28-rebuild,2026-12-31,03e5f4d,ddu_top,"tree (not ended, build folder lost)",,,,,,,142375,"top from synthesis again (run top-27 lost with its build folder) on the RTL of commit 54c10bf with the flow of commit 2ecaaa6, 10 threads to trunk and 12 from hold; slice rebuilt first with run 018 settings, final report equal to run 018 (+34.8 ps, +3.5 ps, SLVT 5.14%, 0 markers); synthesis 621 s, 141,040 cells; placement 2,277 s, 142,375 cells (both as run top-24); tree passes equal to run top-25 (112 repeaters, 8,826 balance stages); each gated-branch balance 8 to 17 min, one insert_buffer a stage; a trial reading all arrivals first took 910 s against 1,023 s and balanced worse, not taken; setup repair after the tree began at -175.1 ps on 10,112 endpoints"

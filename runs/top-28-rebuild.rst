@@ -94,6 +94,10 @@ of commit 2ecaaa6), the final stage and the whole sign-off of the top are
 still to run. Each stage that ends is kept by its content stamp in the
 build folder, from which ``make top-gds TOP_THREADS=12`` continues.
 
+The build folder was gone when the machine was next started, so the run
+ended in the tree stage's setup repair, and none of its later stages is
+known.
+
 No picture of this run is committed: no stage past placement had ended
 at the time of this record, and its placement has the cell count of run
 top-24's, whose picture is ``runs/top-24-place.png``; whether the two

@@ -21,11 +21,12 @@ on the RTL before commit 83aa0b7, in `runs/top-22-final.png`.
 **State: the slice is signed off on the present RTL; the top is not.**
 The slice of run 018 gives **SIGNOFF PASS** in its whole sign-off run at
 commit 6b62f82 (27 checks, setup +96.8 ps, hold +3.5 ps). The top on the
-present RTL is being laid out again from synthesis as run top-28 (record
-`runs/top-28-rebuild.rst`), and has not yet been routed to its end,
-timing-closed or signed off; the layout rows of the table below are open
-until it is. Run top-27 (record `runs/top-27-rebuild.rst`), the same
-rebuild before it, was lost with its build folder at the tree stage. The last top that was finished and signed off is run top-22
+present RTL has not been routed to its end, timing-closed or signed off,
+and no layout of it is in progress. Its last two rebuilds from synthesis,
+runs top-27 and top-28 (records `runs/top-27-rebuild.rst` and
+`runs/top-28-rebuild.rst`), were both lost with their build folder in the
+tree stage. The layout rows of the table below are open until a top on the
+present RTL is finished and signed off. The last top that was finished and signed off is run top-22
 (commit 2195597, **SIGNOFF PASS**, setup +21.3 ps), and its RTL is the one
 before commit 83aa0b7, which has three defects that the present RTL mends
 (design review F19 to F22): a hot key that is an overflow key got 1.4 keys
@@ -47,21 +48,23 @@ reference too.
 
 The table gives each target of the specification against the latest
 measurement on the present RTL (commit 54c10bf), with the run and commit
-that made it. The throughput rows come from the testbench at commit
-3cd9664 (its own builds for the seed ranges, and sign-off's bench check).
+that made it. The throughput rows come from sign-off's bench check at
+testbench commit b70a0e3 and from the testbench's own builds at commit
+3cd9664 for the seed ranges.
 The slice's rows come from run 018 (laid out on the RTL of commit 83aa0b7,
 whose slice RTL is the present one) and its whole sign-off run at commit
 6b62f82. The top's layout rows are open
-until run top-28 has been finished and signed off. Until then they give
+until a top on the present RTL has been finished and signed off. Until
+then they give
 the latest figures on the present RTL, from runs top-24 to top-26, and the
 figure of run top-22, on the RTL before commit 83aa0b7, only for
 comparison.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Uniform throughput | 4.0 keys/cycle sustained | 4.0000 with no input stall in every run: 100,000 full-rate cycles after a clear for batches of 1, 16, 32, 64 and 128 beats on three key streams; no empty TLAST beat | bench `sustained` (seeds 1 to 3), testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
-| Hot-key throughput | at least 3.0 keys/cycle | 3.163 in the run without a seed (signoff's bench run), 3.17 to 3.21 over seeds 1 to 4: lowest cases an overflow hot key and keys promoted again after eviction, both with one-beat batches; holds for T from 2 to 127, at T = 0 a key held in its bank gives 2.54 to 2.67 | bench `hot`, testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
-| Miss latency | at most 14 cycles | 13 | bench `latency`, testbench commit 3cd9664 on the RTL of commit 54c10bf | met |
+| Uniform throughput | 4.0 keys/cycle sustained | 4.0000 with no input stall in every run: 100,000 full-rate cycles after a clear for batches of 1, 16, 32, 64 and 128 beats on three key streams; no empty TLAST beat | bench `sustained` (seeds 1 to 3), testbench commit 3cd9664 on the RTL of commit 54c10bf; seed 1 again 4.0 in sign-off's bench check at commit b70a0e3 | met |
+| Hot-key throughput | at least 3.0 keys/cycle | 3.210 in the run without a seed at commit b70a0e3 (sign-off's bench check, lowest case a key promoted in a pair and evicted, next an overflow hot key with one-beat batches at 3.256); the same run drew other keys at commit 3cd9664 and gave 3.163, and seeds 1 to 4 gave 3.17 to 3.21 there: lowest cases an overflow hot key and keys promoted again after eviction, both with one-beat batches; holds for T from 2 to 127, at T = 0 a key held in its bank gives 2.54 to 2.67 | bench `hot`, sign-off's bench check at testbench commit b70a0e3 and the testbench at commit 3cd9664, both on the RTL of commit 54c10bf | met |
+| Miss latency | at most 14 cycles | 13 | bench `latency`, sign-off's bench check at testbench commit b70a0e3 on the RTL of commit 54c10bf | met |
 | Slice setup at SS | slack >= 0, routed | +34.8 ps (sign-off: +96.8 ps) | run 018 flow (commit 83aa0b7) and whole sign-off run (commit 6b62f82) | met |
 | Slice hold at FF | slack >= 0, routed | +3.5 ps (sign-off: +3.5 ps) | run 018 flow (commit 83aa0b7) and whole sign-off run (commit 6b62f82) | met |
 | Slice utilization | 54% routed, within a point | 54.54% routed (sign-off's figure); 52.5% placed, inside the floorplan check's band | run 018 whole sign-off run, commit 6b62f82; `make check-floorplan`, commit 6b62f82 | met |
@@ -82,8 +85,8 @@ comparison.
 | Static IR drop, top | 3% per rail at 1.25 times the power, slice included | not run on the present RTL (needs the final top); run top-22: VDD 1.971%, VSS 1.571% in the top, 2.313% and 1.929% with the slice (estimates) | `make ir-own`, run top-22 at commit 2195597 | open |
 | Power | recorded | slice 19.47 mW at TT (estimate: typical-only SRAM view); top not yet measured on the present RTL (run top-22: 202.7 mW, estimate) | run 018 whole sign-off run, commit 6b62f82; run top-22 whole sign-off, commit 2195597 | open |
 | Mutants (slice) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control | run 018 whole sign-off run, commit 6b62f82 | met |
-| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,coverage,mutants` at testbench commit 3cd9664 (RTL of commit 54c10bf), 2,292 s at -j 3 | met |
-| Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | the same run at commit 3cd9664; run 018 whole sign-off run, commit 6b62f82 | met |
+| Mutants (top) | 85% of all, 70% in control | 30 of 30, 20 of 20 in control (one more proved equivalent) | `signoff run --only lock,design,bench,coverage,mutants` at testbench commit b70a0e3 (RTL of commit 54c10bf), mutants 1,450 s at -j 8 | met |
+| Coverage | 90% of lines and branches | top 100% of 768 lines and 347 branches; slice passes (3 of 3) | the same run at commit b70a0e3; run 018 whole sign-off run, commit 6b62f82 | met |
 | Memory BIST | passes in simulation on the final netlist | passes on the slice's final netlist (gatesim 16 of 16); every run, BIST and the three sustained runs included, passes on the top's synthesized netlist from four starts; the top's final netlist is not yet built | run 018 whole sign-off run, commit 6b62f82; `signoff run --only gatesim` at commit eaaf562 (1,793 s at -j 2, final netlist missing) | open |
 | Scan shift | every chain | not yet run on the present layout (needs the final netlists); run top-22: 27 of 27 and 3 of 3 | `make scan-shift`, run top-22 at commit 2195597 | open |
 | Floorplan check | pin sides, channels, keep-out, bumps, chains | every item passes on the placed databases of runs 018 and top-24 | `make check-floorplan`, commit 6b62f82 | met |
@@ -104,9 +107,9 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   the timing needs (5,074 endpoints entered the ECO's repair in run top-19).
 - The three `sustained` runs measure 100,000 full-rate cycles for each of
   five batch lengths, about 500 s each in the testbench's own -O0 build;
-  in sign-off's bench check the runs took 310 s in all (commit 3cd9664),
-  far over its advice of 40 s, and gate simulation and mutants repeat them
-  (the mutant check took 2,292 s at -j 3). The figure
+  sign-off's bench check took 311 s at -j 8 and its runs 365 s in all
+  (commit b70a0e3), far over its advice of 40 s, and gate simulation and
+  mutants repeat them (the mutant check took 1,450 s at -j 8). The figure
   `bench_uniform_keys_per_cycle` is read from the first of them (seed 1),
   and each of the three fails on its own below 4.0 or on any stall. Each
   run is 100,000 cycles long, the length that specification 3.9 gives for
@@ -126,6 +129,13 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   64- and 128-beat batches (seed 4, outside the testbench's runs). That the
   backlog stays within the queues for every key stream rests on the
   reasoning of specification 3.9, not on a proof.
+- The bist run resets the core in the middle of the last March element,
+  where the read-data flag is set on every cycle. No run resets the core
+  on the few cycles at the end of March C- in which the last read's flag
+  travels to done (edges 2,561 to 2,564 of specification section 4),
+  because the bench does not see the edge that samples the start to the
+  cycle. A register on that path that kept its value through a reset
+  would set done after the reset, and no run would show it.
 - The BIST case's bound (busy falls 2,819 to 2,907 core cycles after the
   update) allows 14 cycles of drain for an empty slice, which the
   specification does not state; the case covers slice 7 only.
