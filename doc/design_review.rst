@@ -445,9 +445,9 @@ The findings, their fixes and their covers are listed in the following table.
 | F20     | A copy of a key from a later batch waited in   | high        | The copy joins the entry of its key with its   | bench run hot (overflow hot key,     |
 |         | the tracker until the earlier entry of its key |             | count and goes on as a follower, which reads   | batches of 1, 2, 4 and 16); pipeline |
 |         | had left the read stage. A hot key that is an  |             | the bank, never writes, and gives an overflow  | model with the follower rule and its |
-|         | overflow key is never promoted, so with one-   |             | result in its own batch when the bucket is     | variant 9.                           |
-|         | beat batches every copy waited and the hot     |             | full without its key (section 3.5).            |                                      |
-|         | rate fell to about 1.4 keys per cycle (1.1 at  |             |                                                |                                      |
+|         | overflow key is never promoted, so with one-   |             | result in its own batch when the bucket is     | variant 9. Fails on the RTL of       |
+|         | beat batches every copy waited and the hot     |             | full without its key (section 3.5).            | commit 2fbb300 (1.441 keys per cycle |
+|         | rate fell to about 1.4 keys per cycle (1.1 at  |             |                                                | with one-beat batches).              |
 |         | T = 0 for a key held in its bank).             |             |                                                |                                      |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F21     | Uniform keys over 20,000 full-rate cycles fell | high        | Output queues of 32 entries, and a marker's    | bench runs sustained (20,000 cycles  |
@@ -455,9 +455,9 @@ The findings, their fixes and their covers are listed in the following table.
 |         | every key gives a result, so a beat with fewer |             | the tracker, so the end leaves with that       | beats, three key streams); both      |
 |         | than four keys at a batch end, or an empty     |             | result (sections 3.3, 3.8). 32 entries alone   | models with the marker join,         |
 |         | TLAST beat after a late marker, is lost for    |             | still missed on some streams.                  | variants 10 and 11 of the pipeline   |
-|         | good, and the 16-entry output queues filled    |             |                                                | model.                               |
-|         | and stopped their slices. The 1,000-cycle      |             |                                                |                                      |
-|         | windows after a clear could not show it.       |             |                                                |                                      |
+|         | good, and the 16-entry output queues filled    |             |                                                | model. Seed 1 of the 100,000-cycle   |
+|         | and stopped their slices. The 1,000-cycle      |             |                                                | run fails on the RTL of commit       |
+|         | windows after a clear could not show it.       |             |                                                | 2fbb300 (3.9728 keys per cycle).     |
 +---------+------------------------------------------------+-------------+------------------------------------------------+--------------------------------------+
 | F22     | Uniform keys at full rate still stalled the    | high        | The merger's flag window holds five entries,   | bench runs sustained (100,000 cycles |
 |         | input after 20,000 to 64,000 cycles with       |             | and a marker at the fifth that ends the        | for batches of 1, 16, 32, 64 and 128 |

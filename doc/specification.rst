@@ -1231,11 +1231,10 @@ did not arrive in. The runs are selected by ``+test=NAME`` and the key stream
 by ``+seed=N``. ``+threshold=N`` (0 to 127) sets the threshold of the
 workload's windows (0 otherwise), of the sustained run and of the hot run's
 cases other than those at T = 0 (8 otherwise). The runs are listed in the
-following table with their state at commit 3cd9664 (each run of ``make
-bench``, with seeds 1 to 3 of the sustained run and seeds 1 to 4 of the hot
-run), which a run without ``+threshold`` repeats unchanged. The bist run's
-core resets in the last March element were added at commit b70a0e3, where
-sign-off's bench check passes every run.
+following table with their state at commit b70a0e3, where sign-off's bench
+check passes every run; the sustained run with seeds 1 to 3 and the hot run
+with seeds 1 to 4 hold their state at commit 3cd9664 (``make bench``). A
+run without ``+threshold`` repeats its state unchanged.
 
 ==========  ================================================================  ========================  ==================
 Run         Content                                                           Figure                    State
