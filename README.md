@@ -21,28 +21,25 @@ on the RTL before commit 83aa0b7, in `runs/top-22-final.png`.
 **State: the slice is signed off on the present RTL; the top is not.**
 The slice of run 018 gives **SIGNOFF PASS** in its whole sign-off run at
 commit 6b62f82 (27 checks, setup +96.8 ps, hold +3.5 ps). The top on the
-present RTL has not been routed to its end, timing-closed or signed off,
-and no layout of it is in progress. Its last two rebuilds from synthesis,
-runs top-27 and top-28 (records `runs/top-27-rebuild.rst` and
-`runs/top-28-rebuild.rst`), were both lost with their build folder in the
-tree stage. The layout rows of the table below are open until a top on the
-present RTL is finished and signed off. The last top that was finished and signed off is run top-22
-(commit 2195597, **SIGNOFF PASS**, setup +21.3 ps), and its RTL is the one
-before commit 83aa0b7, which has three defects that the present RTL mends
-(design review F19 to F22): a hot key that is an overflow key got 1.4 keys
-per cycle with one-beat batches, uniform new keys at full rate stalled the
-input in long runs, and a BIST start taken while BIST ran was carried out
-again. The integration notes still give run top-22's figures.
+present RTL has not been routed to its end, timing-closed or signed off:
+run top-29 (record `runs/top-29-rebuild.rst`) lays it out from synthesis
+and has ended its hold stage, whose report reads -24.7 ps functional
+setup at SS and +9.4 ps hold at FF, equal to run top-26's; its global
+route was started and did not end within the session. The layout rows of the table below stay open until a top
+on the present RTL is finished and signed off. The last top that was
+finished and signed off is run top-22 (commit 2195597, **SIGNOFF PASS**,
+setup +21.3 ps). Its RTL, the one before commit 83aa0b7, has three
+defects that the present RTL mends (design review F19 to F22): a hot key
+that is an overflow key got 1.4 keys per cycle with one-beat batches,
+uniform new keys at full rate stalled the input in long runs, and a BIST
+start taken while BIST ran was carried out again. The integration notes
+give run top-22's figures.
 
-**RTL.** The RTL changed after its freeze at commit 5a80cfa for finding F5
-(commit c330d69, the busy register), for finding F9 (commit 4a4339e, the
-ingress queue's late read, behaviour unchanged and proven equal), for
-findings F19 to F21 (commit 83aa0b7) and for finding F22 (commit 54c10bf,
-the merger only), each time with the behaviour that the specification
-states in sections 3.3, 3.5, 3.8, 3.9 and 4. From commit 2e7a2cd the
-queue writes each outcome as a concatenation, because Icarus rejected the
-named assignment pattern; `make queue-equiv` proves that text equal to the
-reference too.
+**RTL.** The present RTL is that of commit 54c10bf. It differs from its
+freeze at commit 5a80cfa by the mends of design review F5, F9 and F19 to
+F22, each with the behaviour that the specification states in sections
+3.3, 3.5, 3.8, 3.9 and 4. `make queue-equiv` proves the ingress queue
+equal to its reference, the queue before F9.
 
 ## Targets and results
 
@@ -210,7 +207,11 @@ Weaknesses found by reasoning or by the runs, not yet mended:
   whole sign-off run 9,896 s and 13,610 s (runs top-21 and top-22). A
   build folder is carried over where the machine keeps it, and each stage
   is stamped by the content of its inputs; for runs top-27 and top-28 it
-  was not kept, and each started again from synthesis.
+  was not kept, and for run top-29 it held only the slice to global
+  placement and the top to its grid, so each started again from
+  synthesis. Run top-29 took about five hours from synthesis to the end
+  of its hold stage on this machine (tree 9,894 s, against 7,644 s in run
+  top-25).
 - The tree stage inserts its balance stages one `insert_buffer` call at
   a time, about a quarter of a second each on the top: the first balance
   of the gated branches took 1,023 s for 3,792 stages in run top-28, and a
