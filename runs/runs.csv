@@ -54,4 +54,4 @@ top-25-tree-repeaters,2026-12-29,544be74,ddu_top,global route (run continuing),-
 top-26-port-hold,2026-12-29,da59979,ddu_top,"eco (first round, route unfinished)",-146.9,-38154.9,-25.5,0,0,,187672,"top from run top-25's trunk stage with the hold and global route stages of commit a7d29e0 (repair_timing -hold with the input ports' shared nets held dont_touch; F2) and ECO rounds of commit da59979 (shared delay cells on failing setup paths become BUFx2), 12 threads: hold stage -24.7 ps setup (top-25: -87.7), +9.4 ps hold; global route 3,738 s, 0 overflow, report -132.2 ps setup through three delay cells one gate after m_axis_tready, -15.1 ps hold; detailed route 5,277 s, 0 violations, report -146.9 ps setup (u_merger.select_bank into the output data registers) and -25.5 ps hold on 124 endpoints; first ECO round -17.8 ps setup and +5.0 ps hold in its own view, its detailed route at 86 markers in its 12th iteration with one worker running alone for over 40 minutes when the runs were stopped"
 top-27-rebuild,2026-12-30,03e5f4d,ddu_top,"tree (not ended, build folder lost)",,,,,,,,"top from synthesis on the RTL of commit 54c10bf with the flow of commit 2ecaaa6 at 10 threads, slice laid out again beside it with the settings of run 018: synthesis 296 s, floorplan 14.5 s, grid 127.6 s, placement 1,614 s; no report read; the build folder was lost with the machine while the tree stage ran, so nothing else of the run is known"
 top-28-rebuild,2026-12-31,03e5f4d,ddu_top,"tree (not ended, build folder lost)",,,,,,,142375,"top from synthesis again (run top-27 lost with its build folder) on the RTL of commit 54c10bf with the flow of commit 2ecaaa6, 10 threads to trunk and 12 from hold; slice rebuilt first with run 018 settings, final report equal to run 018 (+34.8 ps, +3.5 ps, SLVT 5.14%, 0 markers); synthesis 621 s, 141,040 cells; placement 2,277 s, 142,375 cells (both as run top-24); tree passes equal to run top-25 (112 repeaters, 8,826 balance stages); each gated-branch balance 8 to 17 min, one insert_buffer a stage; a trial reading all arrivals first took 910 s against 1,023 s and balanced worse, not taken; setup repair after the tree began at -175.1 ps on 10,112 endpoints"
-top-29-rebuild,2027-01-01,3bacd80,ddu_top,hold (global route not ended),-24.7,-150.6,9.4,,,,186446,"top from synthesis again on the RTL of commit 54c10bf with the flow of commit 2ecaaa6, 10 threads to trunk and 12 from hold; build folder kept but held only slice to global placement and top to its grid; slice rebuilt (3,223 s), final report equal to run 018 (+34.8 ps, +3.5 ps, SLVT 5.14%); synthesis 141,040 cells; placement 2,799 s, 142,375 cells; tree 9,894 s (top-25: 7,644), report -24.0 ps setup and -80.9 ps hold, skew 69.2 ps, all equal to run top-25; trunk 1,026 s, -22.1 ps; hold 1,982 s, 29,575 delay cells, 186,446 cells, report -24.7 ps setup and +9.4 ps hold, equal to run top-26; global route started at 09:39 UTC and stopped unfinished at the end of the session"
+top-29-rebuild,2027-01-01,3bacd80,ddu_top,hold (global route not ended),-24.7,-150.6,9.4,,,,186446,"top from synthesis again on the RTL of commit 54c10bf with the flow of commit 2ecaaa6, 10 threads to trunk and 12 from hold; build folder kept but held only slice to global placement and top to its grid; slice rebuilt (3,223 s), final report equal to run 018 (+34.8 ps, +3.5 ps, SLVT 5.14%); synthesis 141,040 cells; placement 2,799 s, 142,375 cells; tree 9,894 s (top-25: 7,644), report -24.0 ps setup and -80.9 ps hold, skew 69.2 ps, all equal to run top-25; trunk 1,026 s, -22.1 ps; hold 1,982 s, 29,575 delay cells, 186,446 cells, report -24.7 ps setup and +9.4 ps hold, equal to run top-26; global route started at 09:39 UTC and stopped unfinished after about 17 minutes, since it could not end within the session; hold.odb kept"

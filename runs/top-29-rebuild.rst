@@ -96,8 +96,8 @@ runs top-24 to top-26 (tree 9,894 s against 7,644 s, trunk 1,026 s against
 hold stage took about five hours. The global route (``make top-grt
 TOP_THREADS=12``) started at 09:39 UTC; at run top-26's pace, scaled by
 this machine's, it would take over an hour, and the detailed route
-another one and a half to two. The runs were stopped at the end of the
-session with the global route unfinished. The hold stage's database
+another one and a half to two. The global route was stopped unfinished at
+09:56 UTC, since it could not end within the session. The hold stage's database
 (``build/ddu_top/hold.odb``) is the last kept, and where the build folder
 is kept, ``make top-grt TOP_THREADS=12`` and the later stages go on from
 it; the ECO rounds (with the time-limited detailed route of commit

@@ -25,7 +25,8 @@ present RTL has not been routed to its end, timing-closed or signed off:
 run top-29 (record `runs/top-29-rebuild.rst`) lays it out from synthesis
 and has ended its hold stage, whose report reads -24.7 ps functional
 setup at SS and +9.4 ps hold at FF, equal to run top-26's; its global
-route was started and did not end within the session. The layout rows of the table below stay open until a top
+route was started and stopped unfinished, about 17 minutes in, because it
+could not end within the session. The layout rows of the table below stay open until a top
 on the present RTL is finished and signed off. The last top that was
 finished and signed off is run top-22 (commit 2195597, **SIGNOFF PASS**,
 setup +21.3 ps). Its RTL, the one before commit 83aa0b7, has three
